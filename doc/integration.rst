@@ -87,7 +87,8 @@ south register files.
      - north half
      - ``l2_req_data``, ``l2_req_be``, ``l2_req_ra``, ``l2_req_ttype``,
        ``l2_req_thread``, ``l2_req_tag``, ``l2_req_len``, ``l2_req_wimg``,
-       ``l2_req_user``, ``l2_req_endian``, ``l2_req_beat``, ``l2_req_valid``,
+       ``l2_req_user``, ``l2_req_endian``, ``l2_req_hwsync``, ``l2_req_beat``,
+       ``l2_req_valid``,
        ``l2_stat_ld_pop``, ``l2_stat_st_pop``, ``l2_stat_stcx_done``,
        ``l2_stat_stcx_pass``, ``l2_stat_sync_ack``, ``l2_stat_inv_valid``,
        ``l2_stat_inv_addr``
@@ -106,7 +107,7 @@ south register files.
      - ``scan_in[i]`` and ``scan_out[i]`` in pairs from chain 0, with
        ``scan_en`` and ``test_mode`` between chains 7 and 8
 
-The west edge has 361 pins, the east edge 420 and the south edge 34.
+The west edge has 361 pins, the east edge 421 and the south edge 34.
 
 Port timing
 -----------

@@ -118,6 +118,10 @@ Ports
      - out
      - L2
      - the request record, as from the core
+   * - ``l2_req_hwsync``
+     - out
+     - L2
+     - 1 on the header beat of a HWSYNC, which shares its code with stcx
    * - ``l2_req_beat``
      - out
      - L2
@@ -348,9 +352,9 @@ Sync
 Every barrier code (HWSYNC, LWSYNC, MBAR, TLBSYNC) is a sync. A sync becomes
 outstanding for its thread when it is read from the FIFO. It enters the store
 queue, is sent when it reaches the drain pointer and its load mask is clear,
-and goes out as one header beat. The L2 request carries no hwsync bit, so the
-L2 tells a HWSYNC from a stcx of the same code by the second beat that a stcx
-always sends in the next cycle. From its entry until its acknowledge, newer
+and goes out as one header beat. A HWSYNC goes out with ``l2_req_hwsync`` set, so
+the L2 can tell it from a stcx of the same code by the header beat alone, as the
+A2L2 request record of the A2X package does with its hwsync field. From its entry until its acknowledge, newer
 loads of its thread are held, and from its sending until its acknowledge no
 store-queue entry of its thread is sent. ``l2_stat_sync_ack`` ends the sync, and
 a sync-done return is then owed to the core.
@@ -401,6 +405,10 @@ sends beat 0 alone.
      - the request's 42 bits
      - granule and the allocating store's ``ra[4:0]``
      - the request's
+   * - hwsync
+     - 0
+     - 0
+     - 1 for a HWSYNC (ttype 101011), else 0
    * - beat
      - 0
      - 0, then 1

@@ -300,8 +300,8 @@ Pins
      - 1,958 on M4 (0.048 um), 1,468 on M6 (0.064 um)
      - 0.26 um
    * - east
-     - L2 request (213 out), return (154 in), status (51 in), clock, reset
-     - 420
+     - L2 request (214 out), return (154 in), status (51 in), clock, reset
+     - 421
      - M4, M6
      - as west
      - 0.22 um

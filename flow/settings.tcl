@@ -55,7 +55,7 @@ set west_middle_ports {core_clk core_rst_n}
 set west_south_buses {core_ret_stall core_ret_valid core_ret_kind core_ret_tag core_ret_thread
   core_ret_beat core_ret_crit core_ret_ce core_ret_ue core_ret_pass core_ret_data}
 set east_north_buses {l2_req_data l2_req_be l2_req_ra l2_req_ttype l2_req_thread l2_req_tag
-  l2_req_len l2_req_wimg l2_req_user l2_req_endian l2_req_beat l2_req_valid
+  l2_req_len l2_req_wimg l2_req_user l2_req_endian l2_req_hwsync l2_req_beat l2_req_valid
   l2_stat_ld_pop l2_stat_st_pop l2_stat_stcx_done l2_stat_stcx_pass l2_stat_sync_ack
   l2_stat_inv_valid l2_stat_inv_addr}
 set east_middle_ports {l2_clk l2_rst_n}

@@ -46,6 +46,7 @@ module elder_l2if #(
   output logic [3:0]   l2_req_wimg,
   output logic [3:0]   l2_req_user,
   output logic         l2_req_endian,
+  output logic         l2_req_hwsync,
   output logic         l2_req_beat,
   output logic [127:0] l2_req_data,
   output logic [15:0]  l2_req_be,
@@ -415,6 +416,7 @@ module elder_l2if #(
     .l2_req_wimg   (l2_req_wimg),
     .l2_req_user   (l2_req_user),
     .l2_req_endian (l2_req_endian),
+    .l2_req_hwsync (l2_req_hwsync),
     .l2_req_beat   (l2_req_beat),
     .l2_req_data   (l2_req_data),
     .l2_req_be     (l2_req_be)

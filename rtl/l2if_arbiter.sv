@@ -44,6 +44,7 @@ module l2if_arbiter
   output logic [3:0]         l2_req_wimg,
   output logic [3:0]         l2_req_user,
   output logic               l2_req_endian,
+  output logic               l2_req_hwsync,
   output logic               l2_req_beat,
   output logic [127:0]       l2_req_data,
   output logic [15:0]        l2_req_be
@@ -71,6 +72,7 @@ module l2if_arbiter
   header_t           port_header;
   logic [1:0]        port_thread;
   logic [41:0]       port_ra;
+  logic              port_hwsync;
   logic              port_data_clk;
 
   // GRANT
@@ -153,6 +155,7 @@ module l2if_arbiter
     port_header = '0;
     port_thread = '0;
     port_ra     = '0;
+    port_hwsync = 1'b0;
     if (load_send_q) begin
       port_header = send_header;
       port_thread = owner_thread[send_tag];
@@ -161,6 +164,7 @@ module l2if_arbiter
       port_header = drain_row.header;
       port_thread = drain_row.thread;
       port_ra     = {send_granule_q, drain_row.offset};
+      port_hwsync = store_send_q && send_sync_q && drain_row.header.ttype == TT_STCX;
     end
   end
 
@@ -175,6 +179,7 @@ module l2if_arbiter
       l2_req_wimg   <= '0;
       l2_req_user   <= '0;
       l2_req_endian <= 1'b0;
+      l2_req_hwsync <= 1'b0;
       l2_req_beat   <= 1'b0;
     end else begin
       l2_req_valid  <= port_valid;
@@ -186,6 +191,7 @@ module l2if_arbiter
       l2_req_wimg   <= port_header.wimg;
       l2_req_user   <= port_header.user;
       l2_req_endian <= port_header.endian;
+      l2_req_hwsync <= port_hwsync;
       l2_req_beat   <= second_beat_q;
     end
   end

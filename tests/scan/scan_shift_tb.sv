@@ -57,6 +57,7 @@ module scan_shift_tb;
     .l2_req_wimg       (),
     .l2_req_user       (),
     .l2_req_endian     (),
+    .l2_req_hwsync     (),
     .l2_req_beat       (),
     .l2_req_data       (),
     .l2_req_be         (),

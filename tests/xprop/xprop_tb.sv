@@ -49,6 +49,7 @@ module xprop_tb;
   logic [1:0]   l2_req_thread;
   logic [4:0]   l2_req_tag;
   logic         l2_req_beat;
+  logic         l2_req_hwsync;
 
   logic         l2_ret_valid = 1'b0;
   logic [4:0]   l2_ret_tag = '0;
@@ -95,6 +96,7 @@ module xprop_tb;
     .l2_req_wimg       (),
     .l2_req_user       (),
     .l2_req_endian     (),
+    .l2_req_hwsync     (l2_req_hwsync),
     .l2_req_beat       (l2_req_beat),
     .l2_req_data       (),
     .l2_req_be         (),
@@ -149,6 +151,7 @@ module xprop_tb;
       if (l2_req_valid === 1'b1) begin
         l2_requests++;
         if ($isunknown(l2_req_beat)) unknown("l2_req_beat", l2_cycle);
+        if ($isunknown(l2_req_hwsync)) unknown("l2_req_hwsync", l2_cycle);
         if ($isunknown(l2_req_ttype)) unknown("l2_req_ttype", l2_cycle);
         if ($isunknown(l2_req_tag)) unknown("l2_req_tag", l2_cycle);
         if ($isunknown(l2_req_thread)) unknown("l2_req_thread", l2_cycle);
