@@ -1,10 +1,10 @@
 Elder-L2IF design review
 ========================
 
-The plan was reviewed by engineers who had no part in it. They worked concrete
-cases through it step by step, in ordinary traffic, at the limits, across
-resets and mode changes and against the budgets, and reported only faults that
-they could show. Each finding below was fixed, and each names the test or run
+The plan was reviewed from the requirements and the plan alone, apart from
+its writing. Concrete cases were worked through it step by step, in ordinary
+traffic, at the limits, across resets and mode changes and against the
+budgets, and only faults that could be shown with a failing case were kept. Each finding below was fixed, and each names the test or run
 that covers it. The fixes of DR-1 to DR-10 are those of the plan as it now
 stands. SR-1 to SR-6 come from a second review of the plan and are settled in
 the Elder-L2IF interface specification.
@@ -161,6 +161,57 @@ the Elder-L2IF interface specification.
      - The owed record keeps the sent beats of each live tag, and only the
        missing beats are returned as lost beats.
      - ``+test=l2_reset``
+
+Review of the landed revision A
+-------------------------------
+
+After the RTL freeze the landed project was reviewed in the same way, against
+the A2X package, the specification and the build. RV-1 changes the RTL after
+the freeze, so the freeze was declared again with that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1 the L2 request has no hwsync bit
+     - HWSYNC and stcx share the code 101011. An L2 that decodes the header
+       beat alone takes a HWSYNC for a stcx and waits for a second beat that
+       never comes. The A2L2 request record of the A2X package carries
+       hwsync beside ttype for this reason.
+     - high
+     - ``l2_req_hwsync`` on the east edge, set on the header beat of a HWSYNC
+       and 0 on every other beat (interface specification, L2 request port).
+     - ``+test=barriers`` (a HWSYNC and a stcx of one thread back to back, in
+       both orders), with the testbench's L2 decoding the header beat alone
+   * - RV-2 CI does not start from an empty build folder
+     - CI linked ``build/`` to a fixed cache folder that outlived each run.
+       A make rule that had lost a step could still pass on files that an
+       earlier run had left there.
+     - medium
+     - CI builds into a new empty folder on every run and removes it at the
+       end.
+     - the CI run of the landing, with its time in the commit message
+   * - RV-3 the signed-off run names no worst paths
+     - The record of the signed-off run gave slacks but no paths, and said
+       that 244 SRAM inputs were untimed without saying which or why. An
+       SRAM input driven by logic and left untimed would have hidden a hold
+       miss.
+     - medium
+     - The run record names the worst setup path of each mode at SS and the
+       worst hold path at FF. The SRAM check now fails on any untimed SRAM
+       input that is not tied, and lists the tied ones.
+     - the record of the final revision A run, the SRAM check and its
+       selftest (a false path to a store-data SRAM input)
+   * - RV-4 the review table attributed the review to people
+     - The text named the plan's reviewers as engineers.
+     - low
+     - The review is described by its method alone.
+     - this document
 
 Decisions of the specification
 ------------------------------
