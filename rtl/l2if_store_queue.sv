@@ -82,7 +82,7 @@ module l2if_store_queue
   logic [N-1:0]        line_equal;
   logic [N-1:0]        granule_equal;
   logic [N-1:0]        thread_equal;
-  logic [N-1:0]        gather_select;
+  (* keep *) logic [N-1:0] gather_select;  // ECO hook: revision B gates each bit
   logic [N-1:0]        merge;
   logic [N-1:0]        full;
   logic [N-1:0]        close;
