@@ -8,6 +8,20 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ECO HOOKS
+# The revision B ECO attaches to these nets by name. Repair would
+# otherwise restructure their drivers and loads and drop the names.
+set hooks 0
+foreach net [$block getNets] {
+  if {[string match $eco_hook_nets [string map {\\ {}} [$net getName]]]} {
+    $net setDoNotTouch 1
+    incr hooks
+  }
+}
+if {$hooks != $eco_hook_count} {
+  fail "$hooks nets match $eco_hook_nets, $eco_hook_count expected"
+}
+
 # AREA
 set cell_area 0.0
 set macro_area 0.0

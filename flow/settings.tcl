@@ -35,6 +35,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set target_utilization 0.48
 
+# ECO HOOKS
+set eco_hook_nets {u_store_queue.gather_select\[*\]}
+set eco_hook_count 64
+
 # MACROS
 set sram_halo 1.0
 set sram_channel 18.0

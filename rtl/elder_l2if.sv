@@ -132,7 +132,7 @@ module elder_l2if #(
   logic               retire;
   logic [INDEX_W-1:0] retire_index;
   logic               store_ready;
-  (* keep *) logic    store_grant;  // ECO hook: restarts the revision B age count
+  logic               store_grant;
   logic [COUNT_W-1:0] unsent;
   logic [GRAN_W-1:0]  drain_granule;
   logic               drain_sync;
