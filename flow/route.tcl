@@ -33,14 +33,35 @@ detailed_route -output_drc $route_dir/9_route.drc.rpt -verbose 1
 
 # The router's checker writes one entry per marker, and an empty file
 # when there is none.
-file delete $route_dir/9_route.drc.rpt
-detailed_route -check_only -output_drc $route_dir/9_route.drc.rpt
-if {![file exists $route_dir/9_route.drc.rpt]} {
-  fail "the router's checker wrote no report"
+proc router_markers {report_file} {
+  file delete $report_file
+  detailed_route -check_only -output_drc $report_file
+  if {![file exists $report_file]} {
+    fail "the router's checker wrote no report"
+  }
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  return [list [regexp -all -line {^\s*violation type} $text] $nets]
 }
-set report [open $route_dir/9_route.drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
+lassign [router_markers $route_dir/9_route.drc.rpt] violations marker_nets
+
+# A few markers can remain where the wires crowd M6 beside the SRAM
+# stacks. Their nets lose their wires and are routed once more, with the
+# rest of the wiring in place.
+if {$violations > 0} {
+  file copy -force $route_dir/9_route.drc.rpt $route_dir/9_route.first_pass.drc.rpt
+  foreach marker $marker_nets {
+    set net [$block findNet [string range $marker 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "DRC $violations router violations after the first pass, [llength $marker_nets] nets routed again"
+  detailed_route -output_drc $route_dir/9_route.drc.rpt -verbose 1
+  lassign [router_markers $route_dir/9_route.drc.rpt] violations marker_nets
+}
 puts "DRC $violations router violations"
 if {$violations > 0} {
   fail "$violations router violations remain"
