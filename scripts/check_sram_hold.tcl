@@ -56,10 +56,61 @@ foreach path $paths {
 if {[llength $paths] == 0} {
   fail "no hold check on any SRAM input"
 }
+# UNTIMED INPUTS
+# An input without a hold check must be a constant: a tie cell, straight or
+# through the buffers that repair puts on a tie net. Any other untimed input
+# has lost its check to a constraint.
+proc constant_source {pin} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[string match TIE* $master]} {
+      return $master
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return ""
+}
+
+set timed_pins {}
+foreach path $paths {
+  dict set timed_pins [get_full_name [get_property $path endpoint]] 1
+}
+set tied 0
+set tied_buses {}
+set untimed_logic {}
+foreach pin $data_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $timed_pins $name]} {
+    continue
+  }
+  set source [constant_source $pin]
+  if {$source eq ""} {
+    lappend untimed_logic $name
+  } else {
+    incr tied
+    set bus "[get_full_name [get_cells -of_objects $pin]]/[regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]"
+    dict incr tied_buses "$bus $source"
+  }
+}
+foreach {bus count} $tied_buses {
+  puts "SRAM untimed and tied: $bus, $count pins"
+}
+if {[llength $untimed_logic] != 0} {
+  verdict 0 [format "%d SRAM inputs driven by logic have no hold check (first %s)" \
+    [llength $untimed_logic] [lindex $untimed_logic 0]]
+}
+
 set worst [lindex $paths 0]
-set hold_record [format "hold at FF %+.1f ps worst (%s), %d of %d timed inputs negative, %d inputs untimed" \
-  [get_property $worst slack] [get_full_name [get_property $worst endpoint]] $negative [llength $paths] \
-  [expr {[llength $data_pins] - [llength $paths]}]]
+set hold_record [format "hold at FF %+.1f ps worst (%s), %d of %d timed inputs negative, %d untimed inputs all tied" \
+  [get_property $worst slack] [get_full_name [get_property $worst endpoint]] $negative [llength $paths] $tied]
 puts "SRAM $hold_record"
 
 # CLOCK ADVANCE

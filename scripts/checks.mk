@@ -93,5 +93,9 @@ checks-selftest:
 	@test -n "$(CHECK_TREE_DB)" || { echo "selftest sram_clock_late: no layout with a clock tree for clock and sram_hold"; exit 1; }
 	$(call make_fault,sram_hold,sram_clock_late,CHECK_DB=$(CHECK_TREE_DB))
 	$(call expect_failure,sram_hold,sram_clock_late,CHECK_DB=$(CHECK_SELFTEST_DIR)/sram_clock_late.odb CHECK_SPEF=)
+	@cp $(SDC) $(CHECK_SELFTEST_DIR)/sram_input_false.sdc
+	@echo 'set_false_path -to [get_pins u_store_queue.g_data[0].u_data.u_macro/wdata_in[0]]' >> $(CHECK_SELFTEST_DIR)/sram_input_false.sdc
+	@echo "FAULT false path to a store-data SRAM input"
+	$(call expect_failure,sram_hold,sram_input_false,CHECK_DB=$(CHECK_TREE_DB) SDC=$(CHECK_SELFTEST_DIR)/sram_input_false.sdc)
 	$(call make_fault,clock,port_register_early,CHECK_DB=$(CHECK_TREE_DB))
 	$(call expect_failure,clock,port_register_early,CHECK_DB=$(CHECK_SELFTEST_DIR)/port_register_early.odb CHECK_SPEF=)
