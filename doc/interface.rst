@@ -711,3 +711,149 @@ With ``test_mode`` set the reset synchronizers are bypassed. Clock gates are
 forced open by ``scan_en``. The scan chains are inserted after synthesis, so in
 the RTL ``scan_out`` is zero. Function in test mode is not specified beyond
 this.
+
+Revision B
+----------
+
+Revision B adds one rule to the store queue, so that a stream of gathering
+stores cannot hold the drain. An entry that has waited at the drain pointer for
+16 cycles takes no more gathers, and it then leaves at the next free slot. The ports are those of revision A, and every other rule in this
+document holds as written.
+
+**Age count.** The store queue keeps one age count, from 0 to 16, for the entry
+at the drain pointer. It is updated at the end of every cycle *n* by the first
+of these rules that applies:
+
+1. It restarts at 0 when, in cycle *n*, the L2 reset or the core reset, L2 side,
+   is asserted, or a store-queue grant is made.
+2. It goes up by one, and stops at 16, when the entry at the drain pointer is
+   valid and not sent in cycle *n*. Such a cycle is a *counted cycle*.
+3. Otherwise it holds. It is then 0, because the queue holds no unsent entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - after reset
+     - meaning
+   * - age count
+     - 5
+     - 0
+     - counted cycles of the entry at the drain pointer since the pointer last
+       moved, 0 to 16
+
+The entry at the drain pointer is *aged* in every cycle that starts with the
+count at 16, that is from the cycle after its 16th counted cycle until it is
+granted. The count belongs to the drain pointer rather than to an entry. An
+entry counts from the later of the cycle after the grant of the entry ahead of
+it and the cycle after its own allocation, however long it waited behind older
+entries. Stcx and sync entries count as well, although they are never open.
+
+**Aged entry.** In a cycle in which the entry at the drain pointer is aged:
+
+* it does not gather. A gatherable store of its thread and granule that is
+  compared in that cycle allocates the tail entry as under Entering store or
+  stcx, and, as a store that does not gather, closes every other open entry of
+  its granule, the aged entry included.
+
+The rule is one term of the gather condition and does not close the entry by
+itself. A store compared in a later aged cycle finds the entry still aged, so
+it gathers into the entry allocated in an earlier aged cycle, if there is one,
+or allocates. An aged entry remains a store candidate under Drain and is sent
+like any other entry. An aged entry that no store has closed gathers again when
+a core reset restarts the count, until it has aged again.
+
+**A stream to one granule.** Take an entry allocated by a store compared in
+cycle *c* into an empty queue, with store credits free, and a gatherable store
+of the same thread to the same granule compared in every later cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - count at the start
+     - store compared in the cycle
+     - first entry
+   * - *c*
+     -
+     - allocates the first entry
+     - allocated
+   * - *c+1* to *c+16*
+     - 0 to 15
+     - gathers (counted cycles 1 to 16)
+     - waits, gathering in each cycle
+   * - *c+17*
+     - 16
+     - allocates a second entry
+     - aged, write pending from the gather in *c+16*, closed by the store
+       that allocates
+   * - *c+18*
+     - 16
+     - gathers into the second entry
+     - store candidate and granted, the count restarts
+   * - *c+20*, *c+21*
+     -
+     -
+     - beats 0 and 1 at the L2 port
+
+The second entry counts from *c+19* to *c+34*, is aged in *c+35* and is granted
+in *c+36*. While the stream lasts, one entry is therefore sent every 18 cycles,
+the first with 17 stores and each later one with 18.
+
+Where the stream stops, the boundaries fall as follows.
+
+* When the last store is compared in *c+15*, the entry is aged in *c+17* with
+  its write done and is granted in that cycle (beat 0 in *c+19*). A store to
+  its granule compared in *c+17* allocates a new entry instead of gathering
+  into the entry being granted.
+* When the last store is compared in *c+16*, the entry is aged in *c+17* with
+  its write pending and is granted in *c+18* (beat 0 in *c+20*), as in
+  revision A.
+* When the last store is compared in *c+17*, that store allocates. The first
+  entry is granted in *c+18* (beat 0 in *c+20*), and the second entry, at the
+  drain pointer from *c+19*, is granted in *c+20* (beat 0 in *c+22*).
+
+**Resets.** The L2 reset clears the count with the rest of the store queue. The
+core reset, L2 side, restarts the count too, although it leaves the store queue
+as it is. With ``core_rst_n`` rising before L2 edge *k*, the core reset, L2
+side, is asserted for the last time in cycle *k*. An entry at the drain pointer
+then has its first counted cycle in *k+1* and its 16th in *k+16*, and is aged
+from *k+17*, whatever it counted before the reset.
+
+**Other rules.**
+
+* Arbitration. The count runs in every counted cycle, whatever the arbiter
+  decides. An entry therefore ages while it has no store credit, while it
+  waits below the drain watermark behind loads, and while a load that has
+  waited 512 cycles wins. A store that allocates because the entry at the
+  drain pointer aged adds one to the entries allocated and not yet sent, which
+  the drain watermark is compared with.
+* Configuration. Stores of a thread with gathering disabled never gather, so
+  the rule changes nothing for them, and the count runs whatever the thread of
+  the entry at the drain pointer. A packet closes entries as in revision A. A
+  packet that enables gathering again opens no entry, aged or not.
+* Loads and syncs. An entry that waits for a load in its load mask, or for the
+  acknowledge of a sync of its thread, ages like any other.
+
+These cases of Where requests meet read differently in revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome in revision B
+   * - a gather into the entry at the drain pointer, when that entry is aged
+     - the store allocates a new entry, and the aged entry can be granted in
+       the same cycle
+   * - a store compared in the cycle after the first aged cycle
+     - the aged entry takes no gather, and the store gathers into the entry
+       allocated in the first aged cycle or allocates
+   * - a core reset while the entry at the drain pointer counts
+     - the count restarts and the entry stays open
+   * - a core reset after the entry at the drain pointer aged
+     - the count restarts, and the entry gathers again unless a store to its
+       granule closed it while it was aged
+   * - a configuration packet applied in the first aged cycle
+     - the packet closes the entry as in revision A, and the aged entry takes
+       no gather in that cycle either

@@ -677,12 +677,15 @@ Revision B
 
 Revision B is a functional ECO on the routed revision A database, delivered
 alongside revision A. An entry that has been oldest in the store queue (at the
-drain pointer, valid and not sent) for 16 cycles stops accepting gathers, and
-that closes it, so it drains at the next free slot. A 5-bit counter counts the
-cycles in which the entry at the drain pointer waits, restarts when the
-pointer moves and stops at 16. Its top bit is the aged signal.
-Each entry's gather condition gets one term, the AND of its one-hot drain bit
-and the aged signal, and the same term clears its open bit.
+drain pointer, valid and not sent) for 16 cycles stops accepting gathers, so
+it drains at the next free slot. A 5-bit counter counts the cycles in which
+the entry at the drain pointer waits, restarts when the pointer moves and
+stops at 16. Its top bit is the aged signal. Each entry's gather condition
+gets one term, the AND of its one-hot drain bit and the aged signal, and no
+other entry state changes. Either reset also restarts the counter. The store queue survives a core reset, so the counter
+takes the core reset from its L2-side synchronizer, which is one more sink on
+an existing net. The rule is given cycle by cycle in the Elder-L2IF interface
+specification, Revision B.
 
 .. list-table::
    :header-rows: 1
@@ -695,16 +698,34 @@ and the aged signal, and the same term clears its open bit.
      - 20
    * - gather terms, one an entry
      - 64
-   * - close terms, one an entry
-     - 64
    * - buffers for the aged signal
      - 15
    * - **total**
-     - **about 170**
+     - **about 105**
 
 The ECO keeps the clock tree, SRAMs and existing flops frozen, and adds or
-moves at most 400 instances. Its new flops join existing clock leaves and scan
-chains. Revision A prepares for it:
+moves at most 400 instances. We expect about 105, against the plan's first
+estimate of 170, which leaves some 300 for timing repair and for cells that
+have to move to make room. Its five new flops
+are plain ``l2_clk`` flops with a synchronous reset, like the rest of the store
+queue, and join existing clock leaves and scan chains.
+
+The new term is one gate on every entry's gather path, about 42 ps at SS. Its
+inputs are the aged signal and the entry's drain bit, both straight from flops,
+so it arrives early and only the gate itself lengthens the loop. Against it we
+keep at least 60 ps of routed slack on every gather path in revision A (the
+project's loop-slack check, 122.6 ps at worst in run 15), which leaves at
+least 18 ps with the clock tree frozen. The counter restarts from the
+arbiter's send flag, the grant of the cycle before, and aged is masked in that
+cycle. Its next state therefore reads only registers, and the ECO copies no
+part of the grant logic.
+
+The ECO attaches to revision A by name. Each entry's gather term is a kept net
+(``gather_select``), which the flow holds do-not-touch through repair, and the
+new gate takes over its loads. The counter's cone ends at the registers and the
+reset synchronizers' kept legs.
+
+Revision A prepares for the ECO:
 
 * the drain pointer is kept one-hot (it also selects the drain candidate), so
   the new term is local to each entry;
