@@ -213,6 +213,83 @@ the freeze, so the freeze was declared again with that change.
      - The review is described by its method alone.
      - this document
 
+Review of revision B
+--------------------
+
+The Revision B sections of the specification and the plan were reviewed in the
+same way, from those two documents alone, before the ECO was run. The cases
+worked were merging streams of 14 to 17 cycles and one that never stops, an L2
+reset and a core reset in mid-count and after aging, a grant in the aging
+cycle and the cycle before, the watermark, the 512-cycle load guard,
+configuration packets, sync and stcx entries, load masks and a full queue, and
+the plan's budget and reserve. The stream table, the boundaries and the L2
+reset worked out as written. These were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-1 the plan's counter restarts a cycle late
+     - Read as written, the count is 0 at the end of the send-flag cycle, so
+       the second entry of a stream counts from *c+20* and leaves every 19
+       cycles instead of 18.
+     - medium
+     - The plan gives the next count in the send-flag cycle: 1 when the
+       unsent count is not zero, else 0. The RTL was already so.
+     - ``+test=aging`` (one entry every 18 cycles while a stream runs)
+   * - RB-2 the count samples an asynchronously asserted reset
+     - ``core_rst_n`` falls just before an L2 edge with the count at 15. The
+       aged bit can resolve late into the gather loop of a queue that keeps
+       running, and a store could be both merged and allocated.
+     - medium
+     - The count takes the reset controller's late core reset, one flop
+       later. The specification's timeline moves by one cycle.
+     - ``+test=aging_reset`` (gathers in the 16th counted cycle after the
+       release, allocates in the 17th)
+   * - RB-3 the reserve did not cover paths through the gather term
+     - The new gate also lengthens the paths from the gather term to the
+       drain candidate, the grant, the pointers and the credits, which the
+       loop-slack check did not measure.
+     - medium
+     - At least 60 ps in revision A on every path through a
+       ``gather_select`` net as well. The loop-slack check measures it and
+       fails below.
+     - the project's loop-slack check on both revisions
+   * - RB-4 the plan gave the term with the wrong polarity
+     - "The AND of the drain bit and aged" would let only the aged entry
+       gather.
+     - low
+     - gather AND NOT (drain bit AND aged), with aged masked in the send-flag
+       cycle.
+     - ``+test=aging``
+   * - RB-5 the new flops were called plain and also scanned
+     - The plan called the new flops plain, but every flop but the reset
+       synchronizers is a scan flop.
+     - low
+     - They become SDFH scan flops in one ``l2_clk`` chain, which grows by
+       five.
+     - the scan shift simulation of revision B
+   * - RB-6 which packets close the aged entry
+     - A packet that only changes the watermark, applied in the first aged
+       cycle, was read as closing the entry.
+     - low
+     - Only a packet that disables gathering for the entry's thread closes
+       it.
+     - ``+test=aging_config`` (disable and enable packets during a stream)
+   * - RB-7 an aged entry after a core reset
+     - The text said the entry gathers again unless a store closed it, but a
+       load to its line, a stcx or sync of its thread and a packet close it
+       too.
+     - low
+     - Any close rule of Store queue or Configuration keeps it closed.
+     - the close rules of revision A and their tests; no revision B run
+       combines a load closure with a core reset
+
 Decisions of the specification
 ------------------------------
 

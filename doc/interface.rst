@@ -724,8 +724,9 @@ document holds as written.
 at the drain pointer. It is updated at the end of every cycle *n* by the first
 of these rules that applies:
 
-1. It restarts at 0 when, in cycle *n*, the L2 reset or the core reset, L2 side,
-   is asserted, or a store-queue grant is made.
+1. It restarts at 0 when, in cycle *n*, the L2 reset or the late core reset,
+   L2 side (one flop after the core reset, L2 side), is asserted, or a
+   store-queue grant is made.
 2. It goes up by one, and stops at 16, when the entry at the drain pointer is
    valid and not sent in cycle *n*. Such a cycle is a *counted cycle*.
 3. Otherwise it holds. It is then 0, because the queue holds no unsent entry.
@@ -762,7 +763,8 @@ itself. A store compared in a later aged cycle finds the entry still aged, so
 it gathers into the entry allocated in an earlier aged cycle, if there is one,
 or allocates. An aged entry remains a store candidate under Drain and is sent
 like any other entry. An aged entry that no store has closed gathers again when
-a core reset restarts the count, until it has aged again.
+a core reset restarts the count, until it has aged again. One that any rule
+of Store queue or Configuration has closed stays closed.
 
 **A stream to one granule.** Take an entry allocated by a store compared in
 cycle *c* into an empty queue, with store credits free, and a gatherable store
@@ -815,11 +817,13 @@ Where the stream stops, the boundaries fall as follows.
   drain pointer from *c+19*, is granted in *c+20* (beat 0 in *c+22*).
 
 **Resets.** The L2 reset clears the count with the rest of the store queue. The
-core reset, L2 side, restarts the count too, although it leaves the store queue
-as it is. With ``core_rst_n`` rising before L2 edge *k*, the core reset, L2
-side, is asserted for the last time in cycle *k*. An entry at the drain pointer
-then has its first counted cycle in *k+1* and its 16th in *k+16*, and is aged
-from *k+17*, whatever it counted before the reset.
+core reset restarts the count too, although it leaves the store queue as it
+is. The count takes it one flop late, because the core reset, L2 side, is
+asserted asynchronously and the store queue runs on through it. With
+``core_rst_n`` rising before L2 edge *k*, the late core reset is asserted for
+the last time in cycle *k+1*. An entry at the drain pointer then has its first
+counted cycle in *k+2* and its 16th in *k+17*, and is aged from *k+18*,
+whatever it counted before the reset.
 
 **Other rules.**
 
@@ -831,8 +835,10 @@ from *k+17*, whatever it counted before the reset.
   the drain watermark is compared with.
 * Configuration. Stores of a thread with gathering disabled never gather, so
   the rule changes nothing for them, and the count runs whatever the thread of
-  the entry at the drain pointer. A packet closes entries as in revision A. A
-  packet that enables gathering again opens no entry, aged or not.
+  the entry at the drain pointer. A packet that disables gathering for a
+  thread closes that thread's open entries as in revision A, aged or not, and
+  other packets close none. A packet that enables gathering again opens no
+  entry.
 * Loads and syncs. An entry that waits for a load in its load mask, or for the
   acknowledge of a sync of its thread, ages like any other.
 
@@ -852,8 +858,9 @@ These cases of Where requests meet read differently in revision B.
    * - a core reset while the entry at the drain pointer counts
      - the count restarts and the entry stays open
    * - a core reset after the entry at the drain pointer aged
-     - the count restarts, and the entry gathers again unless a store to its
-       granule closed it while it was aged
-   * - a configuration packet applied in the first aged cycle
+     - the count restarts, and the entry gathers again unless a rule of Store
+       queue or Configuration closed it while it was aged
+   * - a configuration packet that disables gathering for the aged entry's
+       thread, applied in the first aged cycle
      - the packet closes the entry as in revision A, and the aged entry takes
        no gather in that cycle either

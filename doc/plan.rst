@@ -681,8 +681,8 @@ drain pointer, valid and not sent) for 16 cycles stops accepting gathers, so
 it drains at the next free slot. A 5-bit counter counts the cycles in which
 the entry at the drain pointer waits, restarts when the pointer moves and
 stops at 16. Its top bit is the aged signal. Each entry's gather condition
-gets one term, the AND of its one-hot drain bit and the aged signal, and no
-other entry state changes. Either reset also restarts the counter. The store queue survives a core reset, so the counter
+is ANDed with NOT (its one-hot drain bit AND aged), and no other entry state
+changes. Either reset also restarts the counter. The store queue survives a core reset, so the counter
 takes the core reset from its L2-side synchronizer, which is one more sink on
 an existing net. The rule is given cycle by cycle in the Elder-L2IF interface
 specification, Revision B.
@@ -706,19 +706,29 @@ specification, Revision B.
 The ECO keeps the clock tree, SRAMs and existing flops frozen, and adds or
 moves at most 400 instances. We expect about 105, against the plan's first
 estimate of 170, which leaves some 300 for timing repair and for cells that
-have to move to make room. Its five new flops
-are plain ``l2_clk`` flops with a synchronous reset, like the rest of the store
-queue, and join existing clock leaves and scan chains.
+have to move to make room. Its five new flops have a synchronous reset like
+the rest of the store queue. The ECO makes them scan flops (SDFH), hangs them
+on existing ``l2_clk`` leaf nets and puts them into one existing ``l2_clk``
+chain, which grows by five, so the test patterns of that chain are generated
+again.
 
-The new term is one gate on every entry's gather path, about 42 ps at SS. Its
-inputs are the aged signal and the entry's drain bit, both straight from flops,
-so it arrives early and only the gate itself lengthens the loop. Against it we
-keep at least 60 ps of routed slack on every gather path in revision A (the
-project's loop-slack check, 122.6 ps at worst in run 15), which leaves at
-least 18 ps with the clock tree frozen. The counter restarts from the
-arbiter's send flag, the grant of the cycle before, and aged is masked in that
-cycle. Its next state therefore reads only registers, and the ECO copies no
-part of the grant logic.
+The new term is one gate on every entry's gather path, about 42 ps at SS (44
+ps with the 5% derate). Its inputs are aged, the count's top bit masked by the
+store-queue grant of the cycle before, and the entry's drain bit, all a gate or
+two from flops, so only the new gate lengthens the loop. The gather term also
+reaches the drain candidate, the grant and the pointers and credits behind it.
+Against the gate we keep at least 60 ps of routed slack at SS in revision A on
+every gather path and on every path through a ``gather_select`` net, which
+leaves at least 16 ps with the clock tree frozen. The project's loop-slack check
+measures both.
+
+The count restarts from the arbiter's send flag, which is the store-queue grant
+of the cycle before. In that cycle aged is masked, and the next count is 1 when
+the entry now at the drain pointer is valid and unsent (the unsent count is not
+zero), else 0. That gives the count of rule 1 of the specification, and the
+counter's next state reads only registers, so the ECO copies no part of the
+grant logic. The core reset reaches the count through the reset controller's
+existing late flop.
 
 The ECO attaches to revision A by name. Each entry's gather term is a kept net
 (``gather_select``), which the flow holds do-not-touch through repair, and the
