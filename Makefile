@@ -8,7 +8,9 @@
 # make scan-sim  scan shift through every chain
 # make xprop-sim four-state run from an unknown start
 # make latency-sim FIFO read to L2 port latency
-# make signoff   everything from a clean checkout, then sign-off
+# make eco       revision B: the functional ECO on the routed revision A
+# make eco-test  testbench runs on the revision B RTL
+# make signoff   both revisions from a clean checkout, then sign-off of both
 
 .PHONY: all help
 all: place
@@ -20,5 +22,27 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/murphi/model.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include tests/tests.mk
+
+# SIGN-OFF OF BOTH REVISIONS
+# Revision B is judged by its own configuration and by the same project
+# checks on its layout, its netlist and its RTL.
+ECO_SIGNOFF_CONFIG ?= signoff/elder_l2if_eco.toml
+ECO_SIGNOFF_STATUS = build/signoff_eco.status
+ECO_CHECK_SETTINGS = ROUTE_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
+  SCAN_CHAINS=$(ECO_DIR)/$(DESIGN).scan_chains SCAN_BUILD=$(ECO_DIR)/scan TESTS_RTL="$(ECO_RTL)" \
+  XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency
+signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views
+	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(ECO_SIGNOFF_STATUS)
+	@echo "== project checks, revision A"
+	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim; echo $$? > build/checks.status
+	@echo "== project checks, revision B"
+	@$(MAKE) --no-print-directory -k checks scan-sim xprop-sim latency-sim check-eco-count $(ECO_CHECK_SETTINGS); \
+	  echo $$? > build/checks_eco.status
+	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) build/checks.status build/checks_eco.status; do \
+	  test "$$(cat $$status 2>/dev/null)" = 0 || { echo "failed: $$status"; exit 1; }; \
+	done

@@ -98,7 +98,8 @@ gds: $(GDS)
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func capture shift
 VIEW_SDC = $(VIEWS_DIR)/$(DESIGN).no_driver.sdc
-VIEW_INPUTS = $(call stamps_in,$(VIEWS_DIR),$(ROUTE_DIR)/9_route.odb flow/views.tcl $(FLOW_COMMON))
+VIEW_DB ?= $(ROUTE_DIR)/9_route.odb
+VIEW_INPUTS = $(call stamps_in,$(VIEWS_DIR),$(VIEW_DB) flow/views.tcl $(FLOW_COMMON))
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pins \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
@@ -106,7 +107,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(
 # view_session VIEW CORNER LOG [SETTINGS]
 define view_session
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(FLOW_ENV) $(4) VIEW=$(1) VIEW_CORNER=$(2) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$(3).log 2>&1 || \
+	@$(FLOW_ENV) $(4) VIEW=$(1) VIEW_CORNER=$(2) VIEW_DB=$(VIEW_DB) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$(3).log 2>&1 || \
 	  { grep -E 'FLOW-FAIL|ERROR' $(VIEWS_DIR)/logs/$(3).log | head -20; exit 1; }
 	@grep -E '^(VIEW|SLACK|HOLD)' $(VIEWS_DIR)/logs/$(3).log
 endef
@@ -144,12 +145,6 @@ CHECKS ?= floorplan
 # so sign-off itself stands on a line of its own and leaves its status in a
 # file.
 SIGNOFF_STATUS = build/signoff.status
-signoff: $(NETLIST) $(GDS) views
-	@rm -f $(SIGNOFF_STATUS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim; checks=$$?; \
-	  test "$$(cat $(SIGNOFF_STATUS) 2>/dev/null)" = 0 && test $$checks -eq 0
-
 checks:
 	@if [ -z "$(strip $(CHECKS))" ]; then echo "CHECKS names no check to run"; exit 1; fi
 	@$(MAKE) --no-print-directory -k $(addprefix check-,$(CHECKS))

@@ -42,7 +42,7 @@ set view $::env(VIEW)
 set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 read_libraries [list $corner]
-read_db $route_dir/9_route.odb
+read_db $::env(VIEW_DB)
 
 switch $view {
   abstract {
