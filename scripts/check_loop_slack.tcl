@@ -107,5 +107,23 @@ foreach kind $kinds {
     [get_property [lindex $kind_paths 0] slack]]
 }
 
-verdict [expr {$short == 0}] [format "%.1f ps worst gather slack at SS (reserve %d ps), %d of %d endpoints below, %d entries, %s, %s" \
-  $slack $reserve_ps $short [llength $end_pins] $entry_count $parasitics $clocks]
+# PATHS THROUGH THE GATHER TERM
+# The gather term also reaches the drain candidate, the grant and the
+# pointers beyond it, which the revision B gate lengthens as much.
+set term_nets [get_nets u_store_queue.gather_select*]
+if {[llength $term_nets] != $entry_count} {
+  fail "[llength $term_nets] gather_select nets for $entry_count entries"
+}
+set through [find_timing_paths -through $term_nets -path_delay max -group_path_count 1 -sort_by_slack]
+if {[llength $through] == 0} {
+  fail "no timed path through the gather_select nets"
+}
+set through_slack [get_property [lindex $through 0] slack]
+puts [format "GATHER through the gather term: worst %.1f ps from %s to %s" $through_slack \
+  [get_full_name [get_property [lindex $through 0] startpoint]] [get_full_name [get_property [lindex $through 0] endpoint]]]
+report_checks -through $term_nets -path_delay max -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $work_dir/loop_slack.through.rpt
+
+verdict [expr {$short == 0 && $through_slack >= $reserve_ps}] \
+  [format "%.1f ps worst gather slack at SS (reserve %d ps), %d of %d endpoints below, %d entries; %.1f ps through the gather term to any endpoint; %s, %s" \
+  $slack $reserve_ps $short [llength $end_pins] $entry_count $through_slack $parasitics $clocks]
