@@ -31,9 +31,11 @@ include tools/tools.mk
 # checks on its layout, its netlist and its RTL.
 ECO_SIGNOFF_CONFIG ?= signoff/elder_l2if_eco.toml
 ECO_SIGNOFF_STATUS = build/signoff_eco.status
-ECO_CHECK_SETTINGS = ROUTE_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
+ECO_CHECK_DB = $(ECO_DIR)/$(DESIGN).final.odb
+ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_DB) CHECK_TREE_DB=$(ECO_CHECK_DB) CHECK_DEF=$(ECO_FINAL_DEF) \
+  CHECK_SPEF=$(ECO_DIR)/$(DESIGN).final.spef CHECK_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
   SCAN_CHAINS=$(ECO_DIR)/$(DESIGN).scan_chains SCAN_BUILD=$(ECO_DIR)/scan TESTS_RTL="$(ECO_RTL)" \
-  XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency
+  XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency LOOP_RESERVE_PS=16
 signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views
 	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)

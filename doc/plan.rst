@@ -720,7 +720,7 @@ reaches the drain candidate, the grant and the pointers and credits behind it.
 Against the gate we keep at least 60 ps of routed slack at SS in revision A on
 every gather path and on every path through a ``gather_select`` net, which
 leaves at least 16 ps with the clock tree frozen. The project's loop-slack check
-measures both.
+measures both, and holds revision B to those 16 ps.
 
 The count restarts from the arbiter's send flag, which is the store-queue grant
 of the cycle before. In that cycle aged is masked, and the next count is 1 when

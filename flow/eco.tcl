@@ -434,7 +434,11 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
   > $eco_dir/10_eco.placed_setup.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+
+# Repair aims above zero to keep some of revision A's margin on the paths
+# through the new gates.
+set eco_setup_margin 40
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_buffers

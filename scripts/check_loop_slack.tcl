@@ -1,6 +1,6 @@
 source [file dirname [file normalize [info script]]]/check_layout.tcl
 
-set reserve_ps 60
+set reserve_ps $::env(LOOP_RESERVE_PS)
 set database $::env(CHECK_DB)
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set work_dir $::env(CHECK_WORK)

@@ -6,6 +6,10 @@ CTS_DIR ?= build/cts
 ROUTE_DIR ?= build/route
 CHECK_THREADS ?= 4
 
+# Revision A keeps 60 ps on the gather loop for the ECO's gate (about 44 ps
+# with derate). Revision B is held to what the plan leaves after it.
+LOOP_RESERVE_PS ?= 60
+
 # The newest layout is checked: routed, else with its clock tree, else placed.
 CHECK_DB ?= $(firstword $(wildcard $(ROUTE_DIR)/elder_l2if.final.odb $(ROUTE_DIR)/elder_l2if.final.def \
   $(CTS_DIR)/7_cts.odb) $(PLACE_DIR)/6_place.odb)
@@ -18,7 +22,7 @@ CHECK_TREE_DB ?= $(firstword $(wildcard $(ROUTE_DIR)/elder_l2if.final.odb $(ROUT
 CHECK_FLOORPLAN_DB ?= $(PLACE_DIR)/3_scan_swap.odb
 
 CHECK_ENV = $(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
-  CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_WORK=$(CHECK_DIR)
+  CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_WORK=$(CHECK_DIR) LOOP_RESERVE_PS=$(LOOP_RESERVE_PS)
 CHECK_SELFTEST_DIR = $(CHECK_DIR)/selftest
 CHECK_TAGS = CHECK|GATHER|CLOCK|SRAM|VT|M7|FAULT
 
