@@ -38,8 +38,12 @@ ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_DB) CHECK_TREE_DB=$(ECO_CHECK_DB) CHEC
   XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency LOOP_RESERVE_PS=16
 signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views
 	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(ECO_SIGNOFF_STATUS)
+	@mkdir -p build/logs
+	@echo "== sign-off of both revisions, side by side (build/logs/signoff_*.log)"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
+	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1 & b=$$!; \
+	  wait $$a; echo $$? > $(SIGNOFF_STATUS); wait $$b; echo $$? > $(ECO_SIGNOFF_STATUS); \
+	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log
 	@echo "== project checks, revision A"
 	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim; echo $$? > build/checks.status
 	@echo "== project checks, revision B"

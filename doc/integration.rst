@@ -232,7 +232,7 @@ The L2's obligations
   the LARX read and cleared by any other writer of the line. The unit's check
   cannot see a back-invalidate still on its way, and only saves the trip for a
   stcx that is sure to fail. A HWSYNC has the code of a stcx, and the L2 tells
-  them apart by the second beat that a stcx always sends in the next cycle.
+  them apart by ``l2_req_hwsync`` on the header beat.
 * The L2 sends nothing before the third ``l2_clk`` edge after ``l2_rst_n``
   rises. Configuration packets (``l2_ret_valid`` with ``l2_ret_cfg``) act from
   the second cycle after they are at the port.
@@ -292,3 +292,28 @@ Shift and capture run both clocks at 10 ns in phase, with a 3 ns budget on
 every test port. In operation ``scan_en`` and ``test_mode`` must be tied low.
 The functional constraints give the scan ports four-cycle paths, which hold
 only while both are low.
+
+Revision B
+----------
+
+Revision B is the functional ECO of the aged store-queue entry, built from the
+routed revision A database (``make eco``), with its layout and views under
+``build/eco`` (``make eco-gds eco-views``). The two revisions differ as
+follows.
+
+* Ports, pins, pin order, outline, supply pins and the reserved M7 tracks are
+  the same. The abstract, the pin order and the constraints of each mode can
+  serve both.
+* At the ports only the order of the L2 requests can differ: an entry at the
+  drain pointer that has waited 16 counted cycles takes no more gathers, so a
+  store stream to one granule sends one entry every 18 cycles instead of
+  holding the drain. Every other request, answer and status is the same, as the
+  Revision B section of the interface specification gives it.
+* Timing: 108 cells are added, none moved, and the clock tree is that of
+  revision A with five more sinks on three of its ``l2_clk`` leaves. The port
+  budgets and clock arrivals at the port registers are unchanged, so the
+  timing models of the two revisions differ only inside the store queue. Use
+  each revision's own Liberty and SPEF.
+* Test: one ``l2_clk`` chain is five flops longer (819 instead of 814), so its
+  patterns must be generated again for revision B. The chain files are
+  ``build/place/elder_l2if.scan_chains`` and ``build/eco/elder_l2if.scan_chains``.

@@ -86,3 +86,22 @@ Return thread
 The beat scheduler records the tag of a selected beat and looks up its thread in the owed
 record in the next cycle, when the core port register is loaded. A live tag cannot change
 its thread in between, so ``core_ret_thread`` is unchanged.
+
+Revision B: the age count
+-------------------------
+
+The specification restarts the age count at the end of a store-queue grant.
+The RTL restarts it one cycle later, from the arbiter's send flag, which holds
+that grant, and in that cycle masks aged and loads the count with 1 when the
+unsent count is not zero. The count of every later cycle, and aged in every
+cycle, are those of the specification. The counter then reads only registers,
+so the functional ECO copies none of the grant logic into the routed database.
+
+Revision B: the gather term
+---------------------------
+
+The specification adds the aged term to each entry's gather condition. The RTL
+keeps revision A's condition as the named net ``gather_select`` and forms the
+gated term beside it (``gather_open``), which feeds the merge. The function is
+the same. Revision A keeps ``gather_select`` through synthesis and repair, so
+that the ECO has a net of that name to attach its gate to.

@@ -131,8 +131,10 @@ runs on 4 threads. Together they take about 10 s of simulator time, within the
      - 3,439
    * - ``barriers``
      - every barrier code: message passing, waiting for older loads, holding
-       younger loads, acknowledge in the compare cycle of a load
-     - DR-8
+       younger loads, acknowledge in the compare cycle of a load, a HWSYNC
+       and a stcx of one thread back to back in both orders (the testbench's
+       L2 decodes the header beat alone, with ``l2_req_hwsync``)
+     - DR-8, RV-1
      - 4, 5, 20
      - 3,768
    * - ``limits``
@@ -157,6 +159,49 @@ runs on 4 threads. Together they take about 10 s of simulator time, within the
 
 DR-9 and DR-10 concern the clock tree and the routed slack, and are covered by
 the routed runs' records, not by the testbench.
+
+Revision B
+~~~~~~~~~~
+
+``make eco-test`` builds the testbench from the revision B copy under
+``build/eco/src`` and runs revision A's 12 runs and four more. Revision B's
+sign-off configuration runs the four as an extra bench beside the twelve.
+Each of the four checks the L2 request port directly (entry contents and the
+cycle of each send) as well as comparing with the model, and each fails on the
+revision A RTL, with the revision B model and with the revision A model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - run
+     - covers
+     - review findings
+   * - ``aging``
+     - 150 stores to one granule, eight entries sent while the stream runs at
+       one every 18 cycles, with their contents and port cycles; two
+       interleaved streams; 60 bursts of mixed traffic that age entries
+     - RB-1, RB-4
+   * - ``aging_boundary``
+     - streams of 15, 16, 17 and 18 merging cycles; a store in the 16th
+       counted cycle, in the first aged cycle and in the one after; entries
+       held by a load or a sync while they age
+     -
+   * - ``aging_reset``
+     - an L2 reset in mid-count; a core reset in mid-count (a store in the
+       16th counted cycle after it gathers, one in the next allocates); an
+       entry aged before a core reset gathers again and ages again; L2
+       resets under traffic that ages entries
+     - RB-2
+   * - ``aging_config``
+     - a thread with gathering disabled (one entry per store), a stream of
+       another thread behind it, and disable and enable packets during a
+       stream
+     - RB-6
+
+Revision A's twelve runs never make an entry age: the revision B RTL passes
+them with the revision A model as well. Only the four runs above cover the
+rule.
 
 Throughput
 ----------
@@ -234,8 +279,9 @@ Each bench has a selftest that gives it a bad input and must see it fail.
        length is measured at its ``scan_out``.
      - two neighbouring stages of chain 5 swapped (found only by the stage
        check), and one stage bypassed (length 813 at ``scan_out``)
-     - pass, 13,327 stages: 965 twice on ``core_clk``, 814 thirteen times and
-       815 once on ``l2_clk``
+     - pass, 13,328 stages on revision A: 965 twice on ``core_clk``, 814
+       twelve times and 815 twice on ``l2_clk``; 13,333 on revision B, whose
+       chain 12 is 819 long
    * - four-state (``make xprop-sim``)
      - the RTL from an unknown state, both resets released together, 600
        cycles of loads, stores and syncs. No ``valid`` or ``core_req_ready``,
@@ -274,3 +320,8 @@ Not verified
   of an older load (case 11), and that a back-invalidate can reach the core
   before the beats of its line (case 12). What the core then does with the
   line is not checked.
+* Revision B under a core reset with random traffic. The testbench cannot
+  tell which requests a core reset drops from the FIFO, so the core-reset
+  cases of the age count are directed only, and no run combines an aged entry
+  closed by a load, a stcx, a sync or a packet with a later core reset
+  (RB-7).
