@@ -25,7 +25,7 @@ $(SYNTH_STAMP): synth-inputs
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) sdc=$(SYNTH_SDC) top=$(SYNTH_TOP) \
 	    $(addprefix param=,$(SYNTH_PARAMS)) $(addprefix include=,$(SYNTH_INCLUDES)) \
 	    $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
