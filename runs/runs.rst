@@ -9,8 +9,8 @@ figures are given in the run's record. Overflow counts gcell edges over the
 adjusted capacity, DRC the router's markers. Utilization is cells, taps and
 macros over the core. Placed cells leave out taps, fill and the SRAMs.
 
-Runs 02 to 13 used the RTL of ``fc3bdd0``, and runs 14 and 15 the frozen
-RTL of ``bbed88d``. Runs 02 to 09 ran on the
+Runs 02 to 13 used the RTL of ``fc3bdd0``, runs 14 and 15 the frozen
+RTL of ``bbed88d``, and runs 16 to 19 the RTL frozen again at ``f1b6c09``. Runs 02 to 09 ran on the
 flow of ``34324e1`` with earlier states of the clock-tree, routing, GDS and
 view stages, runs 10 and 11 on the flow of ``418b3da``, and runs 14 and 15 on
 the outline and power grid of ``7cc504a`` (run 14 without the rectangles over
@@ -140,9 +140,41 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 50.9%
      - 50,061
      - ``bbed88d``
+   * - :doc:`16 <16_hwsync_rebuild>`
+     - detailed route
+     - 57.4
+     - 0
+     - 2.6
+     - 0
+     - 22, then 0
+     - 51.0%
+     - 50,994
+     - ``f1b6c09``
+   * - :doc:`18 <18_eco_trials>`
+     - ECO, detailed route
+     - 45.6
+     - 0
+     - 2.6
+     - 0
+     - 0
+     - 51.0%
+     - 51,094
+     - stand-in
+   * - :doc:`19 <19_eco_revision_b>`
+     - ECO, detailed route
+     - 47.5
+     - 0
+     - 2.6
+     - 0
+     - 0
+     - 51.0%
+     - 51,097
+     - ``f1b6c09`` with ``eco/``
 
 Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
-of run 10's, so they have no row of their own. Run 15's record holds its
+of run 10's, so they have no row of their own. Run 17 is the sign-off of run
+16's layout. Runs 18 and 19 start from run 16's routed database, and their
+flow figures are those of the ECO stage. Run 15's record holds its
 sign-off runs. Run 13 rebuilt run 10's layout
 from a clean checkout of ``b4ec8bb`` and got the same routed DEF. Run 05 ended with hold unmet
 because its global route was redone after the repair without a second one,
