@@ -98,7 +98,7 @@ Worst paths
      - the gather loop as it reaches the drain: the granule compare (XNOR
        and three AND levels), the new gate ``eco_73``, the merge, the drain
        candidate and the grant to the attribute SRAM's read enable, whose
-       clock comes 103 ps ahead of the launching flop's
+       clock comes 156 ps ahead of the launching flop's
    * - capture and shift, setup SS
      - +5,778 ps
      - ``core_rst_n`` to ``u_owed_record.live_q[31]``
