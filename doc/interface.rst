@@ -717,8 +717,9 @@ Revision B
 
 Revision B adds one rule to the store queue, so that a stream of gathering
 stores cannot hold the drain. An entry that has waited at the drain pointer for
-16 cycles takes no more gathers, and it then leaves at the next free slot. The ports are those of revision A, and every other rule in this
-document holds as written.
+16 cycles takes no more gathers, and it then leaves at the next free slot. The
+ports are those of revision A, and every other rule in this document holds as
+written.
 
 **Age count.** The store queue keeps one age count, from 0 to 16, for the entry
 at the drain pointer. It is updated at the end of every cycle *n* by the first
@@ -755,8 +756,8 @@ entries. Stcx and sync entries count as well, although they are never open.
 
 * it does not gather. A gatherable store of its thread and granule that is
   compared in that cycle allocates the tail entry as under Entering store or
-  stcx, and, as a store that does not gather, closes every other open entry of
-  its granule, the aged entry included.
+  stcx, and, as a store that does not gather, closes the open entries of its
+  granule, the aged entry included.
 
 The rule is one term of the gather condition and does not close the entry by
 itself. A store compared in a later aged cycle finds the entry still aged, so

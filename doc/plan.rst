@@ -682,10 +682,10 @@ it drains at the next free slot. A 5-bit counter counts the cycles in which
 the entry at the drain pointer waits, restarts when the pointer moves and
 stops at 16. Its top bit is the aged signal. Each entry's gather condition
 is ANDed with NOT (its one-hot drain bit AND aged), and no other entry state
-changes. Either reset also restarts the counter. The store queue survives a core reset, so the counter
-takes the core reset from its L2-side synchronizer, which is one more sink on
-an existing net. The rule is given cycle by cycle in the Elder-L2IF interface
-specification, Revision B.
+changes. Either reset also restarts the counter. The store queue survives a
+core reset, so the counter takes the core reset one flop after its L2-side
+synchronizer, from the reset controller's existing late flop. The rule is
+given cycle by cycle in the Elder-L2IF interface specification, Revision B.
 
 .. list-table::
    :header-rows: 1
@@ -727,8 +727,7 @@ of the cycle before. In that cycle aged is masked, and the next count is 1 when
 the entry now at the drain pointer is valid and unsent (the unsent count is not
 zero), else 0. That gives the count of rule 1 of the specification, and the
 counter's next state reads only registers, so the ECO copies no part of the
-grant logic. The core reset reaches the count through the reset controller's
-existing late flop.
+grant logic.
 
 The ECO attaches to revision A by name. Each entry's gather term is a kept net
 (``gather_select``), which the flow holds do-not-touch through repair, and the
@@ -739,7 +738,8 @@ Revision A prepares for the ECO:
 
 * the drain pointer is kept one-hot (it also selects the drain candidate), so
   the new term is local to each entry;
-* every gather path keeps at least 60 ps of routed slack at SS;
+* every gather path, and every path through a ``gather_select`` net, keeps at
+  least 60 ps of routed slack at SS;
 * leaf buffers in the store-queue region keep room for more sinks, and free
   sites are spread over that region rather than gathered in one place.
 
