@@ -309,8 +309,8 @@ follows.
   store stream to one granule sends one entry every 18 cycles instead of
   holding the drain. Every other request, answer and status is the same, as the
   Revision B section of the interface specification gives it.
-* Timing: 108 cells are added, none moved, and the clock tree is that of
-  revision A with five more sinks on three of its ``l2_clk`` leaves. The port
+* Timing: 103 cells are added, none moved, and the clock tree is that of
+  revision A with five more sinks on four of its ``l2_clk`` leaves. The port
   budgets and clock arrivals at the port registers are unchanged, so the
   timing models of the two revisions differ only inside the store queue. Use
   each revision's own Liberty and SPEF.
