@@ -243,21 +243,33 @@ every 100 cycles of the return window.
 Mutants and coverage
 --------------------
 
-These are the figures of the sign-off coverage and mutant checks on the RTL
-of ``bbed88d`` (RTL freeze).
+These are the figures of the sign-off coverage and mutant checks of the
+release run (run 20), on the RTL of ``f1b6c09`` and, for revision B, that RTL
+with the patches of ``eco/``.
 
-* Mutants: 29 of 30 caught over all modules, 20 of 20 in control logic.
-* Lines 100% (477 of 477), branches 100% (184 of 184), after the exclusion of
-  the find-first tree's branch past the end of the vector. Every instance of
-  that tree is 8, 64 or 128 wide, so no input reaches it. The reset
-  synchronizer's test-mode bypass is plain logic since ``bbed88d`` and has no
-  branch. No functional run sets ``test_mode``, so the scan-shift bench,
-  on the routed netlist, is the only run with it set.
+* Revision A: mutants 29 of 30 caught over all modules and 20 of 20 in control
+  logic; lines 100% (481 of 481) and branches 100% (184 of 184) by the 12
+  runs.
+* Revision B: mutants 29 of 30 and 20 of 20; lines 100% (488 of 488) and
+  branches 100% (188 of 188) by the 16 runs, and by the 12 runs of the
+  design's own bench alone as well.
+* Both exclude the find-first tree's branch past the end of the vector. Every
+  instance of that tree is 8, 64 or 128 wide, so no input reaches it. The
+  reset synchronizer's test-mode bypass is plain logic and has no branch. No
+  functional run sets ``test_mode``, so the scan-shift bench, on the routed
+  netlist, is the only run with it set.
 
-Mutant 13 survives. It inverts the read clock of store-data SRAM 0, so the
-read comes half a cycle early. The early read returns the same data, because
-no grant or write of that row can occur in the cycle after a store grant. We
-list it as a known weakness of the testbench and do not exclude it.
+Mutant 13 survives on both revisions. It inverts the read clock of store-data
+SRAM 0, so the read comes half a cycle early. The early read returns the same
+data, because no grant or write of that row can occur in the cycle after a
+store grant. We list it as a known weakness of the testbench and do not
+exclude it.
+
+In run 17, mutant 97 of the control draw (entry 22's full term stuck at 1)
+survived: every merge closed that entry, and the directed run's walk over all
+entries used pairs of stores, which never need an entry open after its merge.
+The walk now gathers three stores into every entry, and the release run
+catches it.
 
 Our own benches
 ---------------

@@ -170,11 +170,23 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.0%
      - 51,097
      - ``f1b6c09`` with ``eco/``
+   * - :doc:`20 <20_release>`
+     - both revisions, sign-off
+     - 57.4, 47.5
+     - 0
+     - 2.6
+     - 0
+     - 0
+     - 51.0%
+     - 50,994, 51,097
+     - ``f1b6c09``, with ``eco/``
 
 Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
 of run 10's, so they have no row of their own. Run 17 is the sign-off of run
 16's layout. Runs 18 and 19 start from run 16's routed database, and their
-flow figures are those of the ECO stage. Run 15's record holds its
+flow figures are those of the ECO stage. Run 20 rebuilt runs 16 and 19 from a
+clean checkout of ``502963d`` and signed off both; its row gives revision A's
+figure, then revision B's. Run 15's record holds its
 sign-off runs. Run 13 rebuilt run 10's layout
 from a clean checkout of ``b4ec8bb`` and got the same routed DEF. Run 05 ended with hold unmet
 because its global route was redone after the repair without a second one,
