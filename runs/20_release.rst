@@ -29,6 +29,17 @@ Sign-off
     SIGNOFF PASS elder_l2if: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS elder_l2if_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+From the reports of both runs (the IR lines are the same for both)::
+
+    slack setup/func/SS   0.066288 ns, u_return_path.u_line_high.u_macro/rdata_out[57] to u_return_path.core_ret_ue$_SDFF_PP0_/D
+    slack setup/func/SS   0.0659 ns, u_store_queue.g_entry[35].entry_granule_q[23]$_DFF_P_/QN to u_store_queue.u_attributes.u_macro/ren_in
+    slack hold/func/FF    0.00502 ns, u_request_stage.g_copy[2].granule_q[3]$_DFF_P_/QN to u_store_queue.g_entry[46].entry_granule_q[2]$_DFF_P_/SI
+    ir drop/VDD           1.9387 % (at most 3), 13.6 mV at u_store_queue.g_data[1].u_data.u_macro (77.976, 89.856)
+    ir drop/VSS           1.8364 % (at most 3), 12.9 mV at u_store_queue.g_data[0].u_data.u_macro (49.176, 89.856)
+    power total           75.21 mW (A), 75.23 mW (B) on the run test=workload, mode func, corner TT
+    frozen clock_tree     0 changes (frozen.except allows the 5 new flops)
+    goals eco_instances   103 (at most 400)
+
 Without ``--record``, both runs compared their figures with
 ``runs/signoff.csv`` (runs 17 and 19), and every figure matched. The timing,
 IR, power and frozen figures are those of runs 17 and 19, and their records
