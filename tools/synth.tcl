@@ -2,11 +2,12 @@ set top elder_l2if
 set out build/synth
 set threads 8
 set sdc constraints/elder_l2if.sdc
+set margin 60
 set parameters {}
 set includes {}
 set sources {}
 foreach word $argv {
-    if {![regexp {^(top|out|threads|sdc|param|include)=(.+)$} $word -> key value]} {
+    if {![regexp {^(top|out|threads|sdc|margin|param|include)=(.+)$} $word -> key value]} {
         lappend sources $word
     } elseif {$key eq "param"} {
         lappend parameters -parameter $value
@@ -58,12 +59,15 @@ set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $sdc
 
 # The functional ECO adds one gate (about 42 ps at SS) to every store-queue entry's gather term once the clock
-# tree is frozen, so paths into the store queue are built with 60 ps to spare.
+# tree is frozen, so paths into the store queue are built with 60 ps to spare. A build with no ECO after it
+# passes margin=0.
 set store_queue [get_cells u_store_queue.*]
 if {![llength $store_queue]} {
     error "synth.tcl: no store-queue registers found"
 }
-set_path_margin 60 -to $store_queue
+if {$margin > 0} {
+    set_path_margin $margin -to $store_queue
+}
 
 # Synchronizer stages and clock gates stay as written: no logic is folded into a synchronizer, and a clock gate
 # whose enable is constant is still the gate that the scan enable opens.
