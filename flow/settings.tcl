@@ -130,3 +130,9 @@ set reset_sync_names {*reset_sync* *.stage1_q* *.stage2_q*}
 set scan_no_tail {*sync*meta* *.meta_q*}
 set scan_chains {core_clk 2 l2_clk 14}
 set scan_band 2.0
+
+# BUILD VARIANT
+# A build other than revision A names a file of its own settings, read last.
+if {[info exists ::env(FLOW_OVERLAY)] && $::env(FLOW_OVERLAY) ne ""} {
+  source $::env(FLOW_OVERLAY)
+}
