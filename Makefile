@@ -23,6 +23,7 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/grade.mk
 -include scripts/checks.mk
 -include tests/tests.mk
 
