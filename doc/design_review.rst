@@ -290,6 +290,67 @@ reset worked out as written. These were found and fixed.
      - the close rules of revision A and their tests; no revision B run
        combines a load closure with a core reset
 
+Review of the 1000 MHz grade
+----------------------------
+
+The grade's budgets were recomputed at 1000 ps in one reading, apart from
+their writing, from the requirements, the plan and the released run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1 revision B's worst path ends at an SRAM pin
+     - Run 19's worst setup path runs from an entry's granule flop through the
+       compare, the revision B gate, the merge and the drain grant to the
+       attribute SRAM's ``ren_in``, whose clock is 156 ps ahead of the
+       launching flop. Its +65.9 ps at 1111 ps becomes -45 ps at 1000 ps. The
+       plan quoted only revision A's worst path and proposed more SRAM clock
+       advance, which makes this path worse.
+     - high
+     - The SRAM inputs are a path family of their own in the plan's budgets.
+       The store SRAMs' advance is held to what their hold needs, and the
+       loop-slack check takes SRAM input pins as endpoints.
+     - the grade's trial placement record (worst path of each family), the
+       loop-slack check on the routed grade with SRAM input pins as
+       endpoints
+   * - GR-2 a 1000 ps crossing bound leaves no margin at 1000 ps
+     - The read pointer changes every 1000 ps. One Gray bit on a 1000 ps path
+       and the next value's bit on a 20 ps path, with 33 ps of jitter, arrive
+       13 ps apart in the wrong order. ``core_clk`` can then sample a pointer
+       two reads ahead and take two unread entries as free. The write pointer
+       of the released revisions has the same zero margin with a 1.0 GHz core
+       clock.
+     - high
+     - The grade bounds both Gray pointers and the FIFO storage paths at
+       800 ps. Revisions A and B keep their 1000 ps bound, and their routed
+       worst delay on these paths is stated beside it.
+     - the grade's sign-off timing of the crossing paths, the crossing report
+       of revisions A and B quoted in the grade's run record
+   * - GR-3 the limits did not hold the slot
+     - The released limits bound only the die area. A 209.0 by 105.5 um die
+       (22,050 um2) with a reordered L2 bus would pass them and not fit the
+       slot.
+     - medium
+     - The grade's locked limits bound the die width and height to 210.06 by
+       105.03 um. Its sign-off configuration has a frozen table against
+       revision A's final DEF that keeps ports, pins, pin order and outline.
+     - the die width and height goals and the frozen check of the grade's
+       sign-off run
+   * - GR-4 the grade's L2 port budget left out the port terms
+     - 1000 - 550 - 33 = 417 ps leaves out clock-to-output or setup and the
+       30 ps port-register skew of the plan's port table, which leave 327 ps
+       out and 362 ps in.
+     - low
+     - The plan states 327 and 362 ps. A registered port needs 30 to 60 ps of
+       that, so nothing fails.
+     - the port paths in the grade's sign-off timing
+
 Decisions of the specification
 ------------------------------
 

@@ -745,3 +745,234 @@ Revision A prepares for the ECO:
 
 The RTL change is a patch applied to a copy of the frozen source, and revision
 B has its own sign-off configuration with the same limits.
+
+The 1000 MHz grade
+------------------
+
+The 1000 MHz grade runs ``l2_clk``, which the block shares with the mesh stop,
+at 1000 ps, the DDR5-8000 memory rate over eight. It is revision B's RTL
+implemented again from synthesis, not an ECO, and it takes the same slot of
+the top level as the released block. The level keeps the name ``elder_l2if``,
+with the clocks, modes and port prefixes of revision A. Revisions A and B stay
+as released in release 1.0.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the ``l2_clk`` period in ``func`` changes, from 1111 ps to 1000 ps. Every
+other target holds as written for revision B:
+
+* setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 33 ps and 30 ps of
+  setup uncertainty and 8 ps of hold uncertainty
+* ``core_clk`` at 1000 ps, and scan shift at 100 MHz in 16 chains
+* the die of 210.06 by 105.03 um, the ports, pins and pin order, and the 8
+  SRAMs
+* the M7 reservation, SLVT at most 28% of instances, and 3% static IR drop per
+  rail with each SRAM taken at 3 mW
+* the cycle counts (FIFO read to the L2 request port at most 6, a critical
+  beat at most 4) and the throughput per cycle
+
+The clock tree and placement are built again. No ECO follows the grade, so
+the 60 ps loop reserve of revision A is dropped and the flow holds no net for
+an ECO. The grade needs positive slack at every corner and in every mode,
+nothing more. Its locked limits are those of revision B with ``l2_clk`` at
+1000 ps, and add goals on the die width and height. Its sign-off
+configuration has a frozen table against revision A's final DEF that keeps
+ports, pins, pin order and outline only, because the clock tree and placement
+are rebuilt.
+
+RTL may be restructured only where every port stays cycle-identical to
+revision B's reference model. Each such change is a patch applied to a copy of
+revision B's sources under ``build/grade/src``, so that the released sources do
+not move, and is listed in RTL restructuring, The 1000 MHz grade.
+
+Budgets at 1000 ps
+~~~~~~~~~~~~~~~~~~
+
+A register-to-register path on ``l2_clk`` has 1000 - 33 = 967 ps. After
+clock-to-output, setup and the 5% derate, about 840 ps is left for cells and
+wire, some 22 gate levels at SS against 25 at 900 MHz. The outside port
+budgets stay at 400 and 550 ps, since they are delays outside the block (the
+abutting load-store unit, the wire to the mesh stop across the core). With the
+terms of Ports above, the ports keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - left inside at 1000 ps
+   * - ``core_req_*`` in, ``core_req_ready`` out
+     - ``core_clk``
+     - 515 ps and 480 ps, as released
+   * - ``core_ret_*`` out
+     - ``l2_clk``
+     - 1000 - 400 - 33 - 60 - 30 = 477 ps
+   * - ``core_ret_stall`` in
+     - ``l2_clk``
+     - 1000 - 400 - 33 - 25 - 30 = 512 ps
+   * - ``l2_req_*`` out
+     - ``l2_clk``
+     - 1000 - 550 - 33 - 60 - 30 = 327 ps
+   * - ``l2_ret_*``, ``l2_stat_*`` in
+     - ``l2_clk``
+     - 1000 - 550 - 33 - 25 - 30 = 362 ps
+
+The table below takes the worst path of each family from the released
+layouts. Slacks are setup at SS in ``func``. They come from the sign-off
+reports of run 20, which rebuilt runs 16 and 19 byte for byte and gave the
+timing of runs 17 (revision A) and 19 (revision B). The loop figures are the
+project's loop-slack check in the records of runs 17 and 19. With the released
+clock tree every ``l2_clk`` figure is 111 ps lower at 1000 ps, and every
+crossing figure is 200 ps lower under the grade's 800 ps bound. Figures for
+paths that touch an SRAM rest on its typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - family, released worst path
+     - released, A / B
+     - at 1000 ps, A / B
+     - how the grade closes it
+   * - gather loop, entry flops through the compare and the decision to the
+       entry state (loop-slack check, runs 17 and 19)
+     - +109.1 / +68.0 ps
+     - -1.9 / -43.0 ps
+     - revision B's term synthesized into the loop, LVT and SLVT cells on the
+       loop cone
+   * - paths through the gather term to any endpoint, worst at
+       ``u_arbiter.store_credit_q[4]`` in A (loop-slack check, runs 17 and 19)
+     - +96.3 / +47.5 ps
+     - -14.7 / -63.5 ps
+     - as the loop
+   * - store SRAM read enable, through the compare, the merge and the drain
+       grant to ``u_attributes`` ``ren_in``, with the SRAM clock 156 ps ahead
+       of the launching flop in B (A run 20, B run 19)
+     - +100.1 / +65.9 ps
+     - -10.9 / -45.1 ps
+     - the store SRAMs' clock advance held to what their hold needs, LVT and
+       SLVT cells on the loop cone, SRAM input pins as endpoints of the
+       loop-slack check
+   * - return SRAM read address and enable, from the beat scheduler's
+       selection flops to ``u_line_check`` ``raddr_in`` (run 20)
+     - +83.4 / +82.8 ps
+     - -27.6 / -28.2 ps
+     - LVT and SLVT cells on the selection cone, and no more return SRAM
+       advance than this path allows
+   * - SRAM writes, store ``wmask_in`` from ``write_be_q`` and return
+       ``wdata_in`` from the L2 return register (run 20)
+     - +289.8 and +613.9 ps, both
+     - +178.8 and +502.9 ps
+     - nothing
+   * - SEC-DED, return SRAM read, syndrome and flags into ``core_ret_ue``
+       (``core_ret_ce`` +102.4 ps, ``core_ret_data`` +220.6 ps) (runs 17 and
+       19)
+     - +66.3 ps, both
+     - -44.7 ps
+     - LVT and SLVT cells on the SEC-DED cone, more return SRAM advance
+   * - drain to the L2 request registers: no store SRAM path is the worst
+       into any of them, and their worst, from the L2 reset synchronizer,
+       bounds it (run 20)
+     - at least +181.3 / +171.8 ps
+     - at least +70.3 / +60.8 ps
+     - nothing, and it pays for the store SRAMs' smaller advance
+   * - L2 ports, ``l2_req_data[44]`` out and ``l2_ret_data[4]`` in (run 20)
+     - +182.7 / +182.9 ps out, +304.5 / +304.4 ps in
+     - +71.7 / +71.9 ps out, +193.5 / +193.4 ps in
+     - nothing
+   * - core ports on ``l2_clk``, ``core_ret_tag[1]`` out and
+       ``core_ret_stall`` in (run 20)
+     - +251.2 / +251.4 ps out, +327.5 / +327.3 ps in
+     - +140.2 / +140.4 ps out, +216.5 / +216.3 ps in
+     - nothing (the ``core_clk`` ports keep +193.9 and +307.7 ps)
+   * - FIFO storage into ``l2_clk``, ``g_entry[5].word_q[206]`` to
+       ``u_owed_record.live_q[31]``, 758 ps routed (run 20)
+     - +212.3 ps, both, against 1000 ps
+     - +12.3 ps against 800 ps
+     - 800 ps bound, worst path reported from the trial placement
+   * - Gray pointers into their synchronizers, write and read (run 20)
+     - +801.2 and +728.4 ps, both, against 1000 ps
+     - +601.2 and +528.4 ps against 800 ps
+     - 800 ps bound
+
+Three families fail at 1000 ps with the released layouts: the gather loop and
+the paths through the gather term, the SRAM inputs that hang on the loop or on
+the beat scheduler, and the SEC-DED flags. The rest pass, the FIFO storage
+path by the smallest margin.
+
+Gather loop
+~~~~~~~~~~~
+
+Revision B's ECO put its gate after the kept ``gather_select`` net, with the
+64-load aged net beside it, and run 19 measured 41 ps lost on the gather paths
+and 49 ps on the paths through the term. The grade's copy of the RTL drops the
+keep on ``gather_select`` and ``gather_open``, which exist only as the ECO's
+hooks, so synthesis can fold the term into the compare's AND tree. The term's
+inputs (aged and the entry's drain bit) are a gate or two from flops, so we
+expect the grade to start near revision A's figures (-1.9 and -14.7 ps) rather
+than revision B's.
+
+The rest comes from faster cells. The released layouts are 2.4% and 2.5% SLVT
+(1,247 of 50,994 and 1,271 of 51,097 placed cells, run 20). The loop and
+SEC-DED cones are about 11,000 cells, and synthesis and repair may use LVT and
+SLVT cells on them. At about 51,000 placed cells, 28% allows 14,280 SLVT
+cells, so the limit holds even if every cell of both cones were SLVT.
+
+The loop-slack check takes SRAM input pins as endpoints in the grade, so that
+the read enable path is measured with the loop. It holds no reserve and fails
+below zero.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The released tree clocks every SRAM at least 71.8 ps ahead of the register
+mean at FF (run 20). For the store SRAMs
+that is more than their hold needs, and it takes time from the read enable
+path, which ends at an SRAM clocked early. On revision B's worst path the
+attribute SRAM's clock was 127 ps ahead of the register mean at SS (run 20).
+The grade holds the store SRAMs to the 45 ps at FF that Clocking asks for,
+about 85 ps at SS, which gives some 40 ps back to the read enable. With the
+released advance, hold at FF into the SRAMs was +57.4 ps at worst (run 20, the
+attribute SRAM's write data), and the SRAM check goes on listing hold at FF on
+every SRAM input pin. The drain path out of the store SRAMs loses the same
+40 ps from at least +60.8 ps. The read address already comes from
+``drain_index_q`` (+516.4 ps at 1000 ps), so only the read enable, which is
+formed from the drain grant, rides on the loop.
+
+The return SRAMs work the other way round. More advance helps the SEC-DED
+path out of them ps for ps, and costs the read address and enable from the
+beat scheduler the same amount. At 1000 ps the two stand at -44.7 and
+-27.6 ps in revision A, so the advance only decides where the shortfall falls,
+and about 72 ps must come from faster cells on the two cones together. The
+return SRAMs get more advance only as far as their read address keeps positive
+slack, and the beat scheduler's selection cone gets LVT and SLVT cells as well
+as the SEC-DED cone. Their writes, at +502.9 ps, do not limit it.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+The released constraints bound the crossings at 1000 ps, one core period (see
+Clock crossing). With both clocks at 1000 ps, a bound equal to the source
+period leaves no room for the 33 ps of uncertainty, and two bits of successive
+Gray values can arrive in the wrong order. The grade bounds both Gray pointers
+and the FIFO storage paths at 800 ps. The released paths would meet it, the
+storage path by only +12.3 ps, so its worst path is reported from the grade's
+trial placement on. Revisions A and B keep their released 1000 ps bound, and
+the grade's run record quotes their routed worst delay on these paths beside
+it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock, by about 11% in its dynamic part. Of run 17's
+75.2 mW at TT, 1.1 mW is leakage and 24 mW is the 3 mW per SRAM that
+sign-off adds at a fixed value, so we expect about 81 mW, plus the leakage of
+the added LVT and SLVT cells.
+
+Static IR drop follows the current. Run 17 measured 1.94% on VDD, at a store
+SRAM, and 1.84% on VSS. The SRAM current rises by about 7%, since its 5 mW of
+Liberty clock-pin power scales with the clock and the 3 mW does not, and the
+logic current by 11%. We therefore expect about 2.1 to 2.2% on VDD, within the
+3%. That is still below the 2.40% from which the integration notes set the top
+level's share, so the share stands.

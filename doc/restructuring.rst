@@ -105,3 +105,25 @@ keeps revision A's condition as the named net ``gather_select`` and forms the
 gated term beside it (``gather_open``), which feeds the merge. The function is
 the same. Revision A keeps ``gather_select`` through synthesis and repair, so
 that the ECO has a net of that name to attach its gate to.
+
+The 1000 MHz grade
+------------------
+
+The grade's RTL is revision B's, with the patches of ``grade/`` applied to a copy
+under ``build/grade/src``. Revision A's source and the patches of ``eco/`` do not
+change. Each patch of the grade is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - change
+     - reason
+     - why the ports are unchanged
+   * - The keep attribute is removed from ``u_store_queue.gather_select`` and
+       ``gather_open``.
+     - The nets were kept only as the ECO's hooks. While they are kept,
+       synthesis must build the revision B term after the compare, as the ECO
+       did, instead of folding it into the loop.
+     - Only a synthesis attribute changes, so the logic and every port are
+       cycle-identical to revision B.
