@@ -14,5 +14,8 @@ test-poppy:
 	$(call tb_summary,$(POPPY_BUILD),-e '^poppy:')
 
 # PROJECT BENCHES
-# $(1) file list, $(2) top module, $(3) plusargs. Four states, every register from X.
+# $(1) file list, $(2) top module, $(3) plusargs and parameter overrides. Four states, every register from X.
 sim_bench = poppy sim -f $(1) --top $(2) --seed 1 $(3)
+
+# $(1) parameter of the top module, $(2) its value: an override for the third argument of sim_bench.
+sim_param = -G$(1)=$(2)
