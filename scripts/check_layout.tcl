@@ -51,3 +51,24 @@ proc read_check_parasitics {block spef} {
   estimate_parasitics -placement
   return "placement estimate"
 }
+
+# The tie cell behind a pin, straight or through the buffers that repair
+# puts on a tie net, else "".
+proc constant_driver {pin} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[string match TIE* $master]} {
+      return $master
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return ""
+}

@@ -109,21 +109,157 @@ foreach kind $kinds {
 
 # PATHS THROUGH THE GATHER TERM
 # The gather term also reaches the drain candidate, the grant and the
-# pointers beyond it, which the revision B gate lengthens as much.
-set term_nets [get_nets u_store_queue.gather_select*]
-if {[llength $term_nets] != $entry_count} {
-  fail "[llength $term_nets] gather_select nets for $entry_count entries"
+# pointers beyond it, which the revision B gate lengthens as much. A netlist
+# that keeps the gather_select nets is timed through them. One that keeps
+# none (a build with no ECO after it) is timed from the registers of the
+# revision B gate instead: the drain entry's age count, the one-hot drain
+# pointer and the arbiter's send flag behind drain_moved.
+# LOOP_TERM=nets or registers takes one way whatever the netlist keeps.
+set term_way [expr {[info exists ::env(LOOP_TERM)] && $::env(LOOP_TERM) ne "" ? $::env(LOOP_TERM) : "auto"}]
+if {$term_way ni {auto nets registers}} {
+  fail "LOOP_TERM is $term_way, not nets or registers"
 }
-set through [find_timing_paths -through $term_nets -path_delay max -group_path_count 1 -sort_by_slack]
+set term_nets [get_nets -quiet u_store_queue.gather_select*]
+if {$term_way eq "auto"} {
+  set term_way [expr {[llength $term_nets] > 0 ? "nets" : "registers"}]
+}
+if {$term_way eq "nets"} {
+  if {[llength $term_nets] != $entry_count} {
+    fail "[llength $term_nets] gather_select nets for $entry_count entries"
+  }
+  set through_args [list -through $term_nets]
+  set through_words "through the gather term"
+  set term_source "the kept nets u_store_queue.gather_select, [llength $term_nets] nets"
+} else {
+  set term_regs {}
+  foreach cell [concat [get_cells -quiet u_store_queue.*] [get_cells -quiet u_arbiter.*]] {
+    set name [string map {\\ ""} [get_full_name $cell]]
+    if {[regexp {^u_store_queue\.(age_q|drain_q)\[[0-9]+\]} $name -> kind] ||
+        [regexp {^u_arbiter\.(store_send_q)($|[^A-Za-z0-9_\[])} $name -> kind]} {
+      set pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+      if {[llength $pins] != 1} {
+        fail "$name has [llength $pins] clock pins"
+      }
+      dict lappend term_regs $kind {*}$pins
+    }
+  }
+  foreach {kind least} [list age_q 1 drain_q $entry_count store_send_q 1] {
+    set found [expr {[dict exists $term_regs $kind] ? [llength [dict get $term_regs $kind]] : 0}]
+    if {$found < $least} {
+      fail "no gather_select nets, and $found $kind registers of the gather term (at least $least)"
+    }
+    lappend counts "$found $kind"
+  }
+  set through_args [list -from [concat {*}[dict values $term_regs]]]
+  set through_words "from the gather term's registers"
+  set term_source "its registers, [join $counts {, }] ([llength $term_nets] gather_select nets)"
+}
+puts "GATHER term measured by $term_way: $term_source"
+set through [find_timing_paths {*}$through_args -path_delay max -group_path_count 1 -sort_by_slack]
 if {[llength $through] == 0} {
-  fail "no timed path through the gather_select nets"
+  fail "no timed path $through_words"
 }
 set through_slack [get_property [lindex $through 0] slack]
-puts [format "GATHER through the gather term: worst %.1f ps from %s to %s" $through_slack \
-  [get_full_name [get_property [lindex $through 0] startpoint]] [get_full_name [get_property [lindex $through 0] endpoint]]]
-report_checks -through $term_nets -path_delay max -format full_clock_expanded \
+if {$term_way eq "nets"} {
+  puts [format "GATHER through the gather term: worst %.1f ps from %s to %s" $through_slack \
+    [get_full_name [get_property [lindex $through 0] startpoint]] [get_full_name [get_property [lindex $through 0] endpoint]]]
+} else {
+  puts [format "GATHER from the gather term's registers: worst %.1f ps from %s to %s" $through_slack \
+    [get_full_name [get_property [lindex $through 0] startpoint]] [get_full_name [get_property [lindex $through 0] endpoint]]]
+  # Without the nets, a path from the compare through the term cannot be told
+  # from the compare's other paths, so every path from the compare is held to
+  # the same limit.
+  set compare_any [lindex [find_timing_paths -from $starts -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$compare_any eq ""} {
+    fail "no timed path from the compare registers"
+  }
+  set compare_slack [get_property $compare_any slack]
+  puts [format "GATHER from the compare registers to any endpoint: worst %.1f ps from %s to %s" \
+    $compare_slack [get_full_name [get_property $compare_any startpoint]] \
+    [get_full_name [get_property $compare_any endpoint]]]
+  set through_slack [expr {min($through_slack, $compare_slack)}]
+  set through_words "from the gather term's registers and the compare"
+}
+report_checks {*}$through_args -path_delay max -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $work_dir/loop_slack.through.rpt
 
-verdict [expr {$short == 0 && $through_slack >= $reserve_ps}] \
-  [format "%.1f ps worst gather slack at SS (reserve %d ps), %d of %d endpoints below, %d entries; %.1f ps through the gather term to any endpoint; %s, %s" \
-  $slack $reserve_ps $short [llength $end_pins] $entry_count $through_slack $parasitics $clocks]
+# SRAM INPUTS
+# Every signal input of the SRAMs, at or above zero slack. The worst path of
+# revision B runs through the gather term to the attribute SRAM's read
+# enable. An input without a setup check must be a constant.
+set srams [get_cells -filter "ref_name =~ fakeregfile_*"]
+set srams [lmap sram $srams {expr {[get_property $sram ref_name] in $sram_masters ? $sram : [continue]}}]
+if {[llength $srams] != 8} {
+  fail "[llength $srams] SRAMs found, 8 expected"
+}
+set sram_pins {}
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] ""] ni $sram_clock_pins} {
+      lappend sram_pins $pin
+      dict lappend pins_of [get_full_name $sram] $pin
+    }
+  }
+}
+set sram_paths [find_timing_paths -to $sram_pins -path_delay max \
+  -group_path_count [expr {2 * [llength $sram_pins]}] -endpoint_path_count 1 -sort_by_slack]
+if {[llength $sram_paths] == 0} {
+  fail "no setup check on any SRAM input"
+}
+set sram_timed {}
+set sram_short 0
+foreach path $sram_paths {
+  dict set sram_timed [get_full_name [get_property $path endpoint]] 1
+  if {[get_property $path slack] < 0} {
+    incr sram_short
+  }
+}
+set sram_tied 0
+set sram_untimed {}
+foreach pin $sram_pins {
+  if {[dict exists $sram_timed [get_full_name $pin]]} {
+    continue
+  }
+  if {[constant_driver $pin] eq ""} {
+    lappend sram_untimed [get_full_name $pin]
+  } else {
+    incr sram_tied
+  }
+}
+if {[llength $sram_untimed] != 0} {
+  fail [format "%d SRAM inputs driven by logic have no setup check (first %s)" \
+    [llength $sram_untimed] [lindex $sram_untimed 0]]
+}
+dict for {sram pins} $pins_of {
+  set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts [format "SRAM %-38s %4d inputs, worst %.1f ps at %s" $sram [llength $pins] [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+set sram_worst [lindex $sram_paths 0]
+set sram_slack [get_property $sram_worst slack]
+puts [format "SRAM inputs: worst %.1f ps from %s to %s" $sram_slack \
+  [get_full_name [get_property $sram_worst startpoint]] [get_full_name [get_property $sram_worst endpoint]]]
+report_checks -to [get_property $sram_worst endpoint] -path_delay max -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $work_dir/loop_slack.sram.rpt
+
+# VERDICT
+# A failing run names the parts below their limits.
+set below {}
+if {$short > 0} {
+  lappend below "gather endpoints"
+}
+if {$through_slack < $reserve_ps} {
+  lappend below "gather term"
+}
+if {$sram_short > 0} {
+  lappend below "SRAM inputs"
+}
+set figure [format "%.1f ps worst gather slack at SS (reserve %d ps), %d of %d endpoints below, %d entries; %.1f ps %s to any endpoint; %s, %s; %.1f ps worst at SRAM inputs (limit 0 ps), %d of %d timed below, %d untimed all tied" \
+  $slack $reserve_ps $short [llength $end_pins] $entry_count $through_slack $through_words $parasitics $clocks \
+  $sram_slack $sram_short [llength $sram_paths] $sram_tied]
+if {[llength $below] > 0} {
+  append figure "; below: [join $below {, }]"
+}
+verdict [expr {[llength $below] == 0}] $figure

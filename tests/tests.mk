@@ -75,13 +75,17 @@ xprop-sim-selftest:
 	@echo "SELFTEST PASS xprop-sim fails on the RTL without the credit reset"
 
 # FIFO READ TO L2 PORT
+# The clock periods in ns: those of revisions A and B by default, LATENCY_L2_PERIOD=1.0 for the 1000 MHz grade.
 LATENCY_BUILD := build/latency
 LATENCY_LIMIT := 6
+LATENCY_L2_PERIOD ?= 1.111
+LATENCY_CORE_PERIOD ?= 1.0
+LATENCY_PERIODS = $(call sim_param,L2_PERIOD,$(LATENCY_L2_PERIOD)) $(call sim_param,CORE_PERIOD,$(LATENCY_CORE_PERIOD))
 
 latency-sim:
 	@mkdir -p $(LATENCY_BUILD)
 	@printf '%s\n' $(TESTS_RTL) $(TESTS_MACROS) $(TESTS_CELLS) tests/latency/latency_tb.sv > $(LATENCY_BUILD)/files.f
-	@status=0; $(call sim_bench,$(LATENCY_BUILD)/files.f,latency_tb,+limit=$(LATENCY_LIMIT)) > $(LATENCY_BUILD)/latency.log 2>&1 || status=$$?; \
+	@status=0; $(call sim_bench,$(LATENCY_BUILD)/files.f,latency_tb,+limit=$(LATENCY_LIMIT) $(LATENCY_PERIODS)) > $(LATENCY_BUILD)/latency.log 2>&1 || status=$$?; \
 	  grep -e '^LATENCY' -e '^FIGURE' $(LATENCY_BUILD)/latency.log; \
 	  $(call bench_verdict,LATENCY,$(LATENCY_BUILD)/latency.log,$$status) || { echo "LATENCY FAIL ($(LATENCY_BUILD)/latency.log)"; exit 1; }
 
@@ -89,7 +93,7 @@ latency-sim:
 latency-sim-selftest:
 	@mkdir -p $(LATENCY_BUILD)/selftest
 	@printf '%s\n' $(TESTS_RTL) $(TESTS_MACROS) $(TESTS_CELLS) tests/latency/latency_tb.sv > $(LATENCY_BUILD)/selftest/files.f
-	@status=0; $(call sim_bench,$(LATENCY_BUILD)/selftest/files.f,latency_tb,+limit=3) > $(LATENCY_BUILD)/selftest/latency.log 2>&1 || status=$$?; \
+	@status=0; $(call sim_bench,$(LATENCY_BUILD)/selftest/files.f,latency_tb,+limit=3 $(LATENCY_PERIODS)) > $(LATENCY_BUILD)/selftest/latency.log 2>&1 || status=$$?; \
 	  if $(call bench_verdict,LATENCY,$(LATENCY_BUILD)/selftest/latency.log,$$status); then \
 	    echo "SELFTEST FAIL latency-sim passed against a limit of 3"; exit 1; \
 	  fi; \

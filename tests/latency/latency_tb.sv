@@ -2,8 +2,9 @@
 
 module latency_tb;
 
-  localparam real L2_PERIOD   = 1.111;
-  localparam real CORE_PERIOD = 1.0;
+  // Clock periods in ns, set from make (LATENCY_L2_PERIOD, LATENCY_CORE_PERIOD) for another grade.
+  parameter  real L2_PERIOD   = 1.111;
+  parameter  real CORE_PERIOD = 1.0;
   localparam int  ROUNDS      = 3;
 
   localparam logic [5:0] TT_LOAD  = 6'b001000;
@@ -206,9 +207,11 @@ module latency_tb;
 
     $display("FIGURE fifo_to_l2_cycles %0d", worst);
     if (errors == 0 && worst <= limit) begin
-      $display("LATENCY PASS at most %0d cycles, limit %0d", worst, limit);
+      $display("LATENCY PASS at most %0d cycles, limit %0d, l2_clk %0.3f ns, core_clk %0.3f ns", worst, limit,
+               L2_PERIOD, CORE_PERIOD);
     end else begin
-      $display("LATENCY FAIL %0d cycles against a limit of %0d, %0d requests unmeasured", worst, limit, errors);
+      $display("LATENCY FAIL %0d cycles against a limit of %0d, %0d requests unmeasured, l2_clk %0.3f ns, core_clk %0.3f ns",
+               worst, limit, errors, L2_PERIOD, CORE_PERIOD);
       $error("FIFO read to L2 port latency");
     end
     $finish;
