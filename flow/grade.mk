@@ -69,3 +69,15 @@ grade-picture: grade-route
 grade-lec: grade-route
 	@$(MAKE) --no-print-directory lec SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_RTL="$(GRADE_RTL)" \
 	  SYNTH_SDC=$(GRADE_SDC) SYNTH_MARGIN=0 LEC_NETLIST=$(GRADE_ROUTE)/$(DESIGN).v LEC_DIR=$(GRADE_DIR)/lec
+
+# PROJECT CHECKS
+# The released checks on the grade's layout, netlist and RTL. The loop keeps
+# no reserve, and FIFO read to L2 port is counted at the grade's clocks.
+GRADE_CHECK_DB = $(GRADE_ROUTE)/$(DESIGN).final.odb
+GRADE_CHECK_SETTINGS = $(GRADE_SETTINGS) CHECK_DB=$(GRADE_CHECK_DB) CHECK_TREE_DB=$(GRADE_CHECK_DB) \
+  CHECK_DEF=$(GRADE_FINAL_DEF) CHECK_SPEF=$(GRADE_ROUTE)/$(DESIGN).final.spef CHECK_DIR=$(GRADE_DIR)/checks \
+  SCAN_NETLIST=$(GRADE_ROUTE)/$(DESIGN).v SCAN_CHAINS=$(GRADE_DIR)/place/$(DESIGN).scan_chains \
+  SCAN_BUILD=$(GRADE_DIR)/scan TESTS_RTL="$(GRADE_RTL)" XPROP_BUILD=$(GRADE_DIR)/xprop \
+  LATENCY_BUILD=$(GRADE_DIR)/latency LATENCY_L2_PERIOD=1.0 LOOP_RESERVE_PS=0
+grade-checks: grade-route
+	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim $(GRADE_CHECK_SETTINGS)
