@@ -10,7 +10,9 @@
 # make latency-sim FIFO read to L2 port latency
 # make eco       revision B: the functional ECO on the routed revision A
 # make eco-test  testbench runs on the revision B RTL
-# make signoff   both revisions from a clean checkout, then sign-off of both
+# make grade-route the 1000 MHz grade from synthesis to routing
+# make grade-test testbench runs on the grade's RTL
+# make signoff   both revisions and the grade from a clean checkout, then sign-off of all three
 
 .PHONY: all help
 all: place
@@ -27,29 +29,36 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include tests/tests.mk
 
-# SIGN-OFF OF BOTH REVISIONS
-# Revision B is judged by its own configuration and by the same project
-# checks on its layout, its netlist and its RTL.
+# SIGN-OFF OF BOTH REVISIONS AND THE GRADE
+# Revision B and the grade are judged by their own configurations and by the
+# same project checks on their layouts, netlists and RTL.
 ECO_SIGNOFF_CONFIG ?= signoff/elder_l2if_eco.toml
 ECO_SIGNOFF_STATUS = build/signoff_eco.status
+GRADE_SIGNOFF_CONFIG ?= signoff/elder_l2if_1000.toml
+GRADE_SIGNOFF_STATUS = build/signoff_grade.status
 ECO_CHECK_DB = $(ECO_DIR)/$(DESIGN).final.odb
 ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_DB) CHECK_TREE_DB=$(ECO_CHECK_DB) CHECK_DEF=$(ECO_FINAL_DEF) \
   CHECK_SPEF=$(ECO_DIR)/$(DESIGN).final.spef CHECK_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
   SCAN_CHAINS=$(ECO_DIR)/$(DESIGN).scan_chains SCAN_BUILD=$(ECO_DIR)/scan TESTS_RTL="$(ECO_RTL)" \
   XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency LOOP_RESERVE_PS=16
-signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views
-	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
+signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views
+	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS)
 	@mkdir -p build/logs
-	@echo "== sign-off of both revisions, side by side (build/logs/signoff_*.log)"
+	@echo "== sign-off of both revisions and the grade, side by side (build/logs/signoff_*.log)"
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
 	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1 & b=$$!; \
+	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_grade.log 2>&1 & g=$$!; \
 	  wait $$a; echo $$? > $(SIGNOFF_STATUS); wait $$b; echo $$? > $(ECO_SIGNOFF_STATUS); \
-	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log
+	  wait $$g; echo $$? > $(GRADE_SIGNOFF_STATUS); \
+	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_grade.log
 	@echo "== project checks, revision A"
-	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim; echo $$? > build/checks.status
+	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim crossings; echo $$? > build/checks.status
 	@echo "== project checks, revision B"
-	@$(MAKE) --no-print-directory -k checks scan-sim xprop-sim latency-sim check-eco-count $(ECO_CHECK_SETTINGS); \
+	@$(MAKE) --no-print-directory -k checks scan-sim xprop-sim latency-sim crossings check-eco-count $(ECO_CHECK_SETTINGS); \
 	  echo $$? > build/checks_eco.status
-	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) build/checks.status build/checks_eco.status; do \
+	@echo "== project checks and equivalence, the 1000 MHz grade"
+	@$(MAKE) --no-print-directory -k grade-checks grade-lec; echo $$? > build/checks_grade.status
+	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) build/checks.status \
+	  build/checks_eco.status build/checks_grade.status; do \
 	  test "$$(cat $$status 2>/dev/null)" = 0 || { echo "failed: $$status"; exit 1; }; \
 	done

@@ -134,12 +134,12 @@ $(VIEWS_DIR)/$(DESIGN).pins: $(PLACE_DIR)/6_place.odb
 views: $(VIEW_FILES)
 
 # SIGN-OFF
-# The two revisions' runs go side by side, each on 6 cores, in about 20 GB
-# and 75 minutes together. CHECKS names the project's
+# The runs of both revisions and the grade go side by side, each on 5
+# cores. CHECKS names the project's
 # own checks, each a scripts/check_NAME.tcl with its target check-NAME.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/elder_l2if.toml
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 CHECKS ?= floorplan
 
 # The project's checks run even where sign-off fails, and either failing

@@ -80,4 +80,5 @@ GRADE_CHECK_SETTINGS = $(GRADE_SETTINGS) CHECK_DB=$(GRADE_CHECK_DB) CHECK_TREE_D
   SCAN_BUILD=$(GRADE_DIR)/scan TESTS_RTL="$(GRADE_RTL)" XPROP_BUILD=$(GRADE_DIR)/xprop \
   LATENCY_BUILD=$(GRADE_DIR)/latency LATENCY_L2_PERIOD=1.0 LOOP_RESERVE_PS=0
 grade-checks: grade-route
-	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim $(GRADE_CHECK_SETTINGS)
+	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim crossings \
+	  $(GRADE_CHECK_SETTINGS)
