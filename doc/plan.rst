@@ -851,9 +851,10 @@ paths that touch an SRAM rest on its typical-only model and are estimates.
        of the launching flop in B (A run 20, B run 19)
      - +100.1 / +65.9 ps
      - -10.9 / -45.1 ps
-     - the store SRAMs' clock advance held to what their hold needs, LVT and
-       SLVT cells on the loop cone, SRAM input pins as endpoints of the
-       loop-slack check
+     - revision B's term folded into the loop, LVT and SLVT cells on the loop
+       cone, and the store SRAMs' clock advance held to what their hold needs
+       if that is not enough, SRAM input pins as endpoints of the loop-slack
+       check
    * - return SRAM read address and enable, from the beat scheduler's
        selection flops to ``u_line_check`` ``raddr_in`` (run 20)
      - +83.4 / +82.8 ps
@@ -931,12 +932,15 @@ mean at FF (run 20). For the store SRAMs
 that is more than their hold needs, and it takes time from the read enable
 path, which ends at an SRAM clocked early. On revision B's worst path the
 attribute SRAM's clock was 127 ps ahead of the register mean at SS (run 20).
-The grade holds the store SRAMs to the 45 ps at FF that Clocking asks for,
-about 85 ps at SS, which gives some 40 ps back to the read enable. With the
+Holding the store SRAMs to the 45 ps at FF that Clocking asks for, about
+85 ps at SS, would give some 40 ps back to the read enable, and the drain path
+out of them would lose the same 40 ps from at least +60.8 ps. With the
 released advance, hold at FF into the SRAMs was +57.4 ps at worst (run 20, the
 attribute SRAM's write data), and the SRAM check goes on listing hold at FF on
-every SRAM input pin. The drain path out of the store SRAMs loses the same
-40 ps from at least +60.8 ps. The read address already comes from
+every SRAM input pin. The grade's trial placement (run 21) left the read
+enable about 40 ps with the released advance once the term was folded into the
+loop, so the grade keeps the released SRAM branches and cuts the store SRAMs'
+advance only if the routed read enable needs it. The read address already comes from
 ``drain_index_q`` (+516.4 ps at 1000 ps), so only the read enable, which is
 formed from the drain grant, rides on the loop.
 

@@ -60,25 +60,6 @@ if {[llength $paths] == 0} {
 # An input without a hold check must be a constant: a tie cell, straight or
 # through the buffers that repair puts on a tie net. Any other untimed input
 # has lost its check to a constraint.
-proc constant_source {pin} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      return ""
-    }
-    set cell [get_cells -of_objects $drivers]
-    set master [get_property $cell ref_name]
-    if {[string match TIE* $master]} {
-      return $master
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set pin [get_pins [get_full_name $cell]/A]
-  }
-  return ""
-}
-
 set timed_pins {}
 foreach path $paths {
   dict set timed_pins [get_full_name [get_property $path endpoint]] 1
@@ -91,7 +72,7 @@ foreach pin $data_pins {
   if {[dict exists $timed_pins $name]} {
     continue
   }
-  set source [constant_source $pin]
+  set source [constant_driver $pin]
   if {$source eq ""} {
     lappend untimed_logic $name
   } else {
