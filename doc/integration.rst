@@ -3,8 +3,9 @@ Elder-L2IF integration notes
 
 ``elder_l2if`` is one flat ASAP7 block, 210.06 by 105.03 um, placed once per
 core between the core's load-store unit on its west edge and the L2 mesh stop
-on its east edge. It runs on ``l2_clk`` at 900 MHz, with only the write side of
-its request FIFO on the asynchronous ``core_clk``. It contains about 53,000
+on its east edge. It runs on ``l2_clk`` at 900 MHz (1000 MHz in the grade at
+the end of these notes), with only the write side of its request FIFO on the
+asynchronous ``core_clk``. It contains about 53,000
 placed instances and 8 register-file macros, and routes its signals on M2 to M7
 below a power mesh on M8 and M9.
 
@@ -317,3 +318,38 @@ follows.
 * Test: one ``l2_clk`` chain is five flops longer (819 instead of 814), so its
   patterns must be generated again for revision B. The chain files are
   ``build/place/elder_l2if.scan_chains`` and ``build/eco/elder_l2if.scan_chains``.
+
+The 1000 MHz grade
+------------------
+
+The grade runs ``l2_clk`` at 1000 ps, the DDR5-8000 rate over eight, and is
+built from synthesis with revision B's function (``make grade-route``), with
+its layout under ``build/grade/route`` and its views under
+``build/grade/views`` (``make grade-gds grade-views``). It takes the same slot
+of the top level. Against revision B it differs as follows.
+
+* Ports, pins, pin order, outline, supply pins and the reserved M7 tracks are
+  the same, and sign-off's frozen check holds them to revision A's final DEF.
+  The grade's own abstract and pin order are written all the same.
+* At the ports the grade is cycle for cycle revision B. Its only RTL change
+  is a synthesis attribute (the record of RTL restructurings, The 1000 MHz
+  grade). FIFO read to L2 port takes 4 cycles for a load and 5 for a store,
+  and a critical beat reaches the core port in 4, as in revision B.
+* Timing: use the grade's own Liberty, SPEF and constraints. The outside
+  budgets stay at 400 ps on the core side and 550 ps on the L2 side, so the
+  L2 ports keep 111 ps less inside the block than in revision B. The
+  constraints bound both Gray pointers and the FIFO storage paths at 800 ps
+  in place of 1000 ps. The mean ``l2_clk`` arrival at the registers is
+  255 ps at SS and 154 ps at FF (run 22), against 263 ps and 161 ps in
+  revisions A and B, so a top level balanced to the released latency sees
+  the grade 7 to 8 ps early.
+* Margins at sign-off (run 22): setup +27.2 ps at SS on the SEC-DED flags,
+  hold +2.3 ps at FF on the core request input ``core_req_user[3]``, and the
+  L2 request outputs +163.1 ps at SS.
+* Test: placement and the chains are rebuilt, with the same 16 chains and
+  their clock domains (965 flops on each ``core_clk`` chain, 814 or 815 on
+  each ``l2_clk`` chain). Patterns must be generated from the grade's chain
+  file, ``build/grade/place/elder_l2if.scan_chains``.
+* Static IR drop from the block's pins is 2.28% on VDD and 1.96% on VSS
+  (run 22), so the top keeps its own drop to the grade's pins within 0.7% on
+  VDD. Power at TT on the workload is 81.0 mW.

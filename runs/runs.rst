@@ -180,6 +180,30 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.0%
      - 50,994, 51,097
      - ``f1b6c09``, with ``eco/``
+   * - :doc:`21 <21_grade_trial>`
+     - grade, placement
+     - 57.9
+     - 0
+     -
+     -
+     -
+     - 49.5%
+     - 49,409
+     - grade of ``fdb3644``
+   * - :doc:`22 <22_grade_first_route>`
+     - grade, detailed route and sign-off
+     - 20.8
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 51.2%
+     - 52,688
+     - grade of ``fdb3644``
+
+Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
+``l2_clk``; its RTL is revision B's with the grade's patch, and its flow that
+of ``fdb3644``.
 
 Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
 of run 10's, so they have no row of their own. Run 17 is the sign-off of run
