@@ -118,6 +118,47 @@ was +4.0 ps.
      - 2.5%
      - 4.0%
 
+Crossing paths
+--------------
+
+The project's crossing report (``make crossings``) on the routed layouts, at
+SS with each layout's SPEF. The delay is the arrival at the synchronizer or
+register plus its setup, which the constraints' ``set_max_delay
+-ignore_clock_latency`` compares with its bound. Revisions A and B are timed
+with their released constraints, the grade with its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - revision A (run 20)
+     - revision B (run 20)
+     - grade (run 22)
+   * - Gray write pointer, ``core_clk`` to ``l2_clk``
+     - 199.8 ps of 1000
+     - 199.8 ps of 1000
+     - 218.9 ps of 800
+   * - Gray read pointer, ``l2_clk`` to ``core_clk``
+     - 276.4 ps of 1000
+     - 276.4 ps of 1000
+     - 241.9 ps of 800
+   * - core side's reset state, ``core_clk`` to ``l2_clk``
+     - 426.6 ps of 1000
+     - 425.7 ps of 1000
+     - 224.9 ps of 800
+   * - FIFO storage, ``g_entry[*].word_q`` through the head multiplexer
+     - 805.0 ps of 1000
+     - 805.0 ps of 1000
+     - 743.7 ps of 800
+
+Sign-off's own timing of run 20 gives revision A's and B's storage path
+(``g_entry[5].word_q[206]`` to ``u_owed_record.live_q[31]``) +212.3 ps
+against 1000 ps, so 787.7 ps, and run 22 gives the grade's worst crossing,
+the storage word into the read pointer, +66.6 ps against 800 ps. The released
+layouts would meet the grade's 800 ps bound on the pointers, and miss or only
+just meet it on the storage path (805.0 ps by the project's report, 787.7 ps
+by sign-off's).
+
 Project checks
 --------------
 

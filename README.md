@@ -9,7 +9,8 @@ SRAM and go to the core one 128-bit beat per cycle. The block is one flat ASAP7
 level, `elder_l2if`, clocked at 900 MHz (`l2_clk`) with an asynchronous core
 clock of up to 1.0 GHz, with 8 SRAM macros.
 
-It is delivered in two revisions with the same ports, pins and outline:
+It is delivered in two revisions and one speed grade, all with the same ports,
+pins and outline:
 
 * **Revision A**, the frozen RTL (`rtl/`), built by the flow from synthesis to
   GDS.
@@ -18,71 +19,91 @@ It is delivered in two revisions with the same ports, pins and outline:
   no more gathers, so a stream of merging stores cannot hold the drain. Its RTL,
   model and testbench changes are patches in `eco/`, and a scripted stage
   (`flow/eco.tcl`) brings the change into the routed layout.
+* **The 1000 MHz grade**, revision B's RTL built again from synthesis with
+  `l2_clk` at 1000 ps. Its one RTL change (the ECO's hook nets no longer kept)
+  is a patch in `grade/`, and its build goes to `build/grade`
+  (`flow/grade.mk`, `flow/grade_settings.tcl`,
+  `constraints/elder_l2if_1000.sdc`).
 
 ![routed layout](doc/images/routed.png)
 
 The picture is the routed layout of revision A (run 20): store SRAMs
 along the north edge, load-return SRAMs in the south-east, core pins on the
 west edge and L2 pins on the east edge. Revision B differs by 103 cells in the
-store-queue region. The placed layout is in `doc/images/placed.png`.
+store-queue region. The grade's routed layout (run 22, made by
+`make grade-picture`) is `doc/images/grade_routed.png`, and the placed layout
+of revision A is `doc/images/placed.png`.
 
 ## Status
 
-**Release 1.0 is the commit that carries this README.** Both revisions are
-signed off: `make signoff` on a clean checkout of `502963d` (run 20) rebuilt
-revision A and revision B byte for byte as runs 16 and 19 had built them, and
-gave SIGNOFF PASS on `signoff/elder_l2if.toml` (29 checks) and on
-`signoff/elder_l2if_eco.toml` (30 checks), with every project check passing on
-both. The release commit differs from `502963d` only in documents and run
-records. Every figure below comes from run 20 on `502963d`, and
-`signoff/pending` is empty.
+**Release 1.1 is commit @REL@**, whose figures come from run @RUN@:
+`make signoff` on a clean checkout of `@BUILT@` rebuilt revisions A and B byte
+for byte as run 20 had built them and the grade as run 22 had built it, and
+gave SIGNOFF PASS on `signoff/elder_l2if.toml`, `signoff/elder_l2if_eco.toml`
+and `signoff/elder_l2if_1000.toml`, with every project check passing on all
+three. `signoff/pending` is empty.
 
-Revision A of run 20 is the final revision A and the base of revision B.
-
-**RTL freeze of revision A: `f1b6c09`**, declared again after the freeze of
-`bbed88d` for the review finding RV-1 (`l2_req_hwsync`) and the kept
-`gather_select` nets that the ECO attaches to. Revision B's RTL is
-`f1b6c09` with the patches of `eco/`.
-
-| target | specification | revision A | revision B |
+| release | commit | built and signed off by | content |
 |---|---|---|---|
-| request rate | at least 99.5% | 100.0% | 100.0% |
-| return rate | at least 99.5% | 100.0% | 100.0% |
-| drain rate | at least 99.5% | 100.0% | 100.0% |
-| critical beat to core port | at most 4 cycles | 4 | 4 |
-| FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) |
-| setup, SS, every mode | no negative slack | +66.3 ps | +65.9 ps |
-| hold, FF, every mode | no negative slack | +5.0 ps | +5.0 ps |
-| port registers from the mean clock arrival | within 30 ps | 9.2 ps | 9.2 ps |
-| gather-loop slack after routing | at least 60 ps (A); what the plan leaves, 16 ps (B) | 109.1 ps, 96.3 ps through the gather term | 68.0 ps, 47.5 ps through the gather term |
-| SRAM clock ahead of registers at FF | at least 45 ps | 71.8 ps | 71.8 ps |
-| SLVT share | at most 28% | 2.4% | 2.5% |
-| every third M7 track free | none used | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks |
-| static IR drop | at most 3% per rail | 1.94% VDD, 1.84% VSS | 1.94% VDD, 1.84% VSS |
-| die area (outline 210.06 x 105.03 um) | at most 22,063 um2 | 22,063 um2 | 22,063 um2 |
-| utilization at floorplan | 48% | 47.7% with scan flops | the same floorplan |
-| power at TT (workload) | about 45 mW planned | 75.2 mW, of which SRAMs 63.9 mW | 75.2 mW |
-| placed instances | about 53,000 | 50,994 cells and 8 SRAMs | 51,097 cells and 8 SRAMs |
-| ECO instances added or moved | at most 400 | | 103 added, 0 moved |
-| clock tree, SRAMs and existing flops | frozen in revision B | | unchanged (sign-off frozen check) |
-| DRC, LVS, routing | clean | clean (0 router markers) | clean (0 router markers) |
-| scan shift through every chain | every stage | 16 chains, 13,328 stages | 16 chains, 13,333 stages (chain 12 at 819) |
-| mutants (all, control) | at least 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| lines, branches covered | at least 90% | 100%, 100% | 100%, 100% |
+| 1.0 | `551e2b8` (run 20 record excerpts added in `b2df02f`) | run 20, on a clean checkout of `502963d` | revisions A and B at 900 MHz |
+| 1.1 | `@REL@` | run @RUN@, on a clean checkout of `@BUILT@` | revisions A and B as in 1.0, and the 1000 MHz grade |
+
+**RTL freeze of revision A: `f1b6c09`**. Revision B's RTL is `f1b6c09` with
+the patches of `eco/`, and the grade's RTL is revision B's with the patch of
+`grade/`.
+
+Figures of revisions A and B are those of run 20, which run @RUN@ reproduced.
+Figures of the grade are those of run 22, which run @RUN@ reproduced, on the
+commit in the heading of each column.
+
+| target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) |
+|---|---|---|---|---|
+| L2 clock | 900 MHz (grade: 1000 MHz) | 1111 ps | 1111 ps | 1000 ps |
+| request rate | at least 99.5% | 100.0% | 100.0% | 100.0% |
+| return rate | at least 99.5% | 100.0% | 100.0% | 100.0% |
+| drain rate | at least 99.5% | 100.0% | 100.0% | 100.0% |
+| critical beat to core port | at most 4 cycles | 4 | 4 | 4 |
+| FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) | 4 (load), 5 (store) at 1000 ps |
+| setup, SS, every mode | no negative slack | +66.3 ps | +65.9 ps | +27.2 ps |
+| hold, FF, every mode | no negative slack | +5.0 ps | +5.0 ps | +2.3 ps |
+| port registers from the mean clock arrival | within 30 ps | 9.2 ps | 9.2 ps | 5.4 ps |
+| gather-loop slack after routing | at least 60 ps (A); what the plan leaves, 16 ps (B); positive (grade) | 109.1 ps, 96.3 ps through the gather term | 68.0 ps, 47.5 ps through the gather term | 52.3 ps, 49.8 ps from the term's registers and the compare |
+| SRAM inputs, setup at SS | positive (grade) | 67.0 ps | 50.2 ps | 29.4 ps |
+| crossing paths (Gray pointers, FIFO storage) | within the bound: 1000 ps (A, B), 800 ps (grade) | 805.0 ps worst (storage) | 805.0 ps worst (storage) | 743.7 ps worst (storage) |
+| SRAM clock ahead of registers at FF | at least 45 ps | 71.8 ps | 71.8 ps | 67.9 ps |
+| SLVT share | at most 28% | 2.4% | 2.5% | 4.0% |
+| every third M7 track free | none used | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks |
+| static IR drop | at most 3% per rail | 1.94% VDD, 1.84% VSS | 1.94% VDD, 1.84% VSS | 2.28% VDD, 1.96% VSS |
+| die (outline 210.06 x 105.03 um) | at most 22,063 um2; the grade also its width and height | 22,063 um2 | 22,063 um2 | 22,063 um2, 210.06 x 105.03 um |
+| utilization at floorplan | 48% | 47.7% with scan flops | the same floorplan | 47.9% with scan flops |
+| power at TT (workload) | about 45 mW planned (grade: about 81 mW) | 75.2 mW, of which SRAMs 63.9 mW | 75.2 mW | 81.0 mW, of which SRAMs 68.2 mW |
+| placed instances | about 53,000 | 50,994 cells and 8 SRAMs | 51,097 cells and 8 SRAMs | 52,688 cells and 8 SRAMs |
+| ECO instances added or moved | at most 400 | | 103 added, 0 moved | |
+| clock tree, SRAMs and existing flops | frozen in revision B | | unchanged (sign-off frozen check) | |
+| ports, pins, pin order, outline | as revision A (grade) | | | unchanged (sign-off frozen check) |
+| DRC, LVS, routing | clean | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) |
+| scan shift through every chain | every stage | 16 chains, 13,328 stages | 16 chains, 13,333 stages (chain 12 at 819) | 16 chains, 13,333 stages |
+| mutants (all, control) | at least 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| lines, branches covered | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 
 Figures that rest on the SRAMs (their timing and power views are typical only)
-are estimates.
+are estimates. The SRAM-input and crossing rows of revisions A and B come from
+the project's checks on run 20's layouts (the crossing figure by the project's
+own timing; sign-off's timing gives that path 787.7 ps). The planned power of
+the grade is the plan's: 75.2 mW with the dynamic part 11% higher and the
+SRAMs' fixed 3 mW unchanged.
 
 ## Closed and open
 
 Closed:
 
 * Specification (`doc/interface.rst`, with its Revision B section), plan
-  (`doc/plan.rst`), review table with the findings of the plan, of the landed
-  revision A (RV-1 to RV-4) and of revision B (RB-1 to RB-7)
+  (`doc/plan.rst`, with its sections on revision B and the 1000 MHz grade),
+  review table with the findings of the plan, of the landed revision A (RV-1
+  to RV-4), of revision B (RB-1 to RB-7) and of the grade (GR-1 to GR-4)
   (`doc/design_review.rst`), verification record (`doc/verification.rst`),
-  integration notes for both revisions (`doc/integration.rst`) and the record
-  of RTL restructurings (`doc/restructuring.rst`).
+  integration notes for both revisions and the grade (`doc/integration.rst`)
+  and the record of RTL restructurings (`doc/restructuring.rst`).
 * Protocol models of the messages and of the store-queue pipeline
   (`make model`), whose counterexamples are testbench cases.
 * Revision A: reference model and RTL, cycle-identical at every port over the
@@ -93,36 +114,64 @@ Closed:
   revision A; the ECO stage on revision A's routed database (103 cells added,
   none moved, clock tree and placement unchanged); its sign-off configuration
   with the same locked limits and a `[frozen]` table.
+* The 1000 MHz grade: revision B's RTL with the hook nets unkept, so that the
+  aged-entry term is synthesized into the gather loop; synthesis at 1000 ps
+  with no store-queue margin, and revision A's flow with its own settings
+  file; the grade's constraints, with `l2_clk` at 1000 ps and both Gray
+  pointers and the FIFO storage paths bounded at 800 ps (GR-2); its sign-off
+  configuration with the grade's locked limits and a `[frozen]` table on
+  revision A's final DEF for ports, pins, pin order and outline (GR-3);
+  equivalence of its routed netlist with its RTL; its hand-off views
+  (`make grade-views`). Every family of the plan closed on the first routed
+  layout (runs 21 and 22).
 * Constraints for the `func`, `capture` and `shift` modes, used by both
-  revisions.
-* Flow to GDS for revision A and the ECO stage for revision B, and the
-  hand-off views of both (`make views`, `make eco-views`).
-* Project checks on both revisions: floorplan targets and outline,
-  utilization, SLVT share, M7 reservation, gather-loop slack (also through
-  the gather term), SRAM clock advance and untimed SRAM inputs, port-register
-  skew, scan shift through every chain, four-state run, FIFO-to-L2 latency and
-  the ECO's instance count, each seen to fail on a bad input.
+  revisions, and the grade's own.
+* Project checks on both revisions and the grade: floorplan targets and
+  outline, utilization, SLVT share, M7 reservation, gather-loop slack (also
+  through the gather term, and on every SRAM input, GR-1), SRAM clock advance
+  and untimed SRAM inputs, port-register skew, scan shift through every chain,
+  four-state run, FIFO-to-L2 latency at each build's clocks, the crossing
+  report of each group against its bound (GR-2) and the ECO's instance count,
+  each seen to fail on a bad input.
 * CI: testbench, lock, design, bench, mutants and coverage of revision A, lock,
-  design and bench of revision B, the flow through global placement,
-  equivalence of the placed netlist with the RTL, early sign-off and the
-  floorplan targets, in a new empty build folder each run.
+  design and bench of revision B, lock and design of the grade, the flow
+  through global placement, equivalence of the placed netlist with the RTL,
+  early sign-off and the floorplan targets, in a new empty build folder each
+  run.
 
 Open: nothing is pending in `signoff/pending`. These are known and left as
 they are:
 
-* Hold at FF is +5.0 ps on both revisions, on a scan hop between flops behind
-  two different clock gates.
+* Hold at FF is +5.0 ps on revisions A and B, on a scan hop between flops
+  behind two different clock gates, and +2.3 ps on the grade, on the core
+  request input `core_req_user[3]`, whose register is clocked 25 ps after the
+  mean arrival that the input delay counts from.
+* The released constraints bound the crossings at 1000 ps, one core clock
+  period, with no room for the clock's uncertainty (GR-2, RL-2). Revisions A
+  and B keep them, as released. Their worst routed crossing path, the FIFO
+  storage word into `u_owed_record.live_q[31]`, is 787.7 ps by sign-off's
+  timing and 805.0 ps by the project's report, and their Gray pointers 199.8
+  and 276.4 ps.
 * The workload run, which gives power and IR drop, never makes an entry age,
-  so revision B's power figure does not show the rule's activity.
+  so the power figures of revision B and the grade do not show the rule's
+  activity.
 * No run combines an aged entry that a load, stcx, sync or packet closed with
-  a later core reset (RB-7), and the core-reset cases of revision B are
-  directed only.
+  a later core reset (RB-7), and the core-reset cases of revision B and the
+  grade are directed only.
 * Mutant 13 (the read clock of store-data SRAM 0 inverted) survives on both
-  revisions; the early read returns the same data.
-* Sign-off's RTL check rests 130 of 41,519 compare points (the SEC-DED outputs)
-  on random cycles, and its DRC deck covers 49 of the die's 242 windows a run.
-* Power is 75 mW against the plan's 45 mW: the SRAMs draw 63.9 mW, because the
-  specified 3 mW for each SRAM comes on top of their Liberty energy.
+  revisions and the grade; the early read returns the same data.
+* Without the hook nets, the grade's loop-slack check cannot tell the paths
+  through the aged-entry term from the compare's other paths, so it holds
+  every path from the term's registers and from the compare registers to the
+  limit.
+* Sign-off's RTL check rests about 130 of some 41,500 compare points (the
+  SEC-DED outputs) on random cycles, and its DRC deck covers 49 of the die's
+  242 windows a run.
+* Power is 75 mW (81 mW in the grade) against the plan's 45 mW: the SRAMs draw
+  63.9 mW (68.2 mW), because the specified 3 mW for each SRAM comes on top of
+  their Liberty energy.
+* The grade's constraints repeat the released ones but for the clock period
+  and the crossing bounds, because the released constraints do not move.
 
 ## Use
 
@@ -136,8 +185,13 @@ they are:
 | `make eco-test` | the 16 testbench runs on the revision B RTL |
 | `make eco eco-gds` | the ECO on revision A's routed database, and its GDS |
 | `make eco-views` | revision B's hand-off views |
+| `make grade-test` | the 16 testbench runs on the grade's RTL |
+| `make grade-route grade-gds` | the 1000 MHz grade from synthesis to routing, and its GDS |
+| `make grade-views` | the grade's hand-off views |
+| `make grade-checks` | the project's checks on the grade's layout, netlist and RTL |
+| `make grade-lec` | equivalence of the grade's routed netlist with its RTL |
 | `make checks` | the project's own checks on the routed layout |
-| `make signoff` | both revisions from a clean checkout, sign-off of both configurations and the project's checks on both |
+| `make signoff` | both revisions and the grade from a clean checkout, sign-off of the three configurations, the project's checks on all three and the grade's equivalence |
 | `make lec` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make model` | the protocol models (outside CI) |
@@ -145,21 +199,26 @@ they are:
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. Revision A is judged by `signoff/elder_l2if.toml`
-and revision B by `signoff/elder_l2if_eco.toml`, both with the locked limits.
+and revision B by `signoff/elder_l2if_eco.toml`, both with the locked limits
+of `signoff/elder_l2if.limits.toml`, and the grade by
+`signoff/elder_l2if_1000.toml` with the locked limits of
+`signoff/elder_l2if_1000.limits.toml`.
 The tools that run each step, their versions and their own settings are in
 `tools/` (see `tools/README.rst`). Generated files go to `build/`, which is
 best made a link to a folder outside the checkout.
 
 ## Hand-off
 
-`make signoff` builds, for each revision, the routed database, GDS, netlist,
-the abstract LEF with the reserved M7 tracks open, Liberty and SPEF for SS,
-TT and FF, the SDC of each mode and the pin order, under `build/route` and
-`build/views` for revision A and `build/eco` and `build/eco/views` for
-revision B. Sign-off's timing and IR reports are under `build/signoff`, and
-the run records in `runs/` quote them. `doc/integration.rst` says how to use
-the views and what differs between the revisions, and `doc/restructuring.rst`
-records every RTL restructuring of both.
+`make signoff` builds, for each revision and the grade, the routed database,
+GDS, netlist, the abstract LEF with the reserved M7 tracks open, Liberty and
+SPEF for SS, TT and FF, the SDC of each mode and the pin order, under
+`build/route` and `build/views` for revision A, `build/eco` and
+`build/eco/views` for revision B, and `build/grade/route` and
+`build/grade/views` for the grade. Sign-off's timing and IR reports are under
+`build/signoff`, and the run records in `runs/` quote them.
+`doc/integration.rst` says how to use the views and what differs between the
+revisions and the grade, and `doc/restructuring.rst` records every RTL
+restructuring of all three.
 
 ## Layout of the repository
 
@@ -169,10 +228,11 @@ records every RTL restructuring of both.
 | `model/` | the reference model, and the protocol models in `model/murphi/` |
 | `tb/` | the testbench, and behavioural models of the SRAMs in `tb/macros/` |
 | `eco/` | revision B as patches to the RTL, the model and the testbench |
-| `constraints/` | timing constraints of every mode |
-| `flow/` | the implementation flow, one script per stage, and the ECO stage |
+| `grade/` | the 1000 MHz grade's patch to revision B's RTL |
+| `constraints/` | timing constraints of every mode, of the released revisions and of the grade |
+| `flow/` | the implementation flow, one script per stage, the ECO stage and the grade's settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and the grade, and the locked limits |
 | `tools/` | tool bindings, synthesis script, equivalence job |
 | `doc/` | specification, plan, review table, verification, integration |
 | `runs/` | run records |
