@@ -350,6 +350,24 @@ their writing, from the requirements, the plan and the released run records.
      - The plan states 327 and 362 ps. A registered port needs 30 to 60 ps of
        that, so nothing fails.
      - the port paths in the grade's sign-off timing
+   * - GR-5 the plan named only the period as the grade's change
+     - The grade's constraints also move the bound on both Gray pointers and
+       the FIFO storage paths from 1000 ps to 800 ps, which the plan's list
+       of what changes left out.
+     - low
+     - The plan names the crossing bound beside the period.
+     - the grade's sign-off timing of the crossing paths, as GR-2
+
+The grade's one RTL change, the keep attribute taken off ``gather_select``
+and ``gather_open``, was reviewed the same way, by one reading apart from its
+writing, from the patch, revision B's store queue, the plan, the record of RTL
+restructurings and the interface specification. The cases worked through were
+the patch applied to revision B's sources, the elaborated design with and
+without the attribute, the testbench's 16 runs on the grade's RTL at 1.111 ns
+and 1.0 ns, the register names of revision B's and the grade's netlists, every
+use of the two nets in the flow, the checks and the sign-off configuration,
+and the loop-slack check without them. They showed no fault in the change, and
+GR-5 in the plan.
 
 Decisions of the specification
 ------------------------------

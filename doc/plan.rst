@@ -759,8 +759,9 @@ as released in release 1.0.
 What changes and what stays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only the ``l2_clk`` period in ``func`` changes, from 1111 ps to 1000 ps. Every
-other target holds as written for revision B:
+Only the ``l2_clk`` period in ``func`` changes, from 1111 ps to 1000 ps, and
+with it the bound on the clock crossings, from 1000 ps to 800 ps (see Clock
+crossings below). Every other target holds as written for revision B:
 
 * setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 33 ps and 30 ps of
   setup uncertainty and 8 ps of hold uncertainty
@@ -908,8 +909,9 @@ Gather loop
 Revision B's ECO put its gate after the kept ``gather_select`` net, with the
 64-load aged net beside it, and run 19 measured 41 ps lost on the gather paths
 and 49 ps on the paths through the term. The grade's copy of the RTL drops the
-keep on ``gather_select`` and ``gather_open``, which exist only as the ECO's
-hooks, so synthesis can fold the term into the compare's AND tree. The term's
+keep on ``gather_select`` and ``gather_open``, which is there only for the
+ECO (``gather_select`` is revision A's hook, ``gather_open`` revision B's
+gated term), so synthesis can fold the term into the compare's AND tree. The term's
 inputs (aged and the entry's drain bit) are a gate or two from flops, so we
 expect the grade to start near revision A's figures (-1.9 and -14.7 ps) rather
 than revision B's.

@@ -100,7 +100,7 @@ Closed:
 * Specification (`doc/interface.rst`, with its Revision B section), plan
   (`doc/plan.rst`, with its sections on revision B and the 1000 MHz grade),
   review table with the findings of the plan, of the landed revision A (RV-1
-  to RV-4), of revision B (RB-1 to RB-7) and of the grade (GR-1 to GR-4)
+  to RV-4), of revision B (RB-1 to RB-7) and of the grade and its RTL change (GR-1 to GR-5)
   (`doc/design_review.rst`), verification record (`doc/verification.rst`),
   integration notes for both revisions and the grade (`doc/integration.rst`)
   and the record of RTL restructurings (`doc/restructuring.rst`).
