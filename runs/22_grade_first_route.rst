@@ -69,7 +69,12 @@ Sign-off
 
 Every other check passed. The record check has no figures to compare with on
 a first run, so the same layout was signed off once more with ``--record``,
-which wrote the grade's rows in ``runs/signoff.csv``.
+which wrote the grade's rows in ``runs/signoff.csv``::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS elder_l2if_1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both runs gave the same figures, quoted below.
 
 ::
 

@@ -18,6 +18,25 @@ elder_l2if,setup_slack_ns,0.066288
 elder_l2if,synth_cells,43539
 elder_l2if,timed_endpoints,84152
 elder_l2if,wire_length_um,421494
+elder_l2if_1000,bench_crit_return_cycles,4
+elder_l2if_1000,bench_cycles,12973
+elder_l2if_1000,bench_drain_rate_pct,100
+elder_l2if_1000,bench_request_rate_pct,100
+elder_l2if_1000,bench_return_rate_pct,100
+elder_l2if_1000,cell_area_um2,8827.75
+elder_l2if_1000,core_area_um2,21386.7
+elder_l2if_1000,die_area_um2,22062.6
+elder_l2if_1000,excepted_endpoints,1922
+elder_l2if_1000,exceptions,12
+elder_l2if_1000,hold_slack_ns,0.002284
+elder_l2if_1000,max_delays_ns,1.8
+elder_l2if_1000,multicycles,7
+elder_l2if_1000,period_ns,1
+elder_l2if_1000,power_mw,80.9627
+elder_l2if_1000,setup_slack_ns,0.027165
+elder_l2if_1000,synth_cells,45008
+elder_l2if_1000,timed_endpoints,84182
+elder_l2if_1000,wire_length_um,435406
 elder_l2if_eco,bench_crit_return_cycles,4
 elder_l2if_eco,bench_cycles,13031
 elder_l2if_eco,bench_drain_rate_pct,100
