@@ -200,10 +200,22 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.2%
      - 52,688
      - grade of ``fdb3644``
+   * - :doc:`23 <23_release_1_1>`
+     - both revisions and the grade, sign-off
+     - 57.4, 47.5, 20.8
+     - 0
+     - 2.6, 2.6, 4.0
+     - 0
+     - 0
+     - 51.0%, 51.0%, 51.2%
+     - 50,994, 51,097, 52,688
+     - ``f1b6c09``, with ``eco/``, with ``eco/`` and ``grade/``
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
-``l2_clk``; its RTL is revision B's with the grade's patch, and its flow that
-of ``fdb3644``.
+``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
+of ``fdb3644``. Run 23 rebuilt runs 20 and 22 from a clean checkout of
+``b459633`` and signed off all three; its row gives revision A's figure, then
+revision B's, then the grade's.
 
 Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
 of run 10's, so they have no row of their own. Run 17 is the sign-off of run

@@ -36,25 +36,26 @@ of revision A is `doc/images/placed.png`.
 
 ## Status
 
-**Release 1.1 is commit @REL@**, whose figures come from run @RUN@:
-`make signoff` on a clean checkout of `@BUILT@` rebuilt revisions A and B byte
-for byte as run 20 had built them and the grade as run 22 had built it, and
-gave SIGNOFF PASS on `signoff/elder_l2if.toml`, `signoff/elder_l2if_eco.toml`
-and `signoff/elder_l2if_1000.toml`, with every project check passing on all
-three. `signoff/pending` is empty.
+**Release 1.1 is `b459633`**, the commit that run 23 built and signed off:
+`make signoff` on a clean checkout of it rebuilt revisions A and B byte for
+byte as run 20 had built them and the grade as run 22 had built it, and gave
+SIGNOFF PASS on `signoff/elder_l2if.toml`, `signoff/elder_l2if_eco.toml` and
+`signoff/elder_l2if_1000.toml`, with every project check passing on all
+three. `signoff/pending` is empty. The commits after `b459633` add only
+documents and run records.
 
-| release | commit | built and signed off by | content |
+| release | released commit | built and signed off by | content |
 |---|---|---|---|
-| 1.0 | `551e2b8` (run 20 record excerpts added in `b2df02f`) | run 20, on a clean checkout of `502963d` | revisions A and B at 900 MHz |
-| 1.1 | `@REL@` | run @RUN@, on a clean checkout of `@BUILT@` | revisions A and B as in 1.0, and the 1000 MHz grade |
+| 1.0 | `502963d` (declared in `551e2b8`, run record excerpts in `b2df02f`) | run 20, from a clean checkout | revisions A and B at 900 MHz |
+| 1.1 | `b459633` | run 23, from a clean checkout | revisions A and B as in 1.0, and the 1000 MHz grade |
 
 **RTL freeze of revision A: `f1b6c09`**. Revision B's RTL is `f1b6c09` with
 the patches of `eco/`, and the grade's RTL is revision B's with the patch of
 `grade/`.
 
-Figures of revisions A and B are those of run 20, which run @RUN@ reproduced.
-Figures of the grade are those of run 22, which run @RUN@ reproduced, on the
-commit in the heading of each column.
+Figures of revisions A and B are those of run 20, and figures of the grade
+those of run 22, on the commit in the heading of each column. Run 23
+reproduced every one of them on `b459633`.
 
 | target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) |
 |---|---|---|---|---|
