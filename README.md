@@ -89,8 +89,9 @@ reproduced every one of them on `b459633`.
 
 Figures that rest on the SRAMs (their timing and power views are typical only)
 are estimates. The SRAM-input and crossing rows of revisions A and B come from
-the project's checks on run 20's layouts (the crossing figure by the project's
-own timing; sign-off's timing gives that path 787.7 ps). The planned power of
+the project's checks of run 23 on the layouts that run 20 built (the crossing
+figure by the project's own timing; sign-off's timing gives that path
+787.7 ps). The planned power of
 the grade is the plan's: 75.2 mW with the dynamic part 11% higher and the
 SRAMs' fixed 3 mW unchanged.
 
