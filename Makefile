@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/lp.mk
 -include scripts/checks.mk
 -include tests/tests.mk
 

@@ -18,7 +18,12 @@ if {$scan_enable_loads > $scan_enable_fanout_max} {
 # SRAM CLOCK PINS
 # The builder would give the SRAMs a tree of their own, balanced apart from
 # the registers, so their clock pins stay off the tree until it is built.
+# In a build whose SRAM clock pins each hang behind a gate of their own
+# (sram_gate_master set), the gates' clock pins are set aside instead, and
+# each gate takes the place of the branch buffer beside its SRAM.
 set sram_pins {}
+set sram_gated [expr {[info exists sram_gate_master] && $sram_gate_master ne ""}]
+set sram_of [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
@@ -26,14 +31,42 @@ foreach inst [$block getInsts] {
   foreach pin_name $sram_clock_pins {
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne $sram_clock} {
+    if {$sram_gated} {
+      set pin_iterm $iterm
+      set iterm ""
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $sram_gate_master} {
+            set iterm [[$driver getInst] findITerm CLK]
+          }
+        }
+      }
+      if {$iterm eq "" || [llength [$net getITerms]] != 2} {
+        fail "[$inst getName]/$pin_name is not driven by a $sram_gate_master of its own"
+      }
+      dict set sram_of $iterm [list $inst $pin_iterm]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $sram_clock} {
+        fail "the gate of [$inst getName]/$pin_name is not on $sram_clock"
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne $sram_clock} {
       fail "[$inst getName]/$pin_name is not on $sram_clock"
     }
     $iterm disconnect
     lappend sram_pins $iterm
   }
 }
-puts "CTS [llength $sram_pins] SRAM clock pins set aside"
+puts "CTS [llength $sram_pins] SRAM clock [expr {$sram_gated ? "gate pins" : "pins"}] set aside"
+
+# The SRAM that a pin set aside belongs to, and the SRAM clock pin itself.
+proc sram_inst {iterm} {
+  global sram_gated sram_of
+  return [expr {$sram_gated ? [lindex [dict get $sram_of $iterm] 0] : [$iterm getInst]}]
+}
+proc sram_pin {iterm} {
+  global sram_gated sram_of
+  return [expr {$sram_gated ? [lindex [dict get $sram_of $iterm] 1] : $iterm}]
+}
 
 # CLOCK TREES
 # Low-threshold buffers shorten the insertion delay, and with it the OCV
@@ -76,15 +109,15 @@ set index 0
 dict for {row master} $rows {
   set members {}
   foreach iterm $sram_pins {
-    if {[[[$iterm getInst] getMaster] getName] eq $master} {
-      dict lappend members [$iterm getInst] $iterm
+    if {[[[sram_inst $iterm] getMaster] getName] eq $master} {
+      dict lappend members [sram_inst $iterm] $iterm
     }
   }
   set x_sum 0
   set y_edge ""
   dict for {inst iterms} $members {
     set box [$inst getBBox]
-    incr x_sum [[[lindex $iterms 0] getBBox] xMin]
+    incr x_sum [[[sram_pin [lindex $iterms 0]] getBBox] xMin]
     if {$row eq "north"} {
       set edge [expr {[$box yMin] - round(($sram_halo + 1.0) * $dbu)}]
     } else {
@@ -97,6 +130,20 @@ dict for {row master} $rows {
   set row_net [add_buffer $sram_row_buffer sram_clock_${row} $x_center $y_edge $source]
 
   dict for {inst iterms} $members {
+    if {$sram_gated} {
+      # Each gate goes beside its SRAM at the height of the pin it drives,
+      # on the row buffer's net.
+      foreach iterm $iterms {
+        set gate [$iterm getInst]
+        set box [[sram_pin $iterm] getBBox]
+        set x [expr {[[$inst getBBox] xMin] - round(($sram_halo + 1.0) * $dbu) - [[$gate getMaster] getWidth]}]
+        $gate setLocation $x [$box yMin]
+        $gate setPlacementStatus PLACED
+        set_dont_touch [list [$gate getName]]
+        $iterm connect $row_net
+      }
+      continue
+    }
     set box [[lindex $iterms 0] getBBox]
     set width [[[ord::get_db] findMaster $sram_clock_buffer] getWidth]
     set x [expr {[[$inst getBBox] xMin] - round(($sram_halo + 1.0) * $dbu) - $width}]
@@ -111,9 +158,10 @@ global_connect
 estimate_parasitics -placement
 set mean_ff [mean_arrival $sram_clock FF]
 foreach iterm $sram_pins {
-  set arrival [clock_arrival [sta::db_to_sta_pin $iterm] FF $sram_clock]
-  puts [format "CTS %s/%s on %s, %.1f ps ahead at FF" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[$iterm getNet] getName] [expr {$mean_ff - $arrival}]]
+  set pin [sram_pin $iterm]
+  set arrival [clock_arrival [sta::db_to_sta_pin $pin] FF $sram_clock]
+  puts [format "CTS %s/%s on %s, %.1f ps ahead at FF" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [[$pin getNet] getName] [expr {$mean_ff - $arrival}]]
 }
 
 # CLOCKS IN PHASE
