@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
     } elseif {$net eq "NULL" || [$net getName] ne $sram_clock} {
       fail "[$inst getName]/$pin_name is not on $sram_clock"
     }
+    if {$sram_gated} {
+      [$iterm getInst] setDoNotTouch 0
+    }
     $iterm disconnect
     lappend sram_pins $iterm
   }
@@ -115,9 +118,11 @@ dict for {row master} $rows {
   }
   set x_sum 0
   set y_edge ""
+  set y_sum 0
   dict for {inst iterms} $members {
     set box [$inst getBBox]
     incr x_sum [[[sram_pin [lindex $iterms 0]] getBBox] xMin]
+    incr y_sum [[[sram_pin [lindex $iterms 0]] getBBox] yMin]
     if {$row eq "north"} {
       set edge [expr {[$box yMin] - round(($sram_halo + 1.0) * $dbu)}]
     } else {
@@ -126,6 +131,13 @@ dict for {row master} $rows {
     set y_edge $edge
   }
   set x_center [expr {$x_sum / [dict size $members]}]
+
+  # Gates load the row net more than branch buffers do, so in a gated build
+  # the row buffer stands level with the clock pins, and the net runs along
+  # the row's pin edge instead of up the side of every SRAM.
+  if {$sram_gated} {
+    set y_edge [expr {$y_sum / [dict size $members]}]
+  }
   set source [expr {[dict get $sram_row_sources $row] eq "port" ? $root_net : $trunk}]
   set row_net [add_buffer $sram_row_buffer sram_clock_${row} $x_center $y_edge $source]
 
@@ -139,8 +151,9 @@ dict for {row master} $rows {
         set x [expr {[[$inst getBBox] xMin] - round(($sram_halo + 1.0) * $dbu) - [[$gate getMaster] getWidth]}]
         $gate setLocation $x [$box yMin]
         $gate setPlacementStatus PLACED
-        set_dont_touch [list [$gate getName]]
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
         $iterm connect $row_net
+        $gate setDoNotTouch 1
       }
       continue
     }
