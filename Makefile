@@ -12,7 +12,9 @@
 # make eco-test  testbench runs on the revision B RTL
 # make grade-route the 1000 MHz grade from synthesis to routing
 # make grade-test testbench runs on the grade's RTL
-# make signoff   both revisions and the grade from a clean checkout, then sign-off of all three
+# make lp-route  the low-power build from synthesis to routing
+# make lp-test   testbench runs on the low-power build's RTL
+# make signoff   both revisions, the grade and the low-power build from a clean checkout, then sign-off of all four
 
 .PHONY: all help
 all: place
@@ -28,23 +30,33 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/lp.mk
 -include scripts/checks.mk
+-include scripts/lp_checks.mk
 -include tests/tests.mk
+-include tests/lp/lp.mk
 
-# SIGN-OFF OF BOTH REVISIONS AND THE GRADE
-# Revision B and the grade are judged by their own configurations and by the
-# same project checks on their layouts, netlists and RTL.
+# SIGN-OFF OF BOTH REVISIONS, THE GRADE AND THE LOW-POWER BUILD
+# Revision B, the grade and the low-power build are judged by their own
+# configurations and by the same project checks on their layouts, netlists
+# and RTL. Three sign-offs side by side take about 36 GB of the machine's
+# 48, so the low-power build's runs after the other three, on every core.
 ECO_SIGNOFF_CONFIG ?= signoff/elder_l2if_eco.toml
 ECO_SIGNOFF_STATUS = build/signoff_eco.status
 GRADE_SIGNOFF_CONFIG ?= signoff/elder_l2if_1000.toml
 GRADE_SIGNOFF_STATUS = build/signoff_grade.status
+LP_SIGNOFF_CONFIG ?= signoff/elder_l2if_lp.toml
+LP_SIGNOFF_STATUS = build/signoff_lp.status
+LP_SIGNOFF_JOBS ?= 15
+SIGNOFF_MEMORY_LOG = build/logs/signoff_memory.log
 ECO_CHECK_DB = $(ECO_DIR)/$(DESIGN).final.odb
 ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_DB) CHECK_TREE_DB=$(ECO_CHECK_DB) CHECK_DEF=$(ECO_FINAL_DEF) \
   CHECK_SPEF=$(ECO_DIR)/$(DESIGN).final.spef CHECK_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
   SCAN_CHAINS=$(ECO_DIR)/$(DESIGN).scan_chains SCAN_BUILD=$(ECO_DIR)/scan TESTS_RTL="$(ECO_RTL)" \
   XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency LOOP_RESERVE_PS=16
-signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views
-	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS)
+signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-gds lp-views
+	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS)
 	@mkdir -p build/logs
+	@( while sleep 10; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_MEMORY_LOG) & \
+	  echo $$! > build/logs/signoff_memory.pid
 	@echo "== sign-off of both revisions and the grade, side by side (build/logs/signoff_*.log)"
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
 	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1 & b=$$!; \
@@ -52,6 +64,11 @@ signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views
 	  wait $$a; echo $$? > $(SIGNOFF_STATUS); wait $$b; echo $$? > $(ECO_SIGNOFF_STATUS); \
 	  wait $$g; echo $$? > $(GRADE_SIGNOFF_STATUS); \
 	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_grade.log
+	@echo "== sign-off of the low-power build (build/logs/signoff_lp.log)"
+	@$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(LP_SIGNOFF_JOBS) > build/logs/signoff_lp.log 2>&1; \
+	  echo $$? > $(LP_SIGNOFF_STATUS); tail -n 3 build/logs/signoff_lp.log
+	@kill $$(cat build/logs/signoff_memory.pid) 2>/dev/null; \
+	  sort -k2 -n $(SIGNOFF_MEMORY_LOG) | tail -n 1 | awk '{printf "== peak memory in use during sign-off: %.1f GB\n", $$2 / 1024}'
 	@echo "== project checks, revision A"
 	@$(MAKE) --no-print-directory -k checks check-floorplan scan-sim xprop-sim latency-sim crossings; echo $$? > build/checks.status
 	@echo "== project checks, revision B"
@@ -59,7 +76,9 @@ signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views
 	  echo $$? > build/checks_eco.status
 	@echo "== project checks and equivalence, the 1000 MHz grade"
 	@$(MAKE) --no-print-directory -k grade-checks grade-lec; echo $$? > build/checks_grade.status
-	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) build/checks.status \
-	  build/checks_eco.status build/checks_grade.status; do \
+	@echo "== project checks, benches and equivalence, the low-power build"
+	@$(MAKE) --no-print-directory -k lp-checks lp-bench lp-lec; echo $$? > build/checks_lp.status
+	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) \
+	  build/checks.status build/checks_eco.status build/checks_grade.status build/checks_lp.status; do \
 	  test "$$(cat $$status 2>/dev/null)" = 0 || { echo "failed: $$status"; exit 1; }; \
 	done
