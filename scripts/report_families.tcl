@@ -64,6 +64,25 @@ worst secded_return -through $line_reads
 worst store_sram_inputs -to [macro_inputs u_store_queue.*u_macro]
 worst return_sram_inputs -to [macro_inputs u_return_path.*u_macro]
 
+# SRAM CLOCK GATES
+# Only the low-power build has them. Each gate's enable is checked at the
+# gate's own clock pin.
+set sram_gates [get_cells -quiet -filter "ref_name =~ ICGx5*" *]
+proc sram_gate_enables {unit port} {
+  return [pins_of [get_cells -quiet -filter "ref_name =~ ICGx5*" $unit.*.u_${port}_gate.u_icg] ENA]
+}
+if {[llength $sram_gates] == 0} {
+  puts "FAMILY SRAM clock gates: none in this build"
+} elseif {[llength $sram_gates] != 16} {
+  puts "FAMILY SRAM clock gates: [llength $sram_gates] found, 16 expected"
+  incr missing
+} else {
+  worst store_write_gate -to [sram_gate_enables u_store_queue write]
+  worst store_read_gate -to [sram_gate_enables u_store_queue read]
+  worst return_write_gate -to [sram_gate_enables u_return_path write]
+  worst return_read_gate -to [sram_gate_enables u_return_path read]
+}
+
 # DRAIN
 worst drain -through [get_pins u_store_queue.*u_macro/rdata_out*]
 
