@@ -369,6 +369,75 @@ use of the two nets in the flow, the checks and the sign-off configuration,
 and the loop-slack check without them. They showed no fault in the change, and
 GR-5 in the plan.
 
+Review of the low-power build
+-----------------------------
+
+The gate's drive, the enable timing and the power of the low-power build were
+recomputed in one reading, apart from their writing, from the requirements,
+the plan, the released run records, the kit's Liberty and the workload's
+activity from the release 1.1 sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP-1 an ``ICGx1`` cannot drive an SRAM clock pin
+     - Into the macro's 25 fF clock pin the register groups' ``ICGx1`` gives
+       about 179 ps at SS and 76 ps at FF, with a slew of about 357 ps at SS,
+       past the macro's 227 ps limit. In the branch buffer's place it moves
+       the SRAM pin about 50 ps later at FF, below the 45 ps of advance that
+       the SRAM hold needs, and revision A's worst path out of the return
+       SRAMs goes to about -65 ps.
+     - high
+     - The SRAM gates are ``ICGx5`` behind a wrapper of their own, beside the
+       macro, and the gated nets keep the slew and advance checks.
+     - sign-off's slew and clock checks, the project's SRAM check on the 16
+       gated pins at FF
+   * - LP-2 the enable check moves about 75 ps earlier, not 45
+     - The gate's enable is checked at the gate's clock pin, 65 ps ahead of
+       the SRAM pin at SS, against a setup of 66 ps instead of 55. The store
+       read enable (the drain grant, +65.9 ps by sign-off in revision B) ends
+       at -10 to -26 ps, and the return read enable near zero.
+     - high
+     - Recover first what costs no power: the grade's patch, then the store
+       SRAMs' advance held to 45 ps at FF. Only then a superset enable. The
+       16 gate enables are endpoints of the loop-slack check.
+     - the trial record with the worst path into each gate enable, the
+       loop-slack check on the routed build
+   * - LP-3 a superset enable formed a cycle early misses reads
+     - A lone store allocates entry 5 in c1 and is written in c2. In c3 the
+       arbiter grants entry 5 while it is still open, but an enable formed in
+       c2 from "entry complete and unsent" was low, so no read edge comes and
+       the L2 port shows the previous row. On the return side a critical beat
+       written in t1 and read in t2 finds the gate shut by an enable formed
+       in t1 from "a beat waiting".
+     - high
+     - A superset is a shallow function of the current cycle's flops that is
+       high in every cycle that reads.
+     - the directed first-read cases on each SRAM kind, the clock-edge run
+   * - LP-4 a clock-edge check of exactly the enabled cycles fails on a
+       correct superset
+     - With "any entry unsent" as the gate's enable, the cycle after a grant
+       has no read but the clock still ticks.
+     - medium
+     - At each SRAM port, an edge in every cycle whose port enable is set and
+       none in a cycle whose gate enable is clear, with each port's edge rate
+       printed.
+     - the clock-edge run, mutants of a gate stuck open and stuck closed
+   * - LP-5 four sign-offs side by side do not fit the machine
+     - Run 23 peaked at 36 GB with three sign-offs on five cores each. A
+       fourth needs about 12 GB more, past the machine's 48 GB, and the three
+       already take all 15 cores.
+     - medium
+     - ``make signoff`` runs the three released sign-offs together and the
+       low-power build's after them on all cores.
+     - the release run's record, with its time and peak memory
+
 Decisions of the specification
 ------------------------------
 

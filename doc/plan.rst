@@ -982,3 +982,189 @@ Liberty clock-pin power scales with the clock and the 3 mW does not, and the
 logic current by 11%. We therefore expect about 2.1 to 2.2% on VDD, within the
 3%. That is still below the 2.40% from which the integration notes set the top
 level's share, so the share stands.
+
+The low-power build of revision B
+---------------------------------
+
+The low-power build is revision B's function at the released clocks
+(``l2_clk`` 1111 ps, ``core_clk`` 1000 ps, scan at 10 ns), built again from
+synthesis in the same slot, with every SRAM clock pin behind a gate of its
+own. It is signed off by ``signoff/elder_l2if_lp.toml``, whose locked limits
+are revision B's with the die width and height as goals and power at TT on
+the workload at most 55 mW. Revisions A and B and the 1000 MHz grade stay as
+released.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, pin order, outline, SRAMs, 16 scan chains, M7 reservation,
+SLVT ceiling, IR limit, cycle counts and throughput are revision B's. The
+sign-off configuration keeps ports, pins, pin order and outline against
+revision A's final DEF in a frozen table, as the grade's does.
+
+The sources are a copy of revision B's under ``build/lp/src`` with two
+patches applied: the grade's (the keep attribute off ``gather_select`` and
+``gather_open``, so that synthesis folds revision B's term into the compare),
+then the build's own in ``lp/``. No ECO follows, so the loop keeps no reserve
+and synthesis no store-queue margin, as in the grade.
+
+The constraints are revision B's, and ``constraints/elder_l2if_lp.sdc`` holds
+only what the build changes: both FIFO pointers and the storage paths are
+bounded at 800 ps instead of one core period, which left no room for the
+30 ps of ``core_clk`` uncertainty (see The 1000 MHz grade, Clock crossings).
+A path delay set again between the same two clocks replaces the earlier one.
+Sign-off reads both files for each mode. The flow and synthesis take one
+constraints file, so make joins the two in the same order into
+``build/lp/src``.
+
+Power by part
+~~~~~~~~~~~~~
+
+Sign-off's power report by instance for revision B in release 1.1 (run 23,
+TT, on the workload) splits as below. The script ``scripts/report_power_parts.py``
+makes the table from that report and fails unless the parts add up to
+sign-off's ``power_mw``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - revision B, run 23 (mW)
+     - low-power budget (mW)
+   * - SRAM clock pins and internal power
+     - 38.78
+     - 13.3
+   * - SRAM pin switching
+     - 0.12
+     - 0.1
+   * - SRAM leakage
+     - 1.03
+     - 1.0
+   * - SRAM fixed power, 3 mW a macro
+     - 24.00
+     - 24.0
+   * - flops
+     - 5.83
+     - 5.8
+   * - clock tree buffers and register clock gates
+     - 3.21
+     - 3.3
+   * - logic
+     - 2.26
+     - 2.3
+   * - **total**
+     - **75.23**
+     - **49.8**
+
+The kit's register file charges 1.345 pJ on each rising edge of each clock
+pin, whatever its enables say, so a pin on the free-running clock costs
+2.42 mW at 900 MHz. The workload holds the store SRAMs' read enable high in
+26.6% of cycles and their write enable in 37.5%, and the return SRAMs' read
+and write enables in 37.9% each (sign-off's activity run of release 1.1).
+With each pin ticking only when its port is enabled, the five store SRAMs
+take 5 x 2.42 x (0.266 + 0.375) = 7.8 mW and the three return SRAMs
+3 x 2.42 x (0.379 + 0.379) = 5.5 mW. The 16 gates replace eight branch buffers
+and add about 0.1 mW. That leaves about 5 mW under the 55 mW for what the
+estimate misses. A superset enable would cost about 1.2 mW for every 10 points
+of duty above the port's own on the five store SRAMs.
+
+The SRAM gate
+~~~~~~~~~~~~~
+
+Each SRAM port has its own gate, ``l2if_sram_clock_gate``, inside the SRAM
+wrapper. It is enabled by the port's clock enable and held open by
+``scan_en``. The macro's ``ren_in`` and ``wen_in`` stay on the exact port
+enables. The register file reads and writes nothing on an edge whose enable
+is low, so a gate that ticks in more cycles than its port is enabled changes
+no port.
+
+The gate replaces the branch buffer beside each SRAM (a ``BUFx6f`` in
+revision B, about 29 ps at FF and 54 ps at SS), so it must drive the 25 fF
+clock pin as fast. The register groups' ``ICGx1`` gives about 76 ps at FF and
+179 ps at SS into 25 fF, with a slew past the macro's 227 ps limit (review
+LP-1). The SRAM gate is therefore an ``ICGx5``. The RTL names the
+regular-threshold cell, the only one with a simulation model in the kit, and
+the clock-tree stage swaps it for the SLVT cell when it places it beside the
+SRAM, level with the pin it drives.
+
+Each row buffer drives its row's gates directly. In the first trial (run 24)
+with regular-threshold gates and the row buffer below the north row, the
+north row's net ran up the side of every SRAM to its pin edge and the store
+SRAM pins came out only 25.5 to 44.5 ps ahead of the register mean at FF,
+under the 45 ps their hold needs. With SLVT gates and the row buffer level
+with the pins, the trial's clock tree put every SRAM pin 65.9 to 88.5 ps ahead
+at FF and 121.7 to 141.0 ps at SS. The project's SRAM check holds the 16
+gated pins to at least 45 ps at FF and checks their slew.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's clock pin, which is ahead of the
+SRAM pin by the gate's delay, against the gate's setup instead of the SRAM's.
+Review LP-2 put the cost at about 75 ps against the released enables. The
+four families stand as follows in the trial after the clock tree (run 24,
+SS, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - enable
+     - slack at the gate (ps)
+   * - store write
+     - ``write_valid_q``, a flop
+     - +543.0
+   * - store read
+     - the drain grant, through the compare and the merge
+     - +43.4
+   * - return write
+     - ``beat_valid``, from the return register
+     - +583.0
+   * - return read
+     - ``read_beat``, from the beat scheduler's selection flops
+     - +62.5
+
+We recover in this order, cheapest in power first, and stop where the routed
+enables are positive:
+
+#. the grade's patch, which folds revision B's term into the compare (taken,
+   since it costs nothing)
+#. store SRAM advance held to the 45 ps at FF that their hold needs, worth
+   about 35 ps at SS on the store read enable (not needed in the trial)
+#. a superset enable, only where still short (not needed in the trial)
+
+The 16 gate enables are endpoints of the loop-slack check, with a limit of
+0 ps.
+
+A superset enable must be a shallow function of the current cycle's flops
+that is high in every cycle that reads: any entry unsent for the store reads,
+not stalled and any beat received and unsent for the return reads. One formed
+a cycle early, or from an entry being complete, misses the first read after
+an idle gap (review LP-3): a lone store is granted while its entry is still
+open, and a critical beat written in one cycle is read in the next.
+
+Verification
+~~~~~~~~~~~~
+
+The build runs the locked testbench's twelve runs of revision A and four of
+revision B. In files of its own it adds directed cases of the first read after
+an idle gap on each SRAM kind, and a clock-edge run. At each SRAM port, with
+``scan_en`` low, that run asks for a clock edge in every cycle whose port
+enable is set and none in a cycle whose gate enable is clear, and prints each
+port's edge rate. It does not ask for edges in exactly the enabled cycles,
+which a correct superset would fail (review LP-4). A gate stuck open changes
+nothing at the ports, so only this run sees it, and mutants of a gate stuck
+open and stuck closed must fail it. Equivalence of the routed netlist with the
+build's RTL is proved with the gates in both.
+
+In shift the gates are held open by ``scan_en``. In capture they follow the
+enables, which come from scanned flops. The gates are sinks of the
+``l2_clk`` tree and not in any chain.
+
+Sign-off schedule
+~~~~~~~~~~~~~~~~~
+
+Run 23 peaked at 36 GB with three sign-offs side by side on five cores each,
+and the machine has 48 GB and 15 cores. ``make signoff`` therefore runs the
+three released sign-offs together and the low-power build's after them on all
+15 cores, and logs the memory in use every 10 s (review LP-5).

@@ -127,3 +127,36 @@ change. Each patch of the grade is listed below.
        did, instead of folding it into the loop.
      - Only a synthesis attribute changes, so the logic and every port are
        cycle-identical to revision B.
+
+The low-power build
+-------------------
+
+The low-power build's RTL is revision B's with the grade's patch and the
+patch of ``lp/`` applied to a copy under ``build/lp/src``. The change was
+called for by sign-off's power report by instance for revision B (release
+1.1, run 23), which put 38.8 mW of the 75.2 mW on the 16 SRAM clock pins,
+ticking in every cycle whatever their enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - change
+     - reason
+     - why the ports are unchanged
+   * - The grade's patch: the keep attribute is removed from
+       ``u_store_queue.gather_select`` and ``gather_open``.
+     - It lets synthesis fold revision B's term into the compare, which the
+       store SRAMs' read enable needs once it is checked at a gate (plan,
+       Enable timing).
+     - Only a synthesis attribute changes.
+   * - Each SRAM wrapper has a gate, ``l2if_sram_clock_gate`` (an
+       ``ICGx5``), on each of its two clock pins, with a clock enable input
+       per port and ``clock_test_enable`` on ``scan_en``. The store queue
+       and the return path pass each port's own enable as its clock enable.
+     - An edge on an SRAM clock pin costs 1.345 pJ whatever the enables say,
+       so a pin should tick only in cycles that use its port.
+     - The macro's ``ren_in`` and ``wen_in`` stay on the exact enables, and
+       the register file reads and writes nothing on an edge whose enable is
+       low, so the gate removes only edges that do nothing. The locked
+       testbench's 16 runs pass on the build's RTL.
