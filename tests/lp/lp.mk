@@ -1,17 +1,7 @@
 # BENCHES OF THE LOW-POWER BUILD
-# make lp-bench           directed cases of the first SRAM read after an idle gap, and the clock-edge
-#                         check at the 16 SRAM clock pins on the released workload and random runs
-# make lp-bench-selftest  the clock-edge runs and the directed cases on copies of the build's RTL with
-#                         one SRAM clock gate stuck open or closed, or opened a cycle out of step,
-#                         each of which must fail where expected (make lp-bench-selftest-NAME for one),
-#                         and with two gate enables that are correct supersets, which must pass
-#                         (make lp-bench-control-NAME for one)
-#
-# Every run is on the build's sources in build/lp/src (make lp-src), with the project simulator.
-# The directed cases reuse the released bench's environment through a test class of their own
-# (tests/lp/lp_bench_pkg.sv) and a copy of its top (tests/lp/lp_bench_tb.sv). The clock-edge
-# check is a bind into both SRAM wrappers (tests/lp/lp_sram_edge_bind.sv), compiled beside the
-# released bench as it stands.
+# make lp-bench           directed first-read cases and the clock-edge runs
+# make lp-bench-selftest  gates stuck open, stuck closed or a cycle out of step, which must fail,
+#                         and two correct superset enables, which must pass
 
 LP_BENCH_DIR     := $(LP_DIR)/bench
 LP_BENCH_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
