@@ -438,6 +438,57 @@ activity from the release 1.1 sign-off.
        low-power build's after them on all cores.
      - the release run's record, with its time and peak memory
 
+The plan section, the RTL change, the constraints and the clock-tree stage's
+placement of the gates were then reviewed again, by one reading apart from
+their writing, with the trial's and the first route's databases at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP-6 the plan's store superset breaks the power limit
+     - "Any entry unsent" opens the store read gates in 76.2% of the
+       workload's cycles against the port's 26.6%, which adds
+       5 x 2.42 x 0.496 = 6.0 mW and takes the estimate from 49.8 to 55.8 mW.
+       The plan listed it as a recovery step without its cost.
+     - medium
+     - The plan states each superset's measured duty and cost, and takes one
+       only if the estimate stays at about 50 mW.
+     - the edge rates of the clock-edge run's superset controls, sign-off's
+       power
+   * - LP-7 the SRAM clock energy was stated per rising edge
+     - The register file's Liberty gives 1.345 pJ on both the rising and the
+       falling edge of ``rclk`` and ``wclk``, so 2.69 pJ a cycle. The plan's
+       2.42 mW a pin was right, its sentence gave half of it.
+     - low
+     - The plan states 2.69 pJ a cycle.
+     - the power table of the plan against sign-off's report by instance
+   * - LP-8 the clock-tree stage placed row buffers and gates over other
+       cells
+     - The row buffer went to the mean of the pins' x, which for both rows is
+       the west edge of the middle SRAM, inside the macro, and the two gates
+       of an SRAM went to the same x, 96 or 144 nm apart in y, off the row
+       grid. Detailed placement moved the row buffers about 2.1 um and the
+       gates up to 0.6 um, after the stage had printed the advance.
+     - low
+     - Each row buffer goes in the channel left of the middle SRAM's gates,
+       and each gate on a row of its own, on the site grid.
+     - the clock-tree stage's placement check, the advance printed before
+       and after detailed placement (run 25)
+   * - LP-9 nothing showed that ``scan_en`` holds the gates open
+     - The clock-edge run skips every cycle with ``scan_en`` high, no run
+       raises it, and no mutant ties the gate's test enable low, so a wrapper
+       with ``.test_enable (1'b0)`` passed every bench and equivalence.
+     - low
+     - A run with ``scan_en`` high asks for an edge at all 16 pins in every
+       such cycle, and a mutant ties the test enable low.
+     - that run in make lp-bench, the mutant in make lp-bench-selftest
+
 Decisions of the specification
 ------------------------------
 

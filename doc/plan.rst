@@ -1056,17 +1056,23 @@ sign-off's ``power_mw``.
      - **75.23**
      - **49.8**
 
-The kit's register file charges 1.345 pJ on each rising edge of each clock
-pin, whatever its enables say, so a pin on the free-running clock costs
-2.42 mW at 900 MHz. The workload holds the store SRAMs' read enable high in
+The kit's register file charges 1.345 pJ on each rising and each falling
+edge of each clock pin, whatever its enables say, so 2.69 pJ a cycle, and a
+pin on the free-running clock costs 2.42 mW at 900 MHz. The workload holds the store SRAMs' read enable high in
 26.6% of cycles and their write enable in 37.5%, and the return SRAMs' read
 and write enables in 37.9% each (sign-off's activity run of release 1.1).
 With each pin ticking only when its port is enabled, the five store SRAMs
 take 5 x 2.42 x (0.266 + 0.375) = 7.8 mW and the three return SRAMs
 3 x 2.42 x (0.379 + 0.379) = 5.5 mW. The 16 gates replace eight branch buffers
 and add about 0.1 mW. That leaves about 5 mW under the 55 mW for what the
-estimate misses. A superset enable would cost about 1.2 mW for every 10 points
-of duty above the port's own on the five store SRAMs.
+estimate misses. A superset enable costs 2.42 mW a pin for its duty above
+the port's own, so about 1.2 mW for every 10 points on the five store read
+pins. The plan's store superset, any entry unsent, is high in 76.2% of the
+workload's cycles against the port's 26.6% (the clock-edge run's control), so
+it would add 6.0 mW and end at 55.8 mW, over the limit. The return superset,
+not stalled and any beat received and unsent, adds edges in 1.0% of cycles
+on three pins, under 0.1 mW. A superset is taken only if its measured edge
+rate keeps the estimate at about 50 mW (review LP-6).
 
 The SRAM gate
 ~~~~~~~~~~~~~
@@ -1131,7 +1137,8 @@ enables are positive:
    since it costs nothing)
 #. store SRAM advance held to the 45 ps at FF that their hold needs, worth
    about 35 ps at SS on the store read enable (not needed in the trial)
-#. a superset enable, only where still short (not needed in the trial)
+#. a superset enable, only where still short and only within the power
+   budget above (not needed in the trial)
 
 The 16 gate enables are endpoints of the loop-slack check, with a limit of
 0 ps.
