@@ -1,7 +1,7 @@
 # BENCHES OF THE LOW-POWER BUILD
-# make lp-bench           directed first-read cases and the clock-edge runs
-# make lp-bench-selftest  gates stuck open, stuck closed or a cycle out of step, which must fail,
-#                         and two correct superset enables, which must pass
+# make lp-bench           directed first-read cases, the clock-edge runs and the scan_en hold
+# make lp-bench-selftest  gates stuck open, stuck closed, out of step or deaf to scan_en, which
+#                         must fail, and two correct superset enables, which must pass
 
 LP_BENCH_DIR     := $(LP_DIR)/bench
 LP_BENCH_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -13,16 +13,19 @@ LP_BENCH_MACROS   = $(sort $(wildcard $(LP_SRC)/tb/macros/*.sv))
 LP_BENCH_LOCKED   = $(LP_SRC)/model/elder_l2if_model.sv $(LP_SRC)/tb/elder_l2if_tb_io.sv $(LP_SRC)/tb/elder_l2if_tb_pkg.sv
 
 # KINDS OF RUN
-# directed: the new cases alone; edge: the released top with the bind; both: the new cases with the bind
+# directed: the new cases alone; edge: the released top with the bind; both: the new cases with the bind;
+# scan: the new cases on the top that lets scan_en rise, with the bind
 LP_BENCH_FILES_directed = $(LP_BENCH_LOCKED) tests/lp/lp_bench_pkg.sv tests/lp/lp_bench_tb.sv
 LP_BENCH_FILES_edge     = $(LP_BENCH_LOCKED) $(LP_SRC)/tb/elder_l2if_tb.sv tests/lp/lp_sram_edge_bind.sv
 LP_BENCH_FILES_both     = $(LP_BENCH_FILES_directed) tests/lp/lp_sram_edge_bind.sv
+LP_BENCH_FILES_scan     = $(LP_BENCH_LOCKED) tests/lp/lp_bench_pkg.sv tests/lp/lp_scan_tb.sv tests/lp/lp_sram_edge_bind.sv
 lp_bench_top_directed := lp_bench_tb
 lp_bench_top_edge     := elder_l2if_tb
 lp_bench_top_both     := lp_bench_tb
+lp_bench_top_scan     := lp_scan_tb
 
 # RUNS: kind and plusargs of each
-LP_BENCH_RUNS := store return stall workload random_1 random_2 edge_store edge_return edge_stall
+LP_BENCH_RUNS := store return stall workload random_1 random_2 edge_store edge_return edge_stall scan_hold
 lp_bench_kind_store       := directed
 lp_bench_kind_return      := directed
 lp_bench_kind_stall       := directed
@@ -32,6 +35,7 @@ lp_bench_kind_random_2    := edge
 lp_bench_kind_edge_store  := both
 lp_bench_kind_edge_return := both
 lp_bench_kind_edge_stall  := both
+lp_bench_kind_scan_hold   := scan
 lp_bench_args_store       := +test=lp_store_first_read
 lp_bench_args_return      := +test=lp_return_first_read
 lp_bench_args_stall       := +test=lp_stall_release
@@ -41,12 +45,28 @@ lp_bench_args_random_2    := +test=random +seed=2 +edge_report
 lp_bench_args_edge_store  := +test=lp_store_first_read +edge_report
 lp_bench_args_edge_return := +test=lp_return_first_read +edge_report +edge_idle_ok
 lp_bench_args_edge_stall  := +test=lp_stall_release +edge_report +edge_idle_ok
+lp_bench_args_scan_hold   := +test=lp_scan_hold +edge_report +edge_scan_hold
+
+# Runs with the bind, which end on EDGE PASS
+LP_BENCH_EDGE_RUNS := $(foreach run,$(LP_BENCH_RUNS),$(if $(filter directed,$(lp_bench_kind_$(run))),,$(run)))
 
 # The top of the directed cases is the released top with these edits and nothing else.
+LP_TOP_CLASS := -e 's/^  import elder_l2if_tb_pkg::\*;$$/  import lp_bench_pkg::*;/' -e 's/^  tb_tests bench = null;$$/  lp_tests bench = null;/'
 LP_TOP_EDIT := -e '1a\' -e '' -e '1a\// The released bench'"'"'s top with the low-power build'"'"'s test class, line for line: make lp-bench' \
   -e '1a\// compares it with the top of build/lp/src/tb, edited by LP_TOP_EDIT of tests/lp/lp.mk.' \
-  -e 's/^module elder_l2if_tb;$$/module lp_bench_tb;/' -e 's/^  import elder_l2if_tb_pkg::\*;$$/  import lp_bench_pkg::*;/' \
-  -e 's/^  tb_tests bench = null;$$/  lp_tests bench = null;/'
+  -e 's/^module elder_l2if_tb;$$/module lp_bench_tb;/' $(LP_TOP_CLASS)
+
+# The top of the scan_en hold drives the scan ports in place of the released top's assertion
+# that they stay low. The test class raises them only once it has stopped comparing the outputs.
+# Verilator does not settle this top's time steps once a process writes the scan ports, so the
+# scan run stays out of the sign-off benches.
+LP_SCAN_TOP_EDIT := -e '1a\' -e '' -e '1a\// The top of lp_bench_tb.sv with the scan ports driven in place of their assertion, line for line:' \
+  -e '1a\// make lp-bench compares it with the top of build/lp/src/tb, edited by LP_SCAN_TOP_EDIT of tests/lp/lp.mk.' \
+  -e 's/^module elder_l2if_tb;$$/module lp_scan_tb;/' $(LP_TOP_CLASS) \
+  -e '/^  \/\/ SCAN PORTS$$/a\' -e '  // Raised by the scan_en hold of the test class, once it has stopped comparing the outputs\' \
+  -e '  initial forever begin\' -e '    io.scan_en = scan_ports;\' -e '    io.test_mode = scan_ports;\' \
+  -e '    @(scan_ports);\' -e '  end\' -e '' \
+  -e '/^  \/\/ SCAN PORTS$$/,/^  \/\/ BENCH$$/{/^  \/\/ SCAN PORTS$$/b;/^  \/\/ BENCH$$/b;d;}'
 
 # $(1) file list to write, $(2) folder of the RTL, $(3) kind of run. The RTL is the build's list
 # of design.json, read from $(2) in place of build/lp/src/rtl.
@@ -71,14 +91,16 @@ endef
 
 # $(1) run, $(2) folder of the logs: true when the run passed. It exited 0, printed no failure,
 # and its last BENCH line is BENCH PASS (the directed runs end on it). Runs with the bind also
-# end on EDGE PASS after one edge line for each SRAM port.
+# end on EDGE PASS after one edge line for each SRAM port, and the scan run has a second line
+# for each port, with its edges while scan_en was high.
 define lp_bench_passed
 	( status=$$(cat $(2)/$(1).status 2>/dev/null || echo missing); [ "$$status" = 0 ] \
 	  && $(call bench_verdict,BENCH,$(2)/$(1).log,$$status) \
 	  && ! grep -q -e '^BENCH FAIL' -e '^EDGE FAIL' -e '%Error' -e 'ERROR' $(2)/$(1).log \
 	  && if [ "$(lp_bench_kind_$(1))" = directed ]; then [ "$$(tail -n 1 $(2)/$(1).log)" = "BENCH PASS" ]; \
 	     else $(call bench_verdict,EDGE,$(2)/$(1).log,$$status) \
-	       && [ $$(grep -c '^EDGE port ' $(2)/$(1).log) -eq $(LP_BENCH_PORTS) ]; fi )
+	       && [ $$(grep -c '^EDGE port ' $(2)/$(1).log) -eq $(LP_BENCH_PORTS) ] \
+	       && { [ "$(lp_bench_kind_$(1))" != scan ] || [ $$(grep -c '^EDGE scan port ' $(2)/$(1).log) -eq $(LP_BENCH_PORTS) ]; }; fi )
 endef
 
 .PHONY: lp-bench lp-bench-selftest lp-bench-top
@@ -88,6 +110,9 @@ lp-bench-top: $(LP_DESIGN)
 	@sed $(LP_TOP_EDIT) $(LP_SRC)/tb/elder_l2if_tb.sv | cmp -s - tests/lp/lp_bench_tb.sv || \
 	  { sed $(LP_TOP_EDIT) $(LP_SRC)/tb/elder_l2if_tb.sv | diff - tests/lp/lp_bench_tb.sv | head -n 20; \
 	    echo "LP BENCH FAIL tests/lp/lp_bench_tb.sv is not the released top with LP_TOP_EDIT"; exit 1; }
+	@sed $(LP_SCAN_TOP_EDIT) $(LP_SRC)/tb/elder_l2if_tb.sv | cmp -s - tests/lp/lp_scan_tb.sv || \
+	  { sed $(LP_SCAN_TOP_EDIT) $(LP_SRC)/tb/elder_l2if_tb.sv | diff - tests/lp/lp_scan_tb.sv | head -n 20; \
+	    echo "LP BENCH FAIL tests/lp/lp_scan_tb.sv is not the released top with LP_SCAN_TOP_EDIT"; exit 1; }
 
 # One target a run, so that a make with four jobs runs four at once
 LP_RUN_DIR ?= $(LP_BENCH_DIR)/main
@@ -108,6 +133,7 @@ lp-bench: $(LP_DESIGN) lp-bench-top
 	    grep -h -m 3 -e 'ERROR' -e 'FAIL' -e '%Error' $(LP_BENCH_DIR)/main/$(run).log; \
 	  fi;) \
 	grep -h -e '^EDGE port ' -e '^EDGE PASS' $(LP_BENCH_DIR)/main/workload.log 2>/dev/null; \
+	grep -h -e '^EDGE scan port ' -e '^EDGE PASS' $(LP_BENCH_DIR)/main/scan_hold.log 2>/dev/null; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ $$failed -eq 0 ]; then echo "LP BENCH PASS"; else echo "LP BENCH FAIL"; exit 1; fi
 
@@ -116,16 +142,19 @@ lp-bench: $(LP_DESIGN) lp-bench-top
 # inside the SRAM wrapper, at the gate's enable, since a gate enable tied high at the wrapper's
 # port is a correct superset that no check may refuse. A gate stuck closed is tied at one
 # instance's gate enable. Each mutant names the runs that must fail, with the line each must
-# print: the clock-edge run on the workload for all, and the directed cases for those that
-# lose a read or a write.
+# print: a run with the bind prints the edge line, the directed cases the directed line.
+# The clock-edge run on the workload catches the enable mutants, the directed cases those that
+# lose a read or a write, and the scan run those whose gate does not open with scan_en.
 # Keys of a mutant NAME: lp_mutant_file_NAME (file of the RTL), _edit_ (sed edit), _runs_ (runs that
-# must fail), _edge_ (the line that the clock-edge run must print) and, if set, _directed_ (the line
-# that its directed runs must print, LP_MISMATCH if not set).
+# must fail), _edge_ (the line that its runs with the bind must print) and, if set, _directed_ (the
+# line that its directed runs must print, LP_MISMATCH if not set).
 LP_MUTANTS := store_write_open store_read_open return_write_open return_read_open \
               store_write_closed store_read_closed return_write_closed return_read_closed \
-              store_read_complete return_read_late
+              store_read_complete return_read_late \
+              store_read_scan_off return_write_scan_off return_line_scan_off
 LP_EDGE_OPEN   := an edge at the clock pin in a cycle whose gate enable is clear
 LP_EDGE_CLOSED := no edge at the clock pin in a cycle whose port enable is set
+LP_EDGE_SCAN   := no edge at the clock pin in a cycle with scan_en high
 LP_MISMATCH    := ERROR mismatch
 
 lp_mutant_file_store_write_open    := l2if_sram_64x64.sv
@@ -183,6 +212,24 @@ lp_mutant_edit_return_read_late    := /l2if_sram_128x64 u_line_low (/,/);/s/\.re
 lp_mutant_runs_return_read_late    := workload return stall
 lp_mutant_edge_return_read_late    := ^EDGE FAIL port u_return_path\.u_line_low read: $(LP_EDGE_CLOSED)
 
+# Gates deaf to scan_en: the test enable tied low at one gate of a wrapper, which the enable runs
+# cannot see, and at one SRAM's wrapper port, where the wrapper's own test enable is low as well,
+# so the check must take scan_en from the design's port.
+lp_mutant_file_store_read_scan_off    := l2if_sram_64x64.sv
+lp_mutant_edit_store_read_scan_off    := /l2if_sram_clock_gate u_read_gate (/,/);/s/(clock_test_enable)/(1'"'"'b0)/
+lp_mutant_runs_store_read_scan_off    := scan_hold
+lp_mutant_edge_store_read_scan_off    := ^EDGE FAIL port u_store_queue\.[^ ]* read: $(LP_EDGE_SCAN)
+
+lp_mutant_file_return_write_scan_off  := l2if_sram_128x64.sv
+lp_mutant_edit_return_write_scan_off  := /l2if_sram_clock_gate u_write_gate (/,/);/s/(clock_test_enable)/(1'"'"'b0)/
+lp_mutant_runs_return_write_scan_off  := scan_hold
+lp_mutant_edge_return_write_scan_off  := ^EDGE FAIL port u_return_path\.[^ ]* write: $(LP_EDGE_SCAN)
+
+lp_mutant_file_return_line_scan_off   := l2if_return_path.sv
+lp_mutant_edit_return_line_scan_off   := /l2if_sram_128x64 u_line_high (/,/);/s/\.clock_test_enable  (scan_en)/.clock_test_enable  (1'"'"'b0)/
+lp_mutant_runs_return_line_scan_off   := scan_hold
+lp_mutant_edge_return_line_scan_off   := ^EDGE FAIL port u_return_path\.u_line_high [a-z]*: $(LP_EDGE_SCAN)
+
 .PHONY: $(addprefix lp-bench-selftest-,$(LP_MUTANTS))
 
 # $(1) mutant. The copy must differ from the build's file in exactly one line, which the edit made.
@@ -200,9 +247,10 @@ lp-bench-selftest-$(1): $(LP_DESIGN)
 	@dir=$(LP_BENCH_DIR)/selftest/$(1); rm -f $$$$dir/evidence.txt; \
 	  for run in $(lp_mutant_runs_$(1)); do \
 	    log=$$$$dir/$$$$run.log; status=$$$$(cat $$$$dir/$$$$run.status 2>/dev/null || echo missing); \
-	    if [ $$$$run = workload ]; then expect='$(lp_mutant_edge_$(1))'; else expect='$(or $(lp_mutant_directed_$(1)),$(LP_MISMATCH))'; fi; \
+	    case " $(LP_BENCH_EDGE_RUNS) " in *" $$$$run "*) edge=1;; *) edge=0;; esac; \
+	    if [ $$$$edge = 1 ]; then expect='$(lp_mutant_edge_$(1))'; else expect='$(or $(lp_mutant_directed_$(1)),$(LP_MISMATCH))'; fi; \
 	    if [ "$$$$status" = 0 ] && $$(call bench_verdict,BENCH,$$$$log,$$$$status) \
-	       && { [ $$$$run != workload ] || $$(call bench_verdict,EDGE,$$$$log,$$$$status); }; then \
+	       && { [ $$$$edge = 0 ] || $$(call bench_verdict,EDGE,$$$$log,$$$$status); }; then \
 	      echo "SELFTEST FAIL $(1): the $$$$run run passed ($$$$log)"; exit 1; fi; \
 	    grep -q "$$$$expect" $$$$log || \
 	      { grep -h -m 3 -e FAIL -e ERROR $$$$log; \
