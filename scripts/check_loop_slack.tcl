@@ -244,6 +244,85 @@ puts [format "SRAM inputs: worst %.1f ps from %s to %s" $sram_slack \
 report_checks -to [get_property $sram_worst endpoint] -path_delay max -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $work_dir/loop_slack.sram.rpt
 
+# SRAM CLOCK GATES
+# A build that gates each SRAM clock pin names its gate count in
+# LOOP_SRAM_GATES (0 for revisions A and B and the grade). Every gate
+# enable is held to zero slack like the SRAM inputs, and one without a
+# setup check must be a constant.
+set gates_expected [expr {[info exists ::env(LOOP_SRAM_GATES)] && $::env(LOOP_SRAM_GATES) ne "" ?
+  $::env(LOOP_SRAM_GATES) : 0}]
+if {![string is digit -strict $gates_expected]} {
+  fail "LOOP_SRAM_GATES is $gates_expected, not a count"
+}
+set gates [get_cells -quiet -filter "ref_name =~ ICGx5*" *]
+if {[llength $gates] != $gates_expected} {
+  fail "[llength $gates] SRAM clock gates (ICGx5) found, $gates_expected expected"
+}
+set gate_families {}
+foreach gate $gates {
+  set name [string map {\\ ""} [get_full_name $gate]]
+  if {![regexp {^u_(store_queue|return_path)\..*\.u_(write|read)_gate\.u_icg$} $name -> unit port]} {
+    fail "$name is not the write or read gate of a store or return SRAM"
+  }
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[llength $pin] != 1} {
+    fail "$name has no pin ENA"
+  }
+  dict lappend gate_families "[dict get {store_queue store return_path return} $unit] $port" $pin
+}
+set gate_pins [concat {*}[dict values $gate_families]]
+set gate_short 0
+set gate_tied 0
+set gate_untimed {}
+set gate_slack ""
+if {$gates_expected > 0} {
+  set family_names {{store write} {store read} {return write} {return read}}
+  foreach family $family_names {
+    if {![dict exists $gate_families $family]} {
+      fail "no SRAM clock gate of the $family family"
+    }
+  }
+  set gate_paths [find_timing_paths -to $gate_pins -path_delay max \
+    -group_path_count [expr {2 * [llength $gate_pins]}] -endpoint_path_count 1 -sort_by_slack]
+  set gate_timed {}
+  foreach path $gate_paths {
+    dict set gate_timed [get_full_name [get_property $path endpoint]] 1
+    if {[get_property $path slack] < 0} {
+      incr gate_short
+    }
+  }
+  foreach pin $gate_pins {
+    if {[dict exists $gate_timed [get_full_name $pin]]} {
+      continue
+    }
+    if {[constant_driver $pin] eq ""} {
+      lappend gate_untimed [get_full_name $pin]
+    } else {
+      incr gate_tied
+    }
+  }
+  foreach family $family_names {
+    set pins [dict get $gate_families $family]
+    set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts [format "SRAM gate %-12s %2d enables, none timed" $family [llength $pins]]
+      continue
+    }
+    puts [format "SRAM gate %-12s %2d enables, worst %.1f ps from %s to %s" $family [llength $pins] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  foreach pin $gate_untimed {
+    puts "SRAM gate enable driven by logic without a setup check: $pin"
+  }
+  if {[llength $gate_paths] > 0} {
+    set gate_worst [lindex $gate_paths 0]
+    set gate_slack [format %.1f [get_property $gate_worst slack]]
+    report_checks -to [get_property $gate_worst endpoint] -path_delay max -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $work_dir/loop_slack.sram_gate.rpt
+  }
+}
+
 # VERDICT
 # A failing run names the parts below their limits.
 set below {}
@@ -256,9 +335,17 @@ if {$through_slack < $reserve_ps} {
 if {$sram_short > 0} {
   lappend below "SRAM inputs"
 }
+if {$gate_short > 0 || [llength $gate_untimed] > 0} {
+  lappend below "SRAM gate enables"
+}
 set figure [format "%.1f ps worst gather slack at SS (reserve %d ps), %d of %d endpoints below, %d entries; %.1f ps %s to any endpoint; %s, %s; %.1f ps worst at SRAM inputs (limit 0 ps), %d of %d timed below, %d untimed all tied" \
   $slack $reserve_ps $short [llength $end_pins] $entry_count $through_slack $through_words $parasitics $clocks \
   $sram_slack $sram_short [llength $sram_paths] $sram_tied]
+if {$gates_expected > 0} {
+  append figure [format "; %s at %d SRAM gate enables (limit 0 ps), %d timed below, %d untimed by logic, %d tied" \
+    [expr {$gate_slack eq "" ? "no timed path" : "$gate_slack ps worst"}] [llength $gate_pins] $gate_short \
+    [llength $gate_untimed] $gate_tied]
+}
 if {[llength $below] > 0} {
   append figure "; below: [join $below {, }]"
 }

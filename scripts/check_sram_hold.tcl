@@ -107,6 +107,15 @@ proc rise_arrival {pin scene clock} {
   return ""
 }
 
+# A gated build drives each SRAM clock pin from a gate, whose arrival the
+# timer carries through to the pin.
+set drivers {}
+foreach pin $clock_pins {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  dict incr drivers [expr {[llength $driver] == 1 ? [get_property [get_cells -of_objects $driver] ref_name] : "no driver"}]
+}
+puts "SRAM clock pins driven by [join [lmap {master count} $drivers {string cat "$count $master"}] {, }]"
+
 set registers {}
 foreach pin [all_registers -clock $sram_clock -rise_clock $sram_clock -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
@@ -146,6 +155,86 @@ foreach scene $corners {
     $scene $mean $count $least $most $least_pin]
 }
 
-verdict [expr {$advance_least(FF) >= $sram_advance_min}] \
-  [format "SRAM clock pins at least %.1f ps ahead of the register mean at FF (limit %d ps), %.1f ps at SS; %s; %s" \
-    $advance_least(FF) $sram_advance_min $advance_least(SS) $hold_record $parasitics]
+# SLEW AT THE SRAM CLOCK PINS
+# The timer holds only output pins to a library's default_max_transition,
+# so each SRAM clock pin is judged here against the limit of its macro's
+# Liberty file: the pin's own max_transition, else the library default.
+proc liberty_max_transition {file pin_name} {
+  set stream [open $file]
+  set text [regsub -all {/\*.*?\*/} [read $stream] ""]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit]} {
+    fail "no time_unit of 1ps or 1ns in $file"
+  }
+  set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+  if {[regexp -indices "pin\\s*\\(\\s*\"?$pin_name\"?\\s*\\)\\s*\\\{" $text found]} {
+    set depth 0
+    for {set end [lindex $found 1]} {$end < [string length $text]} {incr end} {
+      switch -- [string index $text $end] {
+        "\{" { incr depth }
+        "\}" { if {[incr depth -1] == 0} { break } }
+      }
+    }
+    if {[regexp {(?:^|[^_a-z])max_transition\s*:\s*([0-9.eE+-]+)} \
+        [string range $text [lindex $found 1] $end] -> limit]} {
+      return [expr {$limit * $scale}]
+    }
+  } else {
+    fail "no pin $pin_name in $file"
+  }
+  if {[regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> limit]} {
+    return [expr {$limit * $scale}]
+  }
+  fail "no max_transition for $pin_name in $file"
+}
+
+proc worst_slew {pin scene} {
+  sta::with_output_to_variable text [list report_slews -scenes $scene -digits 3 $pin]
+  if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    return [expr {max($rise, $fall)}]
+  }
+  return ""
+}
+
+set slew_ok 1
+set slew_excess -1e9
+foreach pin $clock_pins {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set pin_name [get_property $pin lib_pin_name]
+  if {![info exists slew_limit($master/$pin_name)]} {
+    set slew_limit($master/$pin_name) \
+      [liberty_max_transition $platform_dir/lib/NLDM/$master.lib $pin_name]
+  }
+  set limit $slew_limit($master/$pin_name)
+  foreach scene $corners {
+    set slew [worst_slew $pin $scene]
+    if {$slew eq ""} {
+      fail "[get_full_name $pin] has no slew at $scene"
+    }
+    if {$slew > $limit} {
+      set slew_ok 0
+      puts [format "SRAM clock pin %s: slew %.1f ps at %s, over its limit of %g ps" \
+        [get_full_name $pin] $slew $scene $limit]
+    }
+    if {$slew - $limit > $slew_excess} {
+      set slew_excess [expr {$slew - $limit}]
+      set slew_record [format "%.1f ps at %s (%s, limit %g ps)" $slew $scene [get_full_name $pin] $limit]
+    }
+  }
+}
+puts "SRAM clock pin slew nearest its limit: $slew_record"
+
+# VERDICT
+set failed {}
+if {$advance_least(FF) < $sram_advance_min} {
+  lappend failed "SRAM clock advance"
+}
+if {!$slew_ok} {
+  lappend failed "SRAM clock slew"
+}
+set figure [format "SRAM clock pins at least %.1f ps ahead of the register mean at FF (limit %d ps), %.1f ps at SS; %s; %s; slew at SRAM clock pins at most %s" \
+  $advance_least(FF) $sram_advance_min $advance_least(SS) $hold_record $parasitics $slew_record]
+if {[llength $failed] > 0} {
+  append figure "; failed: [join $failed {, }]"
+}
+verdict [expr {[llength $failed] == 0}] $figure
