@@ -107,6 +107,20 @@ proc add_buffer {master name x y input} {
   return $output
 }
 
+# Placement grid, for the gates and row buffers of a gated build
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+lassign [$first_row getOrigin] grid_x grid_y
+proc on_row {y} {
+  global grid_y row_height
+  return [expr {$grid_y + (($y - $grid_y) / $row_height) * $row_height}]
+}
+proc on_site {x} {
+  global grid_x site_width
+  return [expr {$grid_x + (($x - $grid_x) / $site_width) * $site_width}]
+}
+
 set rows [dict create north $north_srams south $south_srams]
 set index 0
 dict for {row master} $rows {
@@ -133,23 +147,39 @@ dict for {row master} $rows {
   set x_center [expr {$x_sum / [dict size $members]}]
 
   # Gates load the row net more than branch buffers do, so in a gated build
-  # the row buffer stands level with the clock pins, and the net runs along
-  # the row's pin edge instead of up the side of every SRAM.
+  # the row buffer stands level with the clock pins, left of the gates of the
+  # SRAM nearest the row's middle, and the net runs along the row's pin edge
+  # instead of up the side of every SRAM.
   if {$sram_gated} {
-    set y_edge [expr {$y_sum / [dict size $members]}]
+    set middle ""
+    dict for {inst iterms} $members {
+      set offset [expr {abs([[[sram_pin [lindex $iterms 0]] getBBox] xMin] - $x_center)}]
+      if {$middle eq "" || $offset < $middle_offset} {
+        set middle $inst
+        set middle_offset $offset
+      }
+    }
+    set gate_master [[[lindex [dict get $members $middle] 0] getInst] getMaster]
+    set buffer_width [[[ord::get_db] findMaster $sram_row_buffer] getWidth]
+    set x_center [on_site [expr {[[$middle getBBox] xMin] - round(($sram_halo + 1.0) * $dbu) \
+      - [$gate_master getWidth] - $buffer_width - $site_width}]]
+    set y_edge [on_row [expr {$y_sum / [dict size $members]}]]
   }
   set source [expr {[dict get $sram_row_sources $row] eq "port" ? $root_net : $trunk}]
   set row_net [add_buffer $sram_row_buffer sram_clock_${row} $x_center $y_edge $source]
 
   dict for {inst iterms} $members {
     if {$sram_gated} {
-      # Each gate goes beside its SRAM at the height of the pin it drives,
-      # on the row buffer's net.
+      # The gates go beside their SRAM on the rows of its clock pins, one row
+      # each, the lower pin's gate on the lower row, on the row buffer's net.
+      set iterms [lsort -command {apply {{a b} {
+        expr {[[[sram_pin $a] getBBox] yMin] - [[[sram_pin $b] getBBox] yMin]}}}} $iterms]
+      set y [on_row [[[sram_pin [lindex $iterms 0]] getBBox] yMin]]
       foreach iterm $iterms {
         set gate [$iterm getInst]
-        set box [[sram_pin $iterm] getBBox]
-        set x [expr {[[$inst getBBox] xMin] - round(($sram_halo + 1.0) * $dbu) - [[$gate getMaster] getWidth]}]
-        $gate setLocation $x [$box yMin]
+        set x [on_site [expr {[[$inst getBBox] xMin] - round(($sram_halo + 1.0) * $dbu) - [[$gate getMaster] getWidth]}]]
+        $gate setLocation $x $y
+        set y [expr {$y + $row_height}]
         $gate setPlacementStatus PLACED
         $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
         $iterm connect $row_net
