@@ -14,18 +14,22 @@ LP_BENCH_LOCKED   = $(LP_SRC)/model/elder_l2if_model.sv $(LP_SRC)/tb/elder_l2if_
 
 # KINDS OF RUN
 # directed: the new cases alone; edge: the released top with the bind; both: the new cases with the bind;
-# scan: the new cases on the top that lets scan_en rise, with the bind
+# scan: the new cases on the top that lets scan_en rise, with the bind; pins: the released top with
+# the check at the register files' own clock pins, the one that sign-off's flattened mutants keep
 LP_BENCH_FILES_directed = $(LP_BENCH_LOCKED) tests/lp/lp_bench_pkg.sv tests/lp/lp_bench_tb.sv
 LP_BENCH_FILES_edge     = $(LP_BENCH_LOCKED) $(LP_SRC)/tb/elder_l2if_tb.sv tests/lp/lp_sram_edge_bind.sv
 LP_BENCH_FILES_both     = $(LP_BENCH_FILES_directed) tests/lp/lp_sram_edge_bind.sv
 LP_BENCH_FILES_scan     = $(LP_BENCH_LOCKED) tests/lp/lp_bench_pkg.sv tests/lp/lp_scan_tb.sv tests/lp/lp_sram_edge_bind.sv
+LP_BENCH_FILES_pins     = $(LP_BENCH_LOCKED) $(LP_SRC)/tb/elder_l2if_tb.sv tests/lp/lp_sram_pin_bind.sv
 lp_bench_top_directed := lp_bench_tb
 lp_bench_top_edge     := elder_l2if_tb
 lp_bench_top_both     := lp_bench_tb
 lp_bench_top_scan     := lp_scan_tb
+lp_bench_top_pins     := elder_l2if_tb
 
 # RUNS: kind and plusargs of each
-LP_BENCH_RUNS := store return stall workload random_1 random_2 edge_store edge_return edge_stall scan_hold
+LP_BENCH_RUNS := store return stall workload random_1 random_2 edge_store edge_return edge_stall scan_hold \
+  pins_workload
 lp_bench_kind_store       := directed
 lp_bench_kind_return      := directed
 lp_bench_kind_stall       := directed
@@ -36,6 +40,7 @@ lp_bench_kind_edge_store  := both
 lp_bench_kind_edge_return := both
 lp_bench_kind_edge_stall  := both
 lp_bench_kind_scan_hold   := scan
+lp_bench_kind_pins_workload := pins
 lp_bench_args_store       := +test=lp_store_first_read
 lp_bench_args_return      := +test=lp_return_first_read
 lp_bench_args_stall       := +test=lp_stall_release
@@ -46,9 +51,10 @@ lp_bench_args_edge_store  := +test=lp_store_first_read +edge_report
 lp_bench_args_edge_return := +test=lp_return_first_read +edge_report +edge_idle_ok
 lp_bench_args_edge_stall  := +test=lp_stall_release +edge_report +edge_idle_ok
 lp_bench_args_scan_hold   := +test=lp_scan_hold +edge_report +edge_scan_hold
+lp_bench_args_pins_workload := +test=workload
 
 # Runs with the bind, which end on EDGE PASS
-LP_BENCH_EDGE_RUNS := $(foreach run,$(LP_BENCH_RUNS),$(if $(filter directed,$(lp_bench_kind_$(run))),,$(run)))
+LP_BENCH_EDGE_RUNS := $(foreach run,$(LP_BENCH_RUNS),$(if $(filter directed pins,$(lp_bench_kind_$(run))),,$(run)))
 
 # The top of the directed cases is the released top with these edits and nothing else.
 LP_TOP_CLASS := -e 's/^  import elder_l2if_tb_pkg::\*;$$/  import lp_bench_pkg::*;/' -e 's/^  tb_tests bench = null;$$/  lp_tests bench = null;/'
@@ -97,7 +103,8 @@ define lp_bench_passed
 	( status=$$(cat $(2)/$(1).status 2>/dev/null || echo missing); [ "$$status" = 0 ] \
 	  && $(call bench_verdict,BENCH,$(2)/$(1).log,$$status) \
 	  && ! grep -q -e '^BENCH FAIL' -e '^EDGE FAIL' -e '%Error' -e 'ERROR' $(2)/$(1).log \
-	  && if [ "$(lp_bench_kind_$(1))" = directed ]; then [ "$$(tail -n 1 $(2)/$(1).log)" = "BENCH PASS" ]; \
+	  && if [ "$(lp_bench_kind_$(1))" = directed ] || [ "$(lp_bench_kind_$(1))" = pins ]; then \
+	       ! grep -q '^SRAM PIN FAIL' $(2)/$(1).log && [ "$$(grep -v '^- ' $(2)/$(1).log | tail -n 1)" = "BENCH PASS" ]; \
 	     else $(call bench_verdict,EDGE,$(2)/$(1).log,$$status) \
 	       && [ $$(grep -c '^EDGE port ' $(2)/$(1).log) -eq $(LP_BENCH_PORTS) ] \
 	       && { [ "$(lp_bench_kind_$(1))" != scan ] || [ $$(grep -c '^EDGE scan port ' $(2)/$(1).log) -eq $(LP_BENCH_PORTS) ]; }; fi )
@@ -151,7 +158,8 @@ lp-bench: $(LP_DESIGN) lp-bench-top
 LP_MUTANTS := store_write_open store_read_open return_write_open return_read_open \
               store_write_closed store_read_closed return_write_closed return_read_closed \
               store_read_complete return_read_late \
-              store_read_scan_off return_write_scan_off return_line_scan_off
+              store_read_scan_off return_write_scan_off return_line_scan_off \
+              store_write_open_pins return_read_open_pins
 LP_EDGE_OPEN   := an edge at the clock pin in a cycle whose gate enable is clear
 LP_EDGE_CLOSED := no edge at the clock pin in a cycle whose port enable is set
 LP_EDGE_SCAN   := no edge at the clock pin in a cycle with scan_en high
@@ -229,6 +237,18 @@ lp_mutant_file_return_line_scan_off   := l2if_return_path.sv
 lp_mutant_edit_return_line_scan_off   := /l2if_sram_128x64 u_line_high (/,/);/s/\.clock_test_enable  (scan_en)/.clock_test_enable  (1'"'"'b0)/
 lp_mutant_runs_return_line_scan_off   := scan_hold
 lp_mutant_edge_return_line_scan_off   := ^EDGE FAIL port u_return_path\.u_line_high [a-z]*: $(LP_EDGE_SCAN)
+
+# Gates stuck open, as sign-off's mutants make them, seen by the check at the register files'
+# clock pins alone
+lp_mutant_file_store_write_open_pins   := l2if_sram_64x64.sv
+lp_mutant_edit_store_write_open_pins   := $(lp_mutant_edit_store_write_open)
+lp_mutant_runs_store_write_open_pins   := pins_workload
+lp_mutant_directed_store_write_open_pins := SRAM PIN FAIL [^ ]*u_store_queue[^ ]*: write clock edge with wen_in low
+
+lp_mutant_file_return_read_open_pins   := l2if_sram_128x64.sv
+lp_mutant_edit_return_read_open_pins   := $(lp_mutant_edit_return_read_open)
+lp_mutant_runs_return_read_open_pins   := pins_workload
+lp_mutant_directed_return_read_open_pins := SRAM PIN FAIL [^ ]*u_return_path[^ ]*: read clock edge with ren_in low
 
 .PHONY: $(addprefix lp-bench-selftest-,$(LP_MUTANTS))
 
