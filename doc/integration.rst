@@ -353,3 +353,32 @@ of the top level. Against revision B it differs as follows.
 * Static IR drop from the block's pins is 2.28% on VDD and 1.96% on VSS
   (run 22), so the top keeps its own drop to the grade's pins within 0.7% on
   VDD. Power at TT on the workload is 81.0 mW.
+
+The low-power build of revision B
+---------------------------------
+
+The low-power build is revision B's function at the released clocks with
+every SRAM clock pin behind a gate of its own, built from synthesis
+(``make lp-route``), with its layout under ``build/lp/route`` and its views
+under ``build/lp/views`` (``make lp-gds lp-views``). It takes the same slot of
+the top level. Against revision B it differs as follows.
+
+* Ports, pins, pin order, outline, supply pins and the reserved M7 tracks are
+  the same, and sign-off's frozen check holds them to revision A's final DEF.
+  At the ports the build is cycle for cycle revision B: the gates take away
+  only SRAM clock edges whose enable is low (the record of RTL
+  restructurings, The low-power build).
+* Clock tree: each SRAM clock pin is driven by an SLVT ``ICGx5`` beside the
+  SRAM, on its own row, fed by the row buffer that drove revision B's branch
+  buffers. The gates are sinks of the ``l2_clk`` tree and are held open by
+  ``scan_en`` in shift, so the SRAMs see every shift clock as before. The
+  SRAM pins stand 72.9 to 85.7 ps ahead of the register mean at FF (run 26).
+  The mean ``l2_clk`` arrival at the registers is 273.1 ps at SS and
+  162.6 ps at FF (run 26), against 263 ps and 161 ps in revisions A and B.
+* Timing: use the build's own Liberty, SPEF and constraints. The constraints
+  are revision B's with both Gray pointers and the FIFO storage paths bounded
+  at 800 ps in place of 1000 ps. The 16 gate enables are timed against the
+  gates' setup at their own clock pins.
+* Test: placement and the chains are rebuilt, with the same 16 chains and
+  their clock domains. Patterns must be generated from the build's chain
+  file, ``build/lp/place/elder_l2if.scan_chains``.

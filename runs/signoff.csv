@@ -57,3 +57,22 @@ elder_l2if_eco,setup_slack_ns,0.0659
 elder_l2if_eco,synth_cells,43918
 elder_l2if_eco,timed_endpoints,84182
 elder_l2if_eco,wire_length_um,423279
+elder_l2if_lp,bench_crit_return_cycles,4
+elder_l2if_lp,bench_cycles,13031
+elder_l2if_lp,bench_drain_rate_pct,100
+elder_l2if_lp,bench_request_rate_pct,100
+elder_l2if_lp,bench_return_rate_pct,100
+elder_l2if_lp,cell_area_um2,8810.94
+elder_l2if_lp,core_area_um2,21386.7
+elder_l2if_lp,die_area_um2,22062.6
+elder_l2if_lp,excepted_endpoints,2843
+elder_l2if_lp,exceptions,14
+elder_l2if_lp,hold_slack_ns,0.006082
+elder_l2if_lp,max_delays_ns,1.8
+elder_l2if_lp,multicycles,7
+elder_l2if_lp,period_ns,1.111
+elder_l2if_lp,power_mw,49.7252
+elder_l2if_lp,setup_slack_ns,0.073521
+elder_l2if_lp,synth_cells,43766
+elder_l2if_lp,timed_endpoints,84230
+elder_l2if_lp,wire_length_um,430001
