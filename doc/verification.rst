@@ -315,6 +315,60 @@ Each bench has a selftest that gives it a bad input and must see it fail.
        assertion
      - stops on the assertion
 
+The low-power build
+-------------------
+
+The build runs the locked testbench's 16 runs on its own RTL (``make
+lp-test``, and sign-off's bench group). Its own benches are in
+``tests/lp`` and run by ``make lp-bench``, with mutants in ``make
+lp-bench-selftest``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 26 16
+
+   * - run
+     - what it does
+     - caught in the selftest
+     - last result
+   * - directed first reads (``lp_store_first_read``,
+       ``lp_return_first_read``, ``lp_stall_release``)
+     - on the locked environment, every port compared with the model in
+       every cycle. A lone store into an idle queue is granted while its
+       entry is open, after gaps of 1 to 33 cycles and on every thread. The
+       first beat after a quiet return path reaches the core port 4 cycles
+       after the L2 port, and beats held by a stall leave 4 cycles after the
+       release.
+     - gates stuck closed, a store read gate that opens only for complete
+       entries, a return read gate a cycle late
+     - pass, 74 grants, 168 beats and 21 releases checked to the cycle
+   * - clock edges (workload, two random runs, and the directed runs)
+     - bound into the SRAM wrappers. At each of the 16 ports, with
+       ``scan_en`` low, an edge in every cycle whose port enable is set,
+       none in a cycle whose gate enable is clear, and the edge rates
+       printed
+     - gates stuck open or closed, and the two enables above; two correct
+       superset enables must pass
+     - pass, rates 37.48 and 26.61 (store write and read), 37.88 (return)
+       per 100 cycles
+   * - ``scan_en`` hold (``lp_scan_hold``)
+     - ``scan_en`` and ``test_mode`` high for 64 cycles after the compared
+       traffic, an edge at all 16 pins in every such cycle
+     - the gates' test enable tied low at a gate and at a wrapper
+     - pass, 64 edges at every pin
+   * - register-file pins (workload, and in sign-off beside the directed
+       and random runs)
+     - bound into the register-file models, which sign-off's flattened
+       mutants keep. No clock edge at a pin whose enable is low. This holds
+       only while each gate enable is its port enable exactly.
+     - a store write gate and a return read gate stuck open
+     - pass
+
+The scan hold top drives the scan ports from a process, which the sign-off
+simulator does not settle, so it runs under make only. The clock-edge bench
+binds into the SRAM wrappers, which are gone in sign-off's flattened mutants,
+so sign-off's mutants rest on the register-file pin check and the benches.
+
 Not verified
 ------------
 
