@@ -210,12 +210,47 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.0%, 51.0%, 51.2%
      - 50,994, 51,097, 52,688
      - ``f1b6c09``, with ``eco/``, with ``eco/`` and ``grade/``
+   * - :doc:`24 <24_lp_trial>`
+     - low-power build, clock tree
+     - 36.9
+     - 0
+     - 9.4
+     -
+     -
+     - 51.1%
+     - 51,431
+     - low-power build of ``17ce310``
+   * - :doc:`25 <25_lp_first_route>`
+     - low-power build, detailed route and sign-off
+     - 95.1
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 51.3%
+     - 51,937
+     - low-power build of ``17ce310``
+   * - :doc:`26 <26_lp_route>`
+     - low-power build, detailed route and sign-off
+     - 57.2
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 51.1%
+     - 51,796
+     - low-power build of ``17ce310``
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
 of ``fdb3644``. Run 23 rebuilt runs 20 and 22 from a clean checkout of
 ``b459633`` and signed off all three; its row gives revision A's figure, then
 revision B's, then the grade's.
+
+Runs 24 to 26 are the low-power build, whose RTL is revision B's with the
+grade's patch and that of ``lp/`` (unchanged since ``17ce310``). Run 24 used
+the clock-tree stage of ``e135dcd`` for its second tree, run 25 that of
+``e135dcd``, and run 26 that of ``2102a95``.
 
 Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
 of run 10's, so they have no row of their own. Run 17 is the sign-off of run
