@@ -9,8 +9,8 @@ SRAM and go to the core one 128-bit beat per cycle. The block is one flat ASAP7
 level, `elder_l2if`, clocked at 900 MHz (`l2_clk`) with an asynchronous core
 clock of up to 1.0 GHz, with 8 SRAM macros.
 
-It is delivered in two revisions and one speed grade, all with the same ports,
-pins and outline:
+It is delivered in two revisions, one speed grade and one low-power build, all
+with the same ports, pins and outline:
 
 * **Revision A**, the frozen RTL (`rtl/`), built by the flow from synthesis to
   GDS.
@@ -24,6 +24,12 @@ pins and outline:
   is a patch in `grade/`, and its build goes to `build/grade`
   (`flow/grade.mk`, `flow/grade_settings.tcl`,
   `constraints/elder_l2if_1000.sdc`).
+* **The low-power build**, revision B's function at 900 MHz built again from
+  synthesis with each of the 16 SRAM clock pins behind a clock gate of its own,
+  which ticks only in cycles that use its port. Its RTL change is a patch in
+  `lp/` applied after the grade's, and its build goes to `build/lp`
+  (`flow/lp.mk`, `flow/lp_settings.tcl`, and `constraints/elder_l2if_lp.sdc`, which
+  states only what it changes in revision B's constraints).
 
 ![routed layout](doc/images/routed.png)
 
@@ -32,7 +38,8 @@ along the north edge, load-return SRAMs in the south-east, core pins on the
 west edge and L2 pins on the east edge. Revision B differs by 103 cells in the
 store-queue region. The grade's routed layout (run 22, made by
 `make grade-picture`) is `doc/images/grade_routed.png`, and the placed layout
-of revision A is `doc/images/placed.png`.
+of revision A is `doc/images/placed.png`. The low-power build's routed layout
+(run 26, made by `make lp-picture`) is `doc/images/lp_routed.png`.
 
 ## Status
 
