@@ -64,35 +64,36 @@ Figures of revisions A and B are those of run 20, and figures of the grade
 those of run 22, on the commit in the heading of each column. Run 23
 reproduced every one of them on `b459633`.
 
-| target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) |
-|---|---|---|---|---|
-| L2 clock | 900 MHz (grade: 1000 MHz) | 1111 ps | 1111 ps | 1000 ps |
-| request rate | at least 99.5% | 100.0% | 100.0% | 100.0% |
-| return rate | at least 99.5% | 100.0% | 100.0% | 100.0% |
-| drain rate | at least 99.5% | 100.0% | 100.0% | 100.0% |
-| critical beat to core port | at most 4 cycles | 4 | 4 | 4 |
-| FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) | 4 (load), 5 (store) at 1000 ps |
-| setup, SS, every mode | no negative slack | +66.3 ps | +65.9 ps | +27.2 ps |
-| hold, FF, every mode | no negative slack | +5.0 ps | +5.0 ps | +2.3 ps |
-| port registers from the mean clock arrival | within 30 ps | 9.2 ps | 9.2 ps | 5.4 ps |
-| gather-loop slack after routing | at least 60 ps (A); what the plan leaves, 16 ps (B); positive (grade) | 109.1 ps, 96.3 ps through the gather term | 68.0 ps, 47.5 ps through the gather term | 52.3 ps, 49.8 ps from the term's registers and the compare |
-| SRAM inputs, setup at SS | positive (grade) | 67.0 ps | 50.2 ps | 29.4 ps |
-| crossing paths (Gray pointers, FIFO storage) | within the bound: 1000 ps (A, B), 800 ps (grade) | 805.0 ps worst (storage) | 805.0 ps worst (storage) | 743.7 ps worst (storage) |
-| SRAM clock ahead of registers at FF | at least 45 ps | 71.8 ps | 71.8 ps | 67.9 ps |
-| SLVT share | at most 28% | 2.4% | 2.5% | 4.0% |
-| every third M7 track free | none used | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks |
-| static IR drop | at most 3% per rail | 1.94% VDD, 1.84% VSS | 1.94% VDD, 1.84% VSS | 2.28% VDD, 1.96% VSS |
-| die (outline 210.06 x 105.03 um) | at most 22,063 um2; the grade also its width and height | 22,063 um2 | 22,063 um2 | 22,063 um2, 210.06 x 105.03 um |
-| utilization at floorplan | 48% | 47.7% with scan flops | the same floorplan | 47.9% with scan flops |
-| power at TT (workload) | about 45 mW planned (grade: about 81 mW) | 75.2 mW, of which SRAMs 63.9 mW | 75.2 mW | 81.0 mW, of which SRAMs 68.2 mW |
-| placed instances | about 53,000 | 50,994 cells and 8 SRAMs | 51,097 cells and 8 SRAMs | 52,688 cells and 8 SRAMs |
-| ECO instances added or moved | at most 400 | | 103 added, 0 moved | |
-| clock tree, SRAMs and existing flops | frozen in revision B | | unchanged (sign-off frozen check) | |
-| ports, pins, pin order, outline | as revision A (grade) | | | unchanged (sign-off frozen check) |
-| DRC, LVS, routing | clean | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) |
-| scan shift through every chain | every stage | 16 chains, 13,328 stages | 16 chains, 13,333 stages (chain 12 at 819) | 16 chains, 13,333 stages |
-| mutants (all, control) | at least 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| lines, branches covered | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) | low-power build (run 26, `2102a95`) |
+|---|---|---|---|---|---|
+| L2 clock | 900 MHz (grade: 1000 MHz) | 1111 ps | 1111 ps | 1000 ps | 1111 ps |
+| request rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% |
+| return rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% |
+| drain rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% |
+| critical beat to core port | at most 4 cycles | 4 | 4 | 4 | 4 |
+| FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) | 4 (load), 5 (store) at 1000 ps | 4 (load), 5 (store) |
+| setup, SS, every mode | no negative slack | +66.3 ps | +65.9 ps | +27.2 ps | +73.5 ps |
+| hold, FF, every mode | no negative slack | +5.0 ps | +5.0 ps | +2.3 ps | +6.1 ps |
+| port registers from the mean clock arrival | within 30 ps | 9.2 ps | 9.2 ps | 5.4 ps | 8.2 ps |
+| gather-loop slack after routing | at least 60 ps (A); what the plan leaves, 16 ps (B); positive (grade, low-power build) | 109.1 ps, 96.3 ps through the gather term | 68.0 ps, 47.5 ps through the gather term | 52.3 ps, 49.8 ps from the term's registers and the compare | 95.1 ps, 78.5 ps from the term's registers and the compare |
+| SRAM inputs, setup at SS | positive (grade, low-power build) | 67.0 ps | 50.2 ps | 29.4 ps | 57.2 ps |
+| SRAM clock gate enables, setup at SS | positive (low-power build) | | | | 69.5 ps (return read), 116.4 ps (store read), writes over 570 ps |
+| crossing paths (Gray pointers, FIFO storage) | within the bound: 1000 ps (A, B), 800 ps (grade, low-power build) | 805.0 ps worst (storage) | 805.0 ps worst (storage) | 743.7 ps worst (storage) | 711.9 ps worst (storage) |
+| SRAM clock ahead of registers at FF | at least 45 ps | 71.8 ps | 71.8 ps | 67.9 ps | 72.9 ps (behind the gates) |
+| SLVT share | at most 28% | 2.4% | 2.5% | 4.0% | 3.9% |
+| every third M7 track free | none used | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks |
+| static IR drop | at most 3% per rail | 1.94% VDD, 1.84% VSS | 1.94% VDD, 1.84% VSS | 2.28% VDD, 1.96% VSS | 1.14% VDD, 1.57% VSS |
+| die (outline 210.06 x 105.03 um) | at most 22,063 um2; the grade and the low-power build also its width and height | 22,063 um2 | 22,063 um2 | 22,063 um2, 210.06 x 105.03 um | 22,063 um2, 210.06 x 105.03 um |
+| utilization at floorplan | 48% | 47.7% with scan flops | the same floorplan | 47.9% with scan flops | 47.8% with scan flops |
+| power at TT (workload) | about 45 mW planned (grade: about 81 mW); at most 55 mW (low-power build) | 75.2 mW, of which SRAMs 63.9 mW | 75.2 mW | 81.0 mW, of which SRAMs 68.2 mW | 49.7 mW, of which SRAMs 38.4 mW |
+| placed instances | about 53,000 | 50,994 cells and 8 SRAMs | 51,097 cells and 8 SRAMs | 52,688 cells and 8 SRAMs | 51,796 cells and 8 SRAMs |
+| ECO instances added or moved | at most 400 | | 103 added, 0 moved | | |
+| clock tree, SRAMs and existing flops | frozen in revision B | | unchanged (sign-off frozen check) | | |
+| ports, pins, pin order, outline | as revision A (grade, low-power build) | | | unchanged (sign-off frozen check) | unchanged (sign-off frozen check) |
+| DRC, LVS, routing | clean | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) |
+| scan shift through every chain | every stage | 16 chains, 13,328 stages | 16 chains, 13,333 stages (chain 12 at 819) | 16 chains, 13,333 stages | 16 chains, 13,333 stages |
+| mutants (all, control) | at least 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| lines, branches covered | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 
 Figures that rest on the SRAMs (their timing and power views are typical only)
 are estimates. The SRAM-input and crossing rows of revisions A and B come from
@@ -107,11 +108,13 @@ SRAMs' fixed 3 mW unchanged.
 Closed:
 
 * Specification (`doc/interface.rst`, with its Revision B section), plan
-  (`doc/plan.rst`, with its sections on revision B and the 1000 MHz grade),
+  (`doc/plan.rst`, with its sections on revision B, the 1000 MHz grade and the
+  low-power build),
   review table with the findings of the plan, of the landed revision A (RV-1
-  to RV-4), of revision B (RB-1 to RB-7) and of the grade and its RTL change (GR-1 to GR-5)
+  to RV-4), of revision B (RB-1 to RB-7) and of the grade and its RTL change (GR-1 to GR-5) and of the low-power build (LP-1 to LP-9)
   (`doc/design_review.rst`), verification record (`doc/verification.rst`),
-  integration notes for both revisions and the grade (`doc/integration.rst`)
+  integration notes for both revisions, the grade and the low-power build
+  (`doc/integration.rst`)
   and the record of RTL restructurings (`doc/restructuring.rst`).
 * Protocol models of the messages and of the store-queue pipeline
   (`make model`), whose counterexamples are testbench cases.
@@ -134,19 +137,43 @@ Closed:
   (`make grade-views`). Every family of the plan closed on the first routed
   layout (runs 21 and 22).
 * Constraints for the `func`, `capture` and `shift` modes, used by both
-  revisions, and the grade's own.
-* Project checks on both revisions and the grade: floorplan targets and
+  revisions, the grade's own, and the low-power build's changes to them.
+* Project checks on both revisions, the grade and the low-power build
+  (`make lp-checks`, with the 16 gate enables as loop-slack endpoints and the
+  gated SRAM clock pins' advance and slew): floorplan targets and
   outline, utilization, SLVT share, M7 reservation, gather-loop slack (also
   through the gather term, and on every SRAM input, GR-1), SRAM clock advance
   and untimed SRAM inputs, port-register skew, scan shift through every chain,
   four-state run, FIFO-to-L2 latency at each build's clocks, the crossing
   report of each group against its bound (GR-2) and the ECO's instance count,
   each seen to fail on a bad input.
+* The low-power build: the SRAM gates of `lp/` (an `ICGx5` a port, enabled by
+  the port's own enable and held open by `scan_en`, the macros' enables
+  unchanged), applied after the grade's patch; synthesis at the released
+  clocks with no store-queue margin; the clock-tree stage that places each
+  gate beside its SRAM as the SLVT cell, fed by a row buffer level with the
+  row's clock pins (runs 24 and 25, review LP-8); constraints that state only
+  the 800 ps crossing bounds (`constraints/elder_l2if_lp.sdc`, read after
+  revision B's); its sign-off configuration with its locked limits, its own
+  benches and a `[frozen]` table on revision A's final DEF; equivalence of
+  its routed netlist with its RTL; its hand-off views (`make lp-views`). The
+  plan's section, the review of the plan and the RTL change (LP-1 to LP-9),
+  the trial record with the worst path into each gate family (run 24), and
+  the power record by part beside revision B's (run 25). Power fell from
+  75.2 to 49.7 mW, under the 55 mW of its limits.
+* Benches of the low-power build (`make lp-bench`): directed first reads
+  after an idle gap on both SRAM kinds, a clock-edge run at the 16 SRAM ports
+  with their edge rates, a run with `scan_en` high, and a check at the
+  register files' clock pins that sign-off's mutants keep; mutants of gates
+  stuck open, stuck closed, a cycle late and deaf to `scan_en` fail them, and
+  two correct superset enables pass (`make lp-bench-selftest`).
 * CI: testbench, lock, design, bench, mutants and coverage of revision A, lock,
-  design and bench of revision B, lock and design of the grade, the flow
-  through global placement, equivalence of the placed netlist with the RTL,
-  early sign-off and the floorplan targets, in a new empty build folder each
-  run.
+  design and bench of revision B, lock and design of the grade, lock, design
+  and bench of the low-power build with its own benches, the flow through
+  global placement, equivalence of the placed netlist with the RTL, early
+  sign-off and the floorplan targets, in a new empty build folder each run.
+  CI leaves to `make signoff` the layouts of all four, their sign-off, the
+  project checks on the layouts and the equivalence of the routed netlists.
 
 Open: nothing is pending in `signoff/pending`. These are known and left as
 they are:
@@ -181,6 +208,18 @@ they are:
   their Liberty energy.
 * The grade's constraints repeat the released ones but for the clock period
   and the crossing bounds, because the released constraints do not move.
+* The low-power build's check at the register files' clock pins holds only
+  while every gate enable is its port enable exactly; a superset enable would
+  need the clock-edge run, which binds into the SRAM wrappers and so cannot
+  serve sign-off's flattened mutants. The run with `scan_en` high runs under
+  make only, since the sign-off simulator does not settle a bench that drives
+  the scan ports from a process.
+* The low-power build's hold at FF is +6.1 ps by sign-off; its view session,
+  with no driving cell on the ports, prints -3.0 ps at the core request input
+  register `u_request_fifo.input_q[207]` (run 26).
+* The two tops of the low-power build's directed benches are copies of the
+  locked testbench's top with a few lines edited; `make lp-bench` checks that
+  each equals the locked top with its edits.
 
 ## Use
 
@@ -199,8 +238,14 @@ they are:
 | `make grade-views` | the grade's hand-off views |
 | `make grade-checks` | the project's checks on the grade's layout, netlist and RTL |
 | `make grade-lec` | equivalence of the grade's routed netlist with its RTL |
+| `make lp-test` | the 16 testbench runs on the low-power build's RTL |
+| `make lp-bench lp-bench-selftest` | the low-power build's own benches, and their mutants |
+| `make lp-route lp-gds` | the low-power build from synthesis to routing, and its GDS |
+| `make lp-views` | the low-power build's hand-off views |
+| `make lp-checks` | the project's checks on the low-power build's layout, netlist and RTL |
+| `make lp-lec` | equivalence of the low-power build's routed netlist with its RTL |
 | `make checks` | the project's own checks on the routed layout |
-| `make signoff` | both revisions and the grade from a clean checkout, sign-off of the three configurations, the project's checks on all three and the grade's equivalence |
+| `make signoff` | both revisions, the grade and the low-power build from a clean checkout, sign-off of the four configurations (three at once, then the fourth), the project's checks on all four, the low-power build's benches and the equivalence of the grade and the low-power build |
 | `make lec` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make model` | the protocol models (outside CI) |
@@ -211,7 +256,9 @@ SIGNOFF PASS is signed off. Revision A is judged by `signoff/elder_l2if.toml`
 and revision B by `signoff/elder_l2if_eco.toml`, both with the locked limits
 of `signoff/elder_l2if.limits.toml`, and the grade by
 `signoff/elder_l2if_1000.toml` with the locked limits of
-`signoff/elder_l2if_1000.limits.toml`.
+`signoff/elder_l2if_1000.limits.toml`, and the low-power build by
+`signoff/elder_l2if_lp.toml` with the locked limits of
+`signoff/elder_l2if_lp.limits.toml`.
 The tools that run each step, their versions and their own settings are in
 `tools/` (see `tools/README.rst`). Generated files go to `build/`, which is
 best made a link to a folder outside the checkout.
@@ -222,12 +269,13 @@ best made a link to a folder outside the checkout.
 GDS, netlist, the abstract LEF with the reserved M7 tracks open, Liberty and
 SPEF for SS, TT and FF, the SDC of each mode and the pin order, under
 `build/route` and `build/views` for revision A, `build/eco` and
-`build/eco/views` for revision B, and `build/grade/route` and
-`build/grade/views` for the grade. Sign-off's timing and IR reports are under
+`build/eco/views` for revision B, `build/grade/route` and
+`build/grade/views` for the grade, and `build/lp/route` and `build/lp/views`
+for the low-power build. Sign-off's timing and IR reports are under
 `build/signoff`, and the run records in `runs/` quote them.
 `doc/integration.rst` says how to use the views and what differs between the
-revisions and the grade, and `doc/restructuring.rst` records every RTL
-restructuring of all three.
+revisions, the grade and the low-power build, and `doc/restructuring.rst`
+records every RTL restructuring of all four.
 
 ## Layout of the repository
 
@@ -238,10 +286,12 @@ restructuring of all three.
 | `tb/` | the testbench, and behavioural models of the SRAMs in `tb/macros/` |
 | `eco/` | revision B as patches to the RTL, the model and the testbench |
 | `grade/` | the 1000 MHz grade's patch to revision B's RTL |
-| `constraints/` | timing constraints of every mode, of the released revisions and of the grade |
-| `flow/` | the implementation flow, one script per stage, the ECO stage and the grade's settings |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both revisions and the grade, and the locked limits |
+| `lp/` | the low-power build's patch (the SRAM clock gates) |
+| `constraints/` | timing constraints of every mode, of the released revisions and of the grade, and what the low-power build changes in them |
+| `flow/` | the implementation flow, one script per stage, the ECO stage and the settings of the grade and the low-power build |
+| `scripts/` | the project's own checks and reports |
+| `tests/` | the project's own benches, those of the low-power build in `tests/lp/` |
+| `signoff/` | sign-off configurations of both revisions, the grade and the low-power build, and the locked limits |
 | `tools/` | tool bindings, synthesis script, equivalence job |
 | `doc/` | specification, plan, review table, verification, integration |
 | `runs/` | run records |
