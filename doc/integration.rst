@@ -382,3 +382,12 @@ the top level. Against revision B it differs as follows.
 * Test: placement and the chains are rebuilt, with the same 16 chains and
   their clock domains. Patterns must be generated from the build's chain
   file, ``build/lp/place/elder_l2if.scan_chains``.
+* Margins at sign-off (run 26): setup +73.5 ps at SS on the return SRAMs'
+  read address, the SRAM gate enables +69.5 ps at worst (return read), and
+  hold +6.1 ps at FF on a FIFO scan hop and on the core request input
+  ``core_req_ttype[1]``. The FF view, timed with no driving cell on the ports,
+  gives -3.0 ps on that input register, which the top's own driver covers.
+* Power at TT on the workload is 49.7 mW against revision B's 75.2 mW, of
+  which the SRAM clock pins take 13.3 mW instead of 38.8 mW. Static IR drop
+  from the block's pins is 1.14% on VDD and 1.57% on VSS (run 26), so the
+  top's share of the 3% is larger than for revision B.
