@@ -385,8 +385,9 @@ the top level. Against revision B it differs as follows.
 * Margins at sign-off (run 26): setup +73.5 ps at SS on the return SRAMs'
   read address, the SRAM gate enables +69.5 ps at worst (return read), and
   hold +6.1 ps at FF on a FIFO scan hop and on the core request input
-  ``core_req_ttype[1]``. The FF view, timed with no driving cell on the ports,
-  gives -3.0 ps on that input register, which the top's own driver covers.
+  ``core_req_ttype[1]``, with the specified ``BUFx4`` driving the port. The FF
+  view, timed with no driving cell on the ports, gives -3.0 ps on that input
+  register, so the top must time that input with its real driver.
 * Power at TT on the workload is 49.7 mW against revision B's 75.2 mW, of
   which the SRAM clock pins take 13.3 mW instead of 38.8 mW. Static IR drop
   from the block's pins is 1.14% on VDD and 1.57% on VSS (run 26), so the
