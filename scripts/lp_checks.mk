@@ -18,7 +18,7 @@ LOOP_SRAM_GATES ?= 0
 CHECK_ENV += LOOP_SRAM_GATES=$(LOOP_SRAM_GATES)
 
 LP_CHECKS = checks lp-check-floorplan scan-sim xprop-sim latency-sim lp-crossings
-LP_SELFTESTS = checks-selftest lp-gates-selftest lp-check-floorplan-selftest lp-scan-sim-selftest \
+LP_CHECK_SELFTESTS = checks-selftest lp-gates-selftest lp-check-floorplan-selftest lp-scan-sim-selftest \
   lp-xprop-sim-selftest latency-sim-selftest crossings-selftest lp-crossings-selftest
 
 .PHONY: lp-checks-selftest lp-check-floorplan lp-check-floorplan-selftest lp-crossings lp-crossings-selftest
@@ -30,7 +30,7 @@ lp-checks: lp-route
 	@$(MAKE) --no-print-directory -k $(LP_CHECKS) $(LP_CHECK_SETTINGS)
 
 lp-checks-selftest: lp-route
-	@$(MAKE) --no-print-directory -k $(LP_SELFTESTS) $(LP_CHECK_SETTINGS)
+	@$(MAKE) --no-print-directory -k $(LP_CHECK_SELFTESTS) $(LP_CHECK_SETTINGS)
 
 # The targets below run inside those two, with the build's settings.
 
