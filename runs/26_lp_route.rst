@@ -88,6 +88,16 @@ Project checks
 The gate enables by family (loop-slack check, SS, SPEF): store write
 +571.0 ps, store read +116.4 ps, return write +608.7 ps, return read +69.5 ps.
 
+``make lp-checks-selftest`` on this layout rejected every fault it makes: 21
+faults of the layout checks (among them a gate enable slowed by twelve hold
+buffers, an untimed gate enable, a gate count that does not match, a gate
+clocked late and a weak gate whose pin slew passes 227 ps), the floorplan
+faults, the crossing bounds cut or missing, and the scan, four-state and
+latency faults. Before ``b0ed337`` that target ran the benches' mutants
+instead, because its list of selftests had the same make variable name as
+theirs. The checks' faults had been run on run 25's layout by calling each
+selftest target directly.
+
 What was not checked
 --------------------
 
