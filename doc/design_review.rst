@@ -479,7 +479,7 @@ their writing, with the trial's and the first route's databases at hand.
      - Each row buffer goes in the channel left of the middle SRAM's gates,
        and each gate on a row of its own, on the site grid.
      - the clock-tree stage's placement check, the advance printed before
-       and after detailed placement (run 25)
+       and after detailed placement (run 26)
    * - LP-9 nothing showed that ``scan_en`` holds the gates open
      - The clock-edge run skips every cycle with ``scan_en`` high, no run
        raises it, and no mutant ties the gate's test enable low, so a wrapper
