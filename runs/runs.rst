@@ -240,6 +240,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.1%
      - 51,796
      - low-power build of ``17ce310``
+   * - :doc:`27 <27_release_1_2>`
+     - both revisions, the grade and the low-power build, sign-off
+     - 57.4, 47.5, 20.8, 57.2
+     - 0
+     - 2.6, 2.6, 4.0, 5.0
+     - 0
+     - 0
+     - 51.0%, 51.0%, 51.2%, 51.1%
+     - 50,994, 51,097, 52,688, 51,796
+     - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
@@ -250,7 +260,10 @@ revision B's, then the grade's.
 Runs 24 to 26 are the low-power build, whose RTL is revision B's with the
 grade's patch and that of ``lp/`` (unchanged since ``17ce310``). Run 24 used
 the clock-tree stage of ``e135dcd`` for its second tree, run 25 that of
-``e135dcd``, and run 26 that of ``2102a95``.
+``e135dcd``, and run 26 that of ``2102a95``. Run 27 rebuilt runs 23 and 26
+from a clean checkout of ``19b0986`` and signed off all four; its row gives
+revision A's figure, then revision B's, the grade's and the low-power
+build's.
 
 Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
 of run 10's, so they have no row of their own. Run 17 is the sign-off of run

@@ -43,26 +43,31 @@ of revision A is `doc/images/placed.png`. The low-power build's routed layout
 
 ## Status
 
-**Release 1.1 is `b459633`**, the commit that run 23 built and signed off:
-`make signoff` on a clean checkout of it rebuilt revisions A and B byte for
-byte as run 20 had built them and the grade as run 22 had built it, and gave
-SIGNOFF PASS on `signoff/elder_l2if.toml`, `signoff/elder_l2if_eco.toml` and
-`signoff/elder_l2if_1000.toml`, with every project check passing on all
-three. `signoff/pending` is empty. The commits after `b459633` add only
-documents and run records.
+**Release 1.2 is `19b0986`**, the commit that run 27 built and signed off:
+`make signoff` on a clean checkout of it rebuilt revisions A and B and the
+grade byte for byte as run 23 had built them and the low-power build as run
+26 had built it, and gave SIGNOFF PASS on `signoff/elder_l2if.toml`,
+`signoff/elder_l2if_eco.toml`, `signoff/elder_l2if_1000.toml` and
+`signoff/elder_l2if_lp.toml`, with every project check passing on all four.
+`signoff/pending` is empty. The commits after `19b0986` add documents, run
+records and one fix to a make target that `make signoff` does not call
+(`make lp-checks-selftest`, `b0ed337`).
 
 | release | released commit | built and signed off by | content |
 |---|---|---|---|
 | 1.0 | `502963d` (declared in `551e2b8`, run record excerpts in `b2df02f`) | run 20, from a clean checkout | revisions A and B at 900 MHz |
 | 1.1 | `b459633` | run 23, from a clean checkout | revisions A and B as in 1.0, and the 1000 MHz grade |
+| 1.2 | `19b0986` | run 27, from a clean checkout | revisions A and B and the grade as in 1.1, and the low-power build of revision B at 49.7 mW |
 
 **RTL freeze of revision A: `f1b6c09`**. Revision B's RTL is `f1b6c09` with
-the patches of `eco/`, and the grade's RTL is revision B's with the patch of
-`grade/`.
+the patches of `eco/`, the grade's RTL is revision B's with the patch of
+`grade/`, and the low-power build's is the grade's with the patch of `lp/`.
 
-Figures of revisions A and B are those of run 20, and figures of the grade
-those of run 22, on the commit in the heading of each column. Run 23
-reproduced every one of them on `b459633`.
+Figures of revisions A and B are those of run 20, figures of the grade those
+of run 22, and figures of the low-power build those of run 26, on the commit
+in the heading of each column. Run 23 reproduced the first three columns on
+`b459633`, and run 27 all four on `19b0986`, but for the low-power build's
+mutants, which its benches of `8582345` bring to 30 of 30 in run 27.
 
 | target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) | low-power build (run 26, `2102a95`) |
 |---|---|---|---|---|---|
@@ -205,7 +210,12 @@ they are:
   242 windows a run.
 * Power is 75 mW (81 mW in the grade) against the plan's 45 mW: the SRAMs draw
   63.9 mW (68.2 mW), because the specified 3 mW for each SRAM comes on top of
-  their Liberty energy.
+  their Liberty energy. The low-power build takes 49.7 mW, of which the fixed
+  3 mW a macro is 24 mW; the workload's power does not include the aged-entry
+  rule's activity there either.
+* Three sign-offs side by side peaked at 43.8 GB of the machine's 48 GB in
+  run 27, against 36 GB in run 23, so the margin for the schedule of
+  `make signoff` is thin.
 * The grade's constraints repeat the released ones but for the clock period
   and the crossing bounds, because the released constraints do not move.
 * The low-power build's check at the register files' clock pins holds only
