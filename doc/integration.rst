@@ -392,3 +392,82 @@ the top level. Against revision B it differs as follows.
   which the SRAM clock pins take 13.3 mW instead of 38.8 mW. Static IR drop
   from the block's pins is 1.14% on VDD and 1.57% on VSS (run 26), so the
   top's share of the 3% is larger than for revision B.
+
+Revision C
+----------
+
+Revision C adds the invalidate granule, a configuration bit with which
+back-invalidates clear the unit's reservations by 128-byte line, the line on
+which the mesh L2 keeps reservations and coherence (the interface
+specification, Revision C). It is made as a metal-only ECO on the routed
+database of the low-power build, which is the tapeout base and carries spare
+cells, and it is signed off by its own configuration. It takes the same slot of
+the top level. Against the low-power build it differs as follows.
+
+* Clocks, modes, port prefixes, ports, pins, pin order, outline and SRAMs are
+  revision A's, and placement is the low-power build's.
+* Nothing differs at the ports. The timing views have the same shape, and the
+  timing at the ports is unchanged.
+* The configuration packet has one more bit, ``data[24]``, which is 0 after
+  the L2 reset. While it is 0 the block behaves exactly as the low-power build.
+  While it is 1, ``l2_stat_inv_addr[0]`` takes no part in any back-invalidate
+  compare.
+
+Obligations of the L2 and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The release 1.2 specification ignored ``data[24]``, and the bit is now
+  reserved for the invalidate granule. An L2 built to release 1.2 must send it
+  as 0, and the block then behaves exactly as release 1.2's low-power build.
+* The bit loads like the other configuration registers and is used from the
+  second cycle after the packet is at the port. The L2 reset clears it, and
+  the L2 must send it again to set it.
+* The L2 still decides every stcx that it receives, and the bit saves L2
+  bandwidth rather than correcting anything. With the bit 0, the unit keeps
+  reservations of the other half that the mesh L2 has already dropped and
+  sends stcx that are sure to fail, which shows in lock loops.
+* With the bit set, the core must match back-invalidates against its
+  outstanding loads and its L1 by 128-byte line too. The core takes them from
+  its own connection to the status channel and never sees the configuration
+  packet. The chip therefore sets the core's matching from the chip's
+  configuration at the same time as it sets the bit.
+* For example, with the bit set, a core load of one half of line X is
+  outstanding when the L2 sends one back-invalidate for X that names the other
+  half. The unit clears the reservations of both halves, but a core that
+  matches by 64-byte line installs a stale line.
+
+Spare cells after revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table of spare cells left after revision C, by cluster and kind, comes from
+the ECO stage's run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - clock
+     - spare flops
+     - NAND2
+     - NOR2
+     - INV
+     - AOI22
+     - OAI22
+     - AO22
+     - XOR2
+     - XNOR2
+     - BUFx4
+     - hold buffer
+   * -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -570,9 +570,10 @@ from cycle *t+1*, the second cycle after the packet is at the port, use it.
      - 0
      - bit *i* stops thread *i* from gathering
 
-Other bits, the tag, beat and check bits are ignored. When a packet disables
-gathering for a thread, every open entry of that thread is closed in the cycle
-the packet is applied, so it never gathers again.
+Other bits, the tag, beat and check bits are ignored (``data[24]`` is reserved,
+see Revision C). When a packet disables gathering for a thread, every open
+entry of that thread is closed in the cycle the packet is applied, so it never
+gathers again.
 
 Where requests meet
 -------------------
@@ -865,3 +866,85 @@ These cases of Where requests meet read differently in revision B.
        thread, applied in the first aged cycle
      - the packet closes the entry as in revision A, and the aged entry takes
        no gather in that cycle either
+
+Revision C
+----------
+
+Revision C adds one configuration bit, the *invalidate granule*, with which
+back-invalidates clear reservations by 128-byte line. The mesh L2 keeps
+reservations and coherence on 128-byte lines, and its back-invalidate names the
+128-byte line. Matching by 64-byte line, the unit keeps a reservation of the
+other half after the L2 has dropped it, and sends stcx that are sure to fail.
+That costs L2 bandwidth in lock loops. It is a loss of performance only,
+because the L2 decides every stcx that it receives.
+
+Revision C is built on the low-power build of revision B, which at the ports is
+cycle for cycle revision B. The ports are those of revision A. While the bit is
+0, revision C behaves exactly as the low-power build, and every other rule in
+this document holds as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - packet bits
+     - after reset
+     - meaning
+   * - invalidate granule
+     - ``data[24]``
+     - 0
+     - 1 matches back-invalidates by 128-byte line (``ra[41:7]``)
+
+The bit loads like the other configuration registers, at the end of the cycle
+in which the packet is applied, and is used from the second cycle after the
+packet is at the port. The L2 reset clears it.
+
+Release 1.2 of this specification ignored ``data[24]``. The bit is now reserved
+for the invalidate granule, and an L2 built to release 1.2 must send it as 0.
+With 0, revision C behaves exactly as the low-power build of release 1.2.
+
+**Back-invalidates with the bit set.** ``l2_stat_inv_addr[0]`` (``ra[6]``)
+takes no part in any back-invalidate compare. In the cycle in which a
+back-invalidate is applied:
+
+* the reservation of every thread whose reserved line lies in the same
+  128-byte line is cleared;
+* a stcx to either half of that 128-byte line fails its check;
+* a LARX to either half of that 128-byte line still sets its reservation.
+
+Other compares stay on the 64-byte line. A stcx passes only when its thread's
+reservation holds the stcx's own line, and an entering store or stcx of another
+thread clears only a reservation of the same 64-byte line.
+
+**The core.** With the bit set, a back-invalidate stands for both halves of its
+128-byte line, and the core must match it against its outstanding loads and its
+L1 by 128-byte line too. The core takes back-invalidates from its own
+connection to the status channel and never sees the configuration packet. The
+chip must therefore set the core's matching from the chip's configuration at
+the same time as it sets the bit.
+
+For example, with the bit set, a core load of one half of line X is outstanding
+when the L2 sends one back-invalidate for X, with ``l2_stat_inv_addr[0]`` naming
+the other half. The unit clears the reservations of both halves, but a core
+that matches by 64-byte line misses the back-invalidate and installs a stale
+line.
+
+These cases of Where requests meet are added in revision C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome in revision C
+   * - a back-invalidate of the other half of a reserved line, with the bit set
+     - the reservation is cleared (with the bit 0 it holds)
+   * - a back-invalidate and a stcx to either half of its 128-byte line, with
+       the bit set
+     - the stcx fails
+   * - a back-invalidate and a LARX to either half of its 128-byte line, with
+       the bit set
+     - the reservation is set
+   * - a configuration packet that changes the bit and a back-invalidate,
+       applied in the same cycle
+     - the back-invalidate uses the old value, and the new value is used from
+       the second cycle after the packet is at the port
