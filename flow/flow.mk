@@ -16,9 +16,10 @@ ROUTED_PICTURE ?= doc/images/routed.png
 PICTURE_WIDTH ?= 800
 
 FLOW_OVERLAY ?=
+FLOW_EXTRA ?=
 FLOW_ENV = PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) VIEWS_DIR=$(VIEWS_DIR) \
   NETLIST=$(NETLIST) SDC=$(SDC) SIGNOFF_MODE=$(SIGNOFF_MODE) FLOW_HOME=$(FLOW_HOME) FLOW_OVERLAY=$(FLOW_OVERLAY)
-FLOW_COMMON = flow/settings.tcl flow/util.tcl $(SDC) $(FLOW_OVERLAY)
+FLOW_COMMON = flow/settings.tcl flow/util.tcl $(SDC) $(FLOW_OVERLAY) $(FLOW_EXTRA)
 
 # Stages rerun on a change of content, not of date: each input has a stamp
 # that is rewritten only when its hash changes. Each stage folder keeps its

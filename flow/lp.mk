@@ -17,7 +17,8 @@ LP_FINAL_DEF = $(LP_ROUTE)/$(DESIGN).final.def
 LP_GDS = $(LP_ROUTE)/$(DESIGN).gds
 LP_PICTURE = doc/images/lp_routed.png
 LP_SETTINGS = PLACE_DIR=$(LP_DIR)/place CTS_DIR=$(LP_DIR)/cts ROUTE_DIR=$(LP_ROUTE) \
-  VIEWS_DIR=$(LP_DIR)/views NETLIST=$(LP_NETLIST) SDC=$(LP_SDC) FLOW_OVERLAY=flow/lp_settings.tcl
+  VIEWS_DIR=$(LP_DIR)/views NETLIST=$(LP_NETLIST) SDC=$(LP_SDC) FLOW_OVERLAY=flow/lp_settings.tcl \
+  FLOW_EXTRA=flow/spares.tcl
 $(eval $(call stamp_rule,$(LP_DIR)))
 
 .PHONY: lp-src lp-synth lp-place lp-cts lp-global-route lp-route lp-gds lp-views
@@ -45,11 +46,13 @@ lp-src: $(LP_DESIGN)
 $(LP_SDC) $(LP_RTL): $(LP_DESIGN)
 
 # SYNTHESIS
-# No ECO follows, so the store queue keeps no margin of its own.
+# The build is the tapeout base of a metal-only ECO, so paths into the store
+# queue keep revision A's 60 ps.
+LP_SYNTH_MARGIN := 60
 ifneq ($(SYNTH_DIR),$(LP_DIR)/synth)
 $(LP_NETLIST): $(LP_DESIGN)
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(LP_RTL)" \
-	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=0
+	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN)
 endif
 lp-synth: $(LP_NETLIST)
 
@@ -73,7 +76,7 @@ lp-picture: lp-route
 # The routed netlist against the build's RTL, the SRAM gates being in both.
 lp-lec: lp-route
 	@$(MAKE) --no-print-directory lec SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(LP_RTL)" \
-	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=0 LEC_NETLIST=$(LP_ROUTE)/$(DESIGN).v LEC_DIR=$(LP_DIR)/lec
+	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN) LEC_NETLIST=$(LP_ROUTE)/$(DESIGN).v LEC_DIR=$(LP_DIR)/lec
 
 # TESTS
 # The build's RTL runs revision A's twelve testbench runs and revision B's four.

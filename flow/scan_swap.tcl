@@ -122,4 +122,9 @@ foreach inst [$block getInsts] {
 }
 puts "SCAN $gates clock gates, $rewired test enables moved to scan_en"
 
+# SPARE CELLS
+if {[info exists spare_mix]} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 save_stage 3_scan_swap
