@@ -323,6 +323,78 @@ if {$gates_expected > 0} {
   }
 }
 
+# STCX CHECK
+# A late fix to ordering or reservations lands in the cycle of the stcx
+# check, so a base for a metal-only ECO (LOOP_STCX=1) holds its cone to the
+# reserve too: the entries' valid and open flops, the pointers and counts,
+# write_valid_q and the store write gate's enable. Every path into them is
+# timed, and those from the back-invalidate registers are named apart.
+set stcx_expected [expr {[info exists ::env(LOOP_STCX)] && $::env(LOOP_STCX) ne "" ? $::env(LOOP_STCX) : 0}]
+if {$stcx_expected ni {0 1}} {
+  fail "LOOP_STCX is $stcx_expected, not 0 or 1"
+}
+set stcx_short 0
+if {$stcx_expected} {
+  set stcx_ends {}
+  foreach cell [get_cells u_store_queue.*] {
+    set name [string map {\\ ""} [get_full_name $cell]]
+    if {[regexp {^u_store_queue\.(valid|open)_q\[[0-9]+\]} $name -> kind] ||
+        [regexp {^u_store_queue\.(tail|count|unsent|free|write_valid)_q($|[^A-Za-z0-9_])} $name -> kind]} {
+      set pin_name D
+    } elseif {$name eq "u_store_queue.u_write_gate.u_icg"} {
+      set kind write_gate
+      set pin_name ENA
+    } else {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+    if {[llength $pin] != 1} {
+      fail "$name has no pin $pin_name"
+    }
+    dict lappend stcx_ends $kind $pin
+  }
+  foreach kind {valid open tail count unsent free write_valid write_gate} {
+    if {![dict exists $stcx_ends $kind]} {
+      fail "no $kind endpoint of the stcx check's cone"
+    }
+  }
+  set stcx_pins [concat {*}[dict values $stcx_ends]]
+  set stcx_paths [find_timing_paths -to $stcx_pins -path_delay max \
+    -group_path_count [expr {2 * [llength $stcx_pins]}] -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $stcx_paths] == 0} {
+    fail "no timed path into the stcx check's cone"
+  }
+  foreach path $stcx_paths {
+    if {[get_property $path slack] < $reserve_ps} {
+      incr stcx_short
+    }
+  }
+  set stcx_worst [lindex $stcx_paths 0]
+  set stcx_slack [get_property $stcx_worst slack]
+  puts [format "STCX cone worst %.1f ps from %s to %s" $stcx_slack \
+    [get_full_name [get_property $stcx_worst startpoint]] [get_full_name [get_property $stcx_worst endpoint]]]
+  dict for {kind pins} $stcx_ends {
+    set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    puts [format "STCX %-11s %4d endpoints, worst %.1f ps" $kind [llength $pins] [get_property $path slack]]
+  }
+  set inv_starts {}
+  foreach cell [get_cells u_status_input.*] {
+    if {[regexp {^u_status_input\.inv_(addr|valid)} [string map {\\ ""} [get_full_name $cell]]]} {
+      lappend inv_starts {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+    }
+  }
+  set inv_path [lindex [find_timing_paths -from $inv_starts -to $stcx_pins -path_delay max \
+    -group_path_count 1 -sort_by_slack] 0]
+  if {[llength $inv_starts] == 0 || $inv_path eq ""} {
+    fail "no timed path from the back-invalidate registers into the stcx check's cone"
+  }
+  set inv_slack [get_property $inv_path slack]
+  puts [format "STCX from the back-invalidate registers: worst %.1f ps from %s to %s" $inv_slack \
+    [get_full_name [get_property $inv_path startpoint]] [get_full_name [get_property $inv_path endpoint]]]
+  report_checks -from [get_property $inv_path startpoint] -to [get_property $inv_path endpoint] -path_delay max \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $work_dir/loop_slack.stcx.rpt
+}
+
 # VERDICT
 # A failing run names the parts below their limits.
 set below {}
@@ -338,6 +410,9 @@ if {$sram_short > 0} {
 if {$gate_short > 0 || [llength $gate_untimed] > 0} {
   lappend below "SRAM gate enables"
 }
+if {$stcx_short > 0} {
+  lappend below "stcx cone"
+}
 set figure [format "%.1f ps worst gather slack at SS (reserve %d ps), %d of %d endpoints below, %d entries; %.1f ps %s to any endpoint; %s, %s; %.1f ps worst at SRAM inputs (limit 0 ps), %d of %d timed below, %d untimed all tied" \
   $slack $reserve_ps $short [llength $end_pins] $entry_count $through_slack $through_words $parasitics $clocks \
   $sram_slack $sram_short [llength $sram_paths] $sram_tied]
@@ -345,6 +420,10 @@ if {$gates_expected > 0} {
   append figure [format "; %s at %d SRAM gate enables (limit 0 ps), %d timed below, %d untimed by logic, %d tied" \
     [expr {$gate_slack eq "" ? "no timed path" : "$gate_slack ps worst"}] [llength $gate_pins] $gate_short \
     [llength $gate_untimed] $gate_tied]
+}
+if {$stcx_expected} {
+  append figure [format "; %.1f ps worst into the stcx check's cone (%d endpoints, %d below the reserve), %.1f ps from the back-invalidate registers" \
+    $stcx_slack [llength $stcx_pins] $stcx_short $inv_slack]
 }
 if {[llength $below] > 0} {
   append figure "; below: [join $below {, }]"

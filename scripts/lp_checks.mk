@@ -10,20 +10,21 @@ LP_CHECK_SETTINGS = $(LP_SETTINGS) CHECK_DB=$(LP_CHECK_DB) CHECK_TREE_DB=$(LP_CH
   CHECK_DEF=$(LP_FINAL_DEF) CHECK_SPEF=$(LP_ROUTE)/$(DESIGN).final.spef CHECK_DIR=$(LP_DIR)/checks \
   SCAN_NETLIST=$(LP_ROUTE)/$(DESIGN).v SCAN_CHAINS=$(LP_DIR)/place/$(DESIGN).scan_chains \
   SCAN_BUILD=$(LP_DIR)/scan TESTS_RTL="$(LP_RTL)" XPROP_BUILD=$(LP_DIR)/xprop LATENCY_BUILD=$(LP_DIR)/latency \
-  LATENCY_L2_PERIOD=1.111 LATENCY_CORE_PERIOD=1.0 LOOP_RESERVE_PS=0 LOOP_SRAM_GATES=$(LP_SRAM_GATES)
+  LATENCY_L2_PERIOD=1.111 LATENCY_CORE_PERIOD=1.0 LOOP_RESERVE_PS=60 LOOP_SRAM_GATES=$(LP_SRAM_GATES) LOOP_STCX=1
 
 # The released builds have no SRAM clock gates, and the loop check refuses a
 # layout whose gate count differs from the one it is given.
 LOOP_SRAM_GATES ?= 0
-CHECK_ENV += LOOP_SRAM_GATES=$(LOOP_SRAM_GATES)
+LOOP_STCX ?= 0
+CHECK_ENV += LOOP_SRAM_GATES=$(LOOP_SRAM_GATES) LOOP_STCX=$(LOOP_STCX)
 
 LP_CHECKS = checks lp-check-floorplan scan-sim xprop-sim latency-sim lp-crossings
-LP_CHECK_SELFTESTS = checks-selftest lp-gates-selftest lp-check-floorplan-selftest lp-scan-sim-selftest \
+LP_CHECK_SELFTESTS = checks-selftest lp-gates-selftest lp-stcx-selftest lp-check-floorplan-selftest lp-scan-sim-selftest \
   lp-xprop-sim-selftest latency-sim-selftest crossings-selftest lp-crossings-selftest
 
 .PHONY: lp-checks-selftest lp-check-floorplan lp-check-floorplan-selftest lp-crossings lp-crossings-selftest
-.PHONY: lp-gates-selftest lp-scan-sim-selftest lp-xprop-sim-selftest
-lp-crossings lp-crossings-selftest lp-gates-selftest: PNR_THREADS = $(CHECK_THREADS)
+.PHONY: lp-gates-selftest lp-stcx-selftest lp-scan-sim-selftest lp-xprop-sim-selftest
+lp-crossings lp-crossings-selftest lp-gates-selftest lp-stcx-selftest: PNR_THREADS = $(CHECK_THREADS)
 lp-check-floorplan lp-check-floorplan-selftest: PNR_THREADS = $(CHECK_THREADS)
 
 lp-checks: lp-route
@@ -100,6 +101,19 @@ lp-gates-selftest:
 	@grep '^SRAM clock pin u_return_path.u_line_low.u_macro/rclk: slew .* over its limit' $(CHECK_SELFTEST_DIR)/gate_slew.log && \
 	  grep -q '^CHECK sram_hold FAIL .*; failed: .*SRAM clock slew$$' $(CHECK_SELFTEST_DIR)/gate_slew.log || \
 	  { echo "selftest gate_slew: the slew was not the reason"; exit 1; }
+
+# STCX CHECK
+# 300 ps more on the back-invalidate register's bit 0 must fail the loop on
+# the stcx check's cone alone, since no gather path starts there.
+lp-stcx-selftest:
+	@mkdir -p $(CHECK_SELFTEST_DIR)
+	@cp $(SDC) $(CHECK_SELFTEST_DIR)/stcx_slow.sdc
+	@echo 'set_annotated_delay -cell -from [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/CLK}] -to [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/QN}] 300' \
+	  >> $(CHECK_SELFTEST_DIR)/stcx_slow.sdc
+	@echo "FAULT 300 ps on the back-invalidate register's bit 0"
+	$(call expect_failure,loop_slack,stcx_slow,SDC=$(CHECK_SELFTEST_DIR)/stcx_slow.sdc)
+	@grep -q '^CHECK loop_slack FAIL .*; below: stcx cone$$' $(CHECK_SELFTEST_DIR)/stcx_slow.log || \
+	  { echo "selftest stcx_slow: the stcx cone was not the reason"; exit 1; }
 
 # SCAN SHIFT
 # The released faults, with the length of chain 5 read from the chains of
