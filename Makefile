@@ -29,10 +29,12 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/lp.mk
+-include flow/revc.mk
 -include scripts/checks.mk
 -include scripts/lp_checks.mk
 -include tests/tests.mk
 -include tests/lp/lp.mk
+-include tests/revc/revc.mk
 
 # SIGN-OFF OF BOTH REVISIONS, THE GRADE AND THE LOW-POWER BUILD
 # Revision B, the grade and the low-power build are judged by their own

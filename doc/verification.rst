@@ -369,6 +369,151 @@ simulator does not settle, so it runs under make only. The clock-edge bench
 binds into the SRAM wrappers, which are gone in sign-off's flattened mutants,
 so sign-off's mutants rest on the register-file pin check and the benches.
 
+Revision C
+----------
+
+Revision C adds the invalidate granule to the low-power build, as the
+Elder-L2IF interface specification describes it under Revision C. The bit is
+``data[24]`` of the configuration packet, held in ``inv_granule_q`` of the
+configuration block, cleared by the L2 reset and used from the second cycle
+after the packet, like the other configuration registers. While it is set,
+bit 0 of the back-invalidate's line (``l2_stat_inv_addr[0]``, ``ra[6]``)
+compares equal in the five back-invalidate compares of the reservation block:
+one for each thread's reservation and one for the stcx in the compare stage.
+The RTL, model and testbench changes are the patches in ``eco/revc``, and
+``make revc-src`` applies them to a copy of the low-power build's sources in
+``build/revc/src``.
+
+The testbench's own reservation tracking learns the rule too (RC-1). The
+released random and configuration runs build their packets from random bits,
+so about half of the packets set ``data[24]``, and the released testbench then
+expects a reservation to survive a back-invalidate of its other half. The
+patched testbench records the bit of every packet it sends and, while the bit
+is set, counts a back-invalidate against both halves of its 128-byte line. A
+back-invalidate driven in the same cycle as a packet is applied in the packet's
+cycle and sees the value from before the packet. On revision C's RTL and model,
+9 of 40 further random seeds (3 to 42) stopped on the released testbench with
+``stcx ... failed its check with its reservation held``, and all 40 passed on
+the patched one.
+
+``make revc-test`` runs revision A's 12 runs and revision B's four on revision
+C's RTL, model and testbench, with the released random packets. ``make
+revc-bench`` runs the five directed runs below with the simulator, first on
+revision C's RTL, where each must pass, and then on the low-power build's RTL
+with revision C's model and testbench, where each must fail on a testbench
+error. Every directed run sets the bit before its cases unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - cases
+   * - ``revc_inv_other_half``
+     - on each thread and each half, a back-invalidate of the other half and
+       of the same half clears the reservation, and one of the next 128-byte
+       line does not. Another thread's store to the other half leaves the
+       reservation, and a stcx to the other half fails its check. Four
+       reservations on both halves are cleared by one back-invalidate of
+       either half.
+   * - ``revc_stcx_same_cycle``
+     - exact cycles, with the stcx compared in cycle *c* and the
+       back-invalidate applied in *c-1*, *c* or *c+1*. Of the same half, it
+       fails the stcx in *c* and lets it pass in *c+1*, which places *c*. Of
+       the other half, it fails the stcx in *c-1* and *c* and lets it pass in
+       *c+1*. Threads 0 to 3, both halves.
+   * - ``revc_larx_same_cycle``
+     - exact cycles, with a LARX compared in *c*. A back-invalidate of either
+       half in *c*, or of the other half in *c-1*, leaves the reservation
+       set, and one in *c+1* clears it.
+   * - ``revc_bit_toggle``
+     - with the bit clear a back-invalidate of the other half leaves the
+       reservation. The bit set while a reservation is held, then cleared
+       while one is held. Packets that set, keep or clear the bit, each with a
+       back-invalidate of the other half in the same cycle, which sees the
+       value from before the packet.
+   * - ``revc_reset``
+     - an L2 reset with the bit set and a reservation held. After it, a
+       back-invalidate of the other half leaves each thread's new
+       reservation, until a packet sets the bit again.
+
+The mutants of ``make revc-bench-selftest`` are sed edits of a copy of
+revision C's RTL. Each must fail every run listed for it on a testbench error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - mutant
+     - edit
+     - caught by (first error)
+   * - ``stuck_0``
+     - ``inv_granule`` tied to 0
+     - all five directed runs (``inv_other_half`` in cycle 46)
+   * - ``stuck_1``
+     - ``inv_granule`` tied to 1
+     - ``bit_toggle`` (45), ``reset`` (108) and the released ``atomics``
+       run (279, back-invalidate of the next line)
+   * - ``no_reset``
+     - the L2 reset keeps ``inv_granule_q``
+     - ``reset`` (108)
+   * - ``no_packet``
+     - ``inv_granule_q`` loads ``data[24]`` in every cycle
+     - ``inv_other_half`` (46), ``bit_toggle`` (45)
+   * - ``early``
+     - the granule taken in the packet's own cycle
+     - ``bit_toggle`` (156)
+   * - ``thread_only``
+     - bit 0 ignored in the thread compares only
+     - ``stcx_same_cycle`` (159)
+   * - ``stcx_only``
+     - bit 0 ignored in the stcx compare only
+     - ``inv_other_half`` (46), ``larx_same_cycle`` (269), ``bit_toggle``
+       (87), ``reset`` (46)
+   * - ``wrong_bit``
+     - the granule loaded from ``data[25]``
+     - ``inv_other_half`` (46), ``bit_toggle`` (87)
+   * - ``wide_line``
+     - the granule applied to the reservation's line match as well
+     - ``inv_other_half`` (142)
+
+Every first error is a model mismatch at the core return port, and the
+testbench's own stcx check reports ``no_reset`` and ``early`` as well. We also
+ran the directed runs by hand on the low-power build's RTL with the low-power
+build's model, where no model difference can occur. Each run stopped on its own
+expectation, for example ``thread 0, other half in the compare cycle: stcx not
+sent``.
+
+We measured these results on the working tree over ``a2d13e5``, with the
+patches of ``eco/revc`` applied to the low-power build of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - command
+     - result
+     - wall time
+   * - ``make revc-src``
+     - three patches applied
+     - 1 s
+   * - ``make revc-test``
+     - 16 of 16 runs pass
+     - 60 s, of which about 55 s is the Verilator build
+   * - ``make revc-bench``
+     - 5 of 5 pass on revision C (558 to 1,549 cycles), 5 of 5 fail on the
+       low-power build's RTL
+     - 8 s
+   * - ``make revc-bench-selftest``
+     - 9 of 9 mutants caught
+     - 21 s
+
+The five directed runs also pass in Verilator, run by hand with the testbench
+that ``make revc-test`` builds (0.06 to 0.16 s each). They are not in revision C's design
+file, which keeps the low-power build's 12 runs. No directed run combines the
+bit with a core reset, and all of these runs are on the RTL, not on the ECO
+netlist.
+
 Not verified
 ------------
 
