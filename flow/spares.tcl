@@ -184,8 +184,8 @@ foreach y_um $spare_rows {
     # Every input on the cluster's tie pair, alternately, and outputs open.
     # Flops take their clock from the root net, so the tree builder hangs them
     # on an ungated leaf, and scan_en, so stitching puts them in a chain.
-    set high_net [odb::dbNet_create $block ${cluster}_tie_high]
-    set low_net [odb::dbNet_create $block ${cluster}_tie_low]
+    set high_net [odb::dbNet_create $block ${cluster}_one]
+    set low_net [odb::dbNet_create $block ${cluster}_zero]
     [$tie_high findITerm H] connect $high_net
     [$tie_low findITerm L] connect $low_net
     set alternate 0
