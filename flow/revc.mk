@@ -1,0 +1,101 @@
+# REVISION C
+# A metal-only ECO on the routed base (the low-power build under build/lp):
+# the change is mapped onto the base's spare cells, and only the new
+# connections are routed. Cells, fill and the wiring of every other net
+# stay as the base has them.
+REVC_DIR ?= build/revc
+REVC_ECO_DIR = $(REVC_DIR)/eco
+REVC_ROUTE = $(REVC_DIR)/route
+REVC_FINAL_DEF = $(REVC_ROUTE)/$(DESIGN).final.def
+REVC_GDS = $(REVC_ROUTE)/$(DESIGN).gds
+REVC_NETLIST = $(REVC_DIR)/synth/$(DESIGN).v
+REVC_PICTURE = doc/images/revc_routed.png
+REVC_LEFS = $(filter %.lef,$(GDS_LEFS))
+REVC_ENV = PLACE_DIR=$(LP_DIR)/place CTS_DIR=$(LP_DIR)/cts ROUTE_DIR=$(REVC_ROUTE) VIEWS_DIR=$(REVC_DIR)/views \
+  NETLIST=$(LP_NETLIST) SDC=$(LP_SDC) SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) FLOW_OVERLAY=flow/revc_settings.tcl \
+  ECO_DIR=$(REVC_ECO_DIR)
+
+.PHONY: revc-eco revc-gds revc-synth revc-lec revc-views revc-picture
+
+# ECO STAGE
+# Plan, route and splice run again whenever the base's DEF or a script of
+# the stage changes content.
+REVC_ECO_INPUTS = $(call stamps_in,$(REVC_DIR),$(LP_FINAL_DEF) flow/revc_eco.py flow/revc_route.tcl \
+  flow/revc_finish.tcl flow/revc_settings.tcl flow/lp_settings.tcl flow/settings.tcl flow/util.tcl)
+$(REVC_FINAL_DEF): $(REVC_ECO_INPUTS) | lp-route
+	@rm -rf $(REVC_ECO_DIR) $(REVC_ROUTE)
+	@mkdir -p $(REVC_ECO_DIR) $(REVC_ROUTE)/logs
+	@echo "== revision C: plan"
+	@python3 flow/revc_eco.py plan $(LP_FINAL_DEF) "$(REVC_LEFS)" $(REVC_ECO_DIR) > $(REVC_ECO_DIR)/plan.log 2>&1 || \
+	  { cat $(REVC_ECO_DIR)/plan.log; exit 1; }
+	@grep '^ECO' $(REVC_ECO_DIR)/plan.log
+	@echo "== revision C: route the new connections"
+	@$(REVC_ENV) $(PNR_RUN) flow/revc_route.tcl > $(REVC_ECO_DIR)/route.log 2>&1 || \
+	  { grep -E 'FLOW-FAIL|ERROR' $(REVC_ECO_DIR)/route.log | head -20; exit 1; }
+	@grep -E '^ECO|violations' $(REVC_ECO_DIR)/route.log | tail -5
+	@echo "== revision C: splice"
+	@python3 flow/revc_eco.py splice $(REVC_ECO_DIR)/patched.def $(REVC_ECO_DIR)/scratch.routed.def \
+	  $(REVC_ECO_DIR)/eco.json $(REVC_ECO_DIR)/final.def || exit 1
+	@echo "== revision C: final database"
+	@$(REVC_ENV) $(PNR_RUN) flow/revc_finish.tcl > $(REVC_ROUTE)/logs/finish.log 2>&1 || \
+	  { grep -E 'FLOW-FAIL|ERROR' $(REVC_ROUTE)/logs/finish.log | head -20; exit 1; }
+	@grep -E '^($(STAGE_LINES)|WIRING|ANTENNA)' $(REVC_ROUTE)/logs/finish.log
+	@cp $(REVC_ECO_DIR)/final.def $@
+
+revc-eco: $(REVC_FINAL_DEF)
+
+# GDS
+$(REVC_GDS): $(call stamps_in,$(REVC_DIR),$(REVC_FINAL_DEF) flow/gds.py)
+	@echo "== revision C: gds"
+	@$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def_file=$(REVC_FINAL_DEF) -rd lyt_file=$(GDS_LYT) \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -rd out_file=$@ -r flow/gds.py > $(REVC_ROUTE)/logs/gds.log 2>&1 || \
+	  { tail -20 $(REVC_ROUTE)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -E '^(GDS|FLOW-FAIL)' $(REVC_ROUTE)/logs/gds.log
+revc-gds: $(REVC_GDS)
+
+# CHANGED PATH
+# Setup at SS and hold at FF through the compare pins that the ECO moves, on
+# the base and on revision C, each with its own extracted parasitics.
+revc-timing: $(REVC_FINAL_DEF)
+	@$(REVC_ENV) TIMING_DB=$(LP_CHECK_DB) TIMING_SPEF=$(LP_ROUTE)/$(DESIGN).final.spef TIMING_TAG=before \
+	  $(PNR_RUN) flow/revc_timing.tcl > $(REVC_ECO_DIR)/timing_before.log 2>&1 || \
+	  { grep -E 'FLOW-FAIL|ERROR' $(REVC_ECO_DIR)/timing_before.log | head; exit 1; }
+	@$(REVC_ENV) TIMING_DB=$(REVC_ROUTE)/$(DESIGN).final.odb TIMING_SPEF=$(REVC_ROUTE)/$(DESIGN).final.spef TIMING_TAG=after \
+	  $(PNR_RUN) flow/revc_timing.tcl > $(REVC_ECO_DIR)/timing_after.log 2>&1 || \
+	  { grep -E 'FLOW-FAIL|ERROR' $(REVC_ECO_DIR)/timing_after.log | head; exit 1; }
+	@grep -h '^TIMING' $(REVC_ECO_DIR)/timing_before.log $(REVC_ECO_DIR)/timing_after.log
+
+# SYNTHESIS AND EQUIVALENCE
+# Revision C's RTL is synthesised with the base's settings for sign-off's
+# equivalence check, and the routed ECO netlist is proved against it.
+ifneq ($(SYNTH_DIR),$(REVC_DIR)/synth)
+$(REVC_NETLIST): $(REVC_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVC_DIR)/synth SYNTH_RTL="$(REVC_RTL)" \
+	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN)
+endif
+revc-synth: $(REVC_NETLIST)
+revc-lec: $(REVC_FINAL_DEF) $(REVC_NETLIST)
+	@$(MAKE) --no-print-directory lec SYNTH_DIR=$(REVC_DIR)/synth SYNTH_RTL="$(REVC_RTL)" \
+	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN) LEC_NETLIST=$(REVC_ROUTE)/$(DESIGN).v LEC_DIR=$(REVC_DIR)/lec
+
+# PROJECT CHECKS
+# The base's checks on revision C's routed database, netlist and RTL. The
+# chains are the base's, the used spare flop among them.
+REVC_CHECK_SETTINGS = $(LP_CHECK_SETTINGS) CHECK_DB=$(REVC_ROUTE)/$(DESIGN).final.odb \
+  CHECK_TREE_DB=$(REVC_ROUTE)/$(DESIGN).final.odb CHECK_DEF=$(REVC_FINAL_DEF) \
+  CHECK_SPEF=$(REVC_ROUTE)/$(DESIGN).final.spef CHECK_DIR=$(REVC_DIR)/checks SCAN_NETLIST=$(REVC_ROUTE)/$(DESIGN).v \
+  SCAN_BUILD=$(REVC_DIR)/scan TESTS_RTL="$(REVC_RTL)" XPROP_BUILD=$(REVC_DIR)/xprop LATENCY_BUILD=$(REVC_DIR)/latency
+revc-checks: $(REVC_FINAL_DEF) $(REVC_DESIGN)
+	@$(MAKE) --no-print-directory -k $(LP_CHECKS) $(REVC_CHECK_SETTINGS)
+
+# VIEWS AND PICTURE
+REVC_VIEW_SETTINGS = PLACE_DIR=$(LP_DIR)/place CTS_DIR=$(LP_DIR)/cts ROUTE_DIR=$(REVC_ROUTE) \
+  VIEWS_DIR=$(REVC_DIR)/views NETLIST=$(LP_NETLIST) SDC=$(LP_SDC) FLOW_OVERLAY=flow/revc_settings.tcl \
+  VIEW_DB=$(REVC_ROUTE)/$(DESIGN).final.odb
+revc-views: $(REVC_FINAL_DEF)
+	@$(MAKE) --no-print-directory views $(REVC_VIEW_SETTINGS)
+revc-picture: $(REVC_FINAL_DEF)
+	@$(MAKE) --no-print-directory routed-picture $(REVC_VIEW_SETTINGS) ROUTED_PICTURE=$(REVC_PICTURE) \
+	  FINAL_DEF=$(REVC_FINAL_DEF)
+.PHONY: revc-timing revc-checks
