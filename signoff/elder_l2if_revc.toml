@@ -1,0 +1,142 @@
+include = "signoff/elder_l2if_lp.limits.toml"
+design = "build/revc/src/design.json"
+
+# The test modes pulse both clocks from one tester source. In operation the SDC
+# bounds every path between them, so they stay unrelated there.
+related_clocks = [["core_clk", "l2_clk"]]
+
+[files]
+synth = "build/revc/synth/elder_l2if.v"
+def = "build/revc/route/elder_l2if.final.def"
+gds = "build/revc/route/elder_l2if.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/revc/src/tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/revc/src/tb/macros/fakeregfile_128x64.sv"]
+
+# MODES
+# Revision B's constraints, then what the build changes in them.
+[[mode]]
+name = "func"
+sdc = ["constraints/elder_l2if.sdc", "constraints/elder_l2if_lp.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/elder_l2if.sdc", "constraints/elder_l2if_lp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elder_l2if.sdc", "constraints/elder_l2if_lp.sdc"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "l2if_find_first"
+text = ["end else if (position < WIDTH) begin"]
+reason = "every instance is 8, 64 or 128 wide, a power of two, so no leaf position lies past the vector"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.write_gray_q", "u_request_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.u_core_reset_core.stage2_q"]
+reason = "the core side's out-of-reset state, into a two-flop synchronizer on l2_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.g_entry[*].word_q"]
+reason = "FIFO words are read through the head multiplexer only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["l2_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["l2_rst_n", "core_rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, so in the test modes the tester drives both resets straight to the registers"
+
+# REVISION B
+# The build is revision B's function: its aged-entry runs go beside revision
+# A's twelve, which the design file keeps.
+[[extra_bench]]
+top = "elder_l2if_tb"
+files = ["build/revc/src/model/elder_l2if_model.sv", "build/revc/src/tb/elder_l2if_tb_io.sv",
+  "build/revc/src/tb/elder_l2if_tb_pkg.sv", "build/revc/src/tb/elder_l2if_tb.sv"]
+inc = ["build/revc/src/tb"]
+plusargs = ["+test=aging", "+test=aging_boundary", "+test=aging_reset", "+test=aging_config"]
+
+# METAL-ONLY ECO
+# Revision C is made on the base's routed database with its spare cells:
+# cells, fill, the clock tree and every layer above M4 stay as the base has
+# them, with the base's ports, pins and outline.
+[frozen]
+start = "build/lp/route/elder_l2if.final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "revision C is a metal-only ECO on the tapeout base: it reconnects spare cells with new wires on M1 to M4 and vias V1 to V3"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# LOW-POWER BUILD
+# The first SRAM read after an idle gap, on each SRAM kind, with the check at
+# the register files' clock pins beside it.
+[[extra_bench]]
+top = "lp_bench_tb"
+files = ["build/revc/src/model/elder_l2if_model.sv", "build/revc/src/tb/elder_l2if_tb_io.sv",
+  "build/revc/src/tb/elder_l2if_tb_pkg.sv", "tests/lp/lp_bench_pkg.sv", "tests/lp/lp_bench_tb.sv",
+  "tests/lp/lp_sram_pin_bind.sv"]
+inc = ["build/revc/src/tb"]
+plusargs = ["+test=lp_store_first_read", "+test=lp_return_first_read", "+test=lp_stall_release"]
+
+# No clock edge at a register file's clock pin while its enable is low, on the
+# released workload and random runs. Mutants are simulated on a flattened
+# design, in which only the register files stay modules, so the check is bound
+# into them. The clock-edge run of make lp-bench, bound into the SRAM wrappers,
+# has no wrapper to bind to there. The extra plusarg names these runs apart
+# from the released ones.
+[[extra_bench]]
+top = "elder_l2if_tb"
+files = ["build/revc/src/model/elder_l2if_model.sv", "build/revc/src/tb/elder_l2if_tb_io.sv",
+  "build/revc/src/tb/elder_l2if_tb_pkg.sv", "build/revc/src/tb/elder_l2if_tb.sv", "tests/lp/lp_sram_pin_bind.sv"]
+inc = ["build/revc/src/tb"]
+plusargs = ["+test=workload +sram_pins", "+test=random +seed=1 +sram_pins", "+test=random +seed=2 +sram_pins"]
+
+# REVISION C
+# Directed runs with the invalidate granule set: each fails on the
+# low-power build's RTL (make revc-bench shows it).
+[[extra_bench]]
+top = "elder_l2if_tb"
+files = ["build/revc/src/model/elder_l2if_model.sv", "build/revc/src/tb/elder_l2if_tb_io.sv",
+  "build/revc/src/tb/elder_l2if_tb_pkg.sv", "build/revc/src/tb/elder_l2if_tb.sv"]
+inc = ["build/revc/src/tb"]
+plusargs = ["+test=revc_inv_other_half", "+test=revc_stcx_same_cycle", "+test=revc_larx_same_cycle",
+  "+test=revc_bit_toggle", "+test=revc_reset"]
