@@ -14,7 +14,9 @@
 # make grade-test testbench runs on the grade's RTL
 # make lp-route  the low-power build from synthesis to routing
 # make lp-test   testbench runs on the low-power build's RTL
-# make signoff   both revisions, the grade and the low-power build from a clean checkout, then sign-off of all four
+# make revc-eco  revision C: the metal-only ECO on the low-power build's routed base
+# make revc-test  testbench runs on revision C's RTL
+# make signoff   both revisions, the grade, the base and revision C from a clean checkout, then sign-off of all five
 
 .PHONY: all help
 all: place
@@ -36,26 +38,29 @@ include tools/tools.mk
 -include tests/lp/lp.mk
 -include tests/revc/revc.mk
 
-# SIGN-OFF OF BOTH REVISIONS, THE GRADE AND THE LOW-POWER BUILD
-# Revision B, the grade and the low-power build are judged by their own
-# configurations and by the same project checks on their layouts, netlists
-# and RTL. Three sign-offs side by side take about 36 GB of the machine's
-# 48, so the low-power build's runs after the other three, on every core.
+# SIGN-OFF OF BOTH REVISIONS, THE GRADE, THE BASE AND REVISION C
+# Each is judged by its own configuration and by the same project checks on
+# its layout, netlist and RTL. Three sign-offs side by side took 43.8 GB of
+# the machine's 48 in run 27, so the base and revision C run after the other
+# three, two at once on seven cores each.
 ECO_SIGNOFF_CONFIG ?= signoff/elder_l2if_eco.toml
 ECO_SIGNOFF_STATUS = build/signoff_eco.status
 GRADE_SIGNOFF_CONFIG ?= signoff/elder_l2if_1000.toml
 GRADE_SIGNOFF_STATUS = build/signoff_grade.status
 LP_SIGNOFF_CONFIG ?= signoff/elder_l2if_lp.toml
 LP_SIGNOFF_STATUS = build/signoff_lp.status
-LP_SIGNOFF_JOBS ?= 15
+LP_SIGNOFF_JOBS ?= 7
+REVC_SIGNOFF_CONFIG ?= signoff/elder_l2if_revc.toml
+REVC_SIGNOFF_STATUS = build/signoff_revc.status
 SIGNOFF_MEMORY_LOG = build/logs/signoff_memory.log
 ECO_CHECK_DB = $(ECO_DIR)/$(DESIGN).final.odb
 ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_DB) CHECK_TREE_DB=$(ECO_CHECK_DB) CHECK_DEF=$(ECO_FINAL_DEF) \
   CHECK_SPEF=$(ECO_DIR)/$(DESIGN).final.spef CHECK_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
   SCAN_CHAINS=$(ECO_DIR)/$(DESIGN).scan_chains SCAN_BUILD=$(ECO_DIR)/scan TESTS_RTL="$(ECO_RTL)" \
   XPROP_BUILD=$(ECO_DIR)/xprop LATENCY_BUILD=$(ECO_DIR)/latency LOOP_RESERVE_PS=16
-signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-gds lp-views
-	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS)
+signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-gds lp-views \
+  revc-gds revc-views revc-synth
+	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) $(REVC_SIGNOFF_STATUS)
 	@mkdir -p build/logs
 	@( while sleep 10; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_MEMORY_LOG) & \
 	  echo $$! > build/logs/signoff_memory.pid
@@ -66,9 +71,11 @@ signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-g
 	  wait $$a; echo $$? > $(SIGNOFF_STATUS); wait $$b; echo $$? > $(ECO_SIGNOFF_STATUS); \
 	  wait $$g; echo $$? > $(GRADE_SIGNOFF_STATUS); \
 	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_grade.log
-	@echo "== sign-off of the low-power build (build/logs/signoff_lp.log)"
-	@$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(LP_SIGNOFF_JOBS) > build/logs/signoff_lp.log 2>&1; \
-	  echo $$? > $(LP_SIGNOFF_STATUS); tail -n 3 build/logs/signoff_lp.log
+	@echo "== sign-off of the base and revision C, side by side (build/logs/signoff_lp.log, signoff_revc.log)"
+	@$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(LP_SIGNOFF_JOBS) > build/logs/signoff_lp.log 2>&1 & l=$$!; \
+	  $(SIGNOFF) run $(REVC_SIGNOFF_CONFIG) -j $(LP_SIGNOFF_JOBS) > build/logs/signoff_revc.log 2>&1 & c=$$!; \
+	  wait $$l; echo $$? > $(LP_SIGNOFF_STATUS); wait $$c; echo $$? > $(REVC_SIGNOFF_STATUS); \
+	  tail -n 3 build/logs/signoff_lp.log build/logs/signoff_revc.log
 	@kill $$(cat build/logs/signoff_memory.pid) 2>/dev/null; \
 	  sort -k2 -n $(SIGNOFF_MEMORY_LOG) | tail -n 1 | awk '{printf "== peak memory in use during sign-off: %.1f GB\n", $$2 / 1024}'
 	@echo "== project checks, revision A"
@@ -78,9 +85,12 @@ signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-g
 	  echo $$? > build/checks_eco.status
 	@echo "== project checks and equivalence, the 1000 MHz grade"
 	@$(MAKE) --no-print-directory -k grade-checks grade-lec; echo $$? > build/checks_grade.status
-	@echo "== project checks, benches and equivalence, the low-power build"
+	@echo "== project checks, benches and equivalence, the base"
 	@$(MAKE) --no-print-directory -k lp-checks lp-bench lp-lec; echo $$? > build/checks_lp.status
+	@echo "== project checks, benches and equivalence, revision C"
+	@$(MAKE) --no-print-directory -k revc-checks revc-test revc-bench revc-lec; echo $$? > build/checks_revc.status
 	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) \
-	  build/checks.status build/checks_eco.status build/checks_grade.status build/checks_lp.status; do \
+	  $(REVC_SIGNOFF_STATUS) build/checks.status build/checks_eco.status build/checks_grade.status \
+	  build/checks_lp.status build/checks_revc.status; do \
 	  test "$$(cat $$status 2>/dev/null)" = 0 || { echo "failed: $$status"; exit 1; }; \
 	done
