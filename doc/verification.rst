@@ -391,14 +391,15 @@ expects a reservation to survive a back-invalidate of its other half. The
 patched testbench records the bit of every packet it sends and, while the bit
 is set, counts a back-invalidate against both halves of its 128-byte line. A
 back-invalidate driven in the same cycle as a packet is applied in the packet's
-cycle and sees the value from before the packet. On revision C's RTL and model,
+cycle and sees the value from before the packet, and one driven a cycle later
+is the first to see the new value. On revision C's RTL and model,
 9 of 40 further random seeds (3 to 42) stopped on the released testbench with
 ``stcx ... failed its check with its reservation held``, and all 40 passed on
 the patched one.
 
 ``make revc-test`` runs revision A's 12 runs and revision B's four on revision
 C's RTL, model and testbench, with the released random packets. ``make
-revc-bench`` runs the five directed runs below with the simulator, first on
+revc-bench`` runs the six directed runs below with the simulator, first on
 revision C's RTL, where each must pass, and then on the low-power build's RTL
 with revision C's model and testbench, where each must fail on a testbench
 error. Every directed run sets the bit before its cases unless stated.
@@ -436,6 +437,24 @@ error. Every directed run sets the bit before its cases unless stated.
      - an L2 reset with the bit set and a reservation held. After it, a
        back-invalidate of the other half leaves each thread's new
        reservation, until a packet sets the bit again.
+   * - ``revc_inv_after_packet``
+     - the bit is clear at the start. On each thread, with a reservation
+       held, six packets in turn, each with a back-invalidate of the other
+       half. For a packet applied in *t*, a back-invalidate applied in *t+1*
+       sees the new value, so after the packet that clears the bit the
+       reservation holds, and after the one that sets it the reservation is
+       cleared. A back-invalidate applied in *t* sees the old value and gives
+       the opposite outcome. Packets that keep the bit set or clear are
+       included.
+
+In ``revc_bit_toggle`` and ``revc_inv_after_packet`` the testbench records the
+cycles in which it drives each packet and back-invalidate, and fails the run
+when the back-invalidate is not driven in the packet's cycle or exactly one
+cycle later, as the case requires. Both inputs are registered once before they
+are applied, so the drive cycles give the apply cycles. A copy of the
+testbench that drove the same-cycle back-invalidate a cycle late stopped on
+``thread 0, invalidate with the packet that sets the granule: back-invalidate
+driven 0 cycles after the packet (driven 146, packet 145)``.
 
 The mutants of ``make revc-bench-selftest`` are sed edits of a copy of
 revision C's RTL. Each must fail every run listed for it on a testbench error.
@@ -449,7 +468,7 @@ revision C's RTL. Each must fail every run listed for it on a testbench error.
      - caught by (first error)
    * - ``stuck_0``
      - ``inv_granule`` tied to 0
-     - all five directed runs (``inv_other_half`` in cycle 46)
+     - all six directed runs (``inv_other_half`` in cycle 46)
    * - ``stuck_1``
      - ``inv_granule`` tied to 1
      - ``bit_toggle`` (45), ``reset`` (108) and the released ``atomics``
@@ -462,7 +481,10 @@ revision C's RTL. Each must fail every run listed for it on a testbench error.
      - ``inv_other_half`` (46), ``bit_toggle`` (45)
    * - ``early``
      - the granule taken in the packet's own cycle
-     - ``bit_toggle`` (156)
+     - ``bit_toggle`` (157), ``inv_after_packet`` (45)
+   * - ``late``
+     - a further register between ``inv_granule_q`` and ``inv_granule``
+     - ``inv_after_packet`` (86)
    * - ``thread_only``
      - bit 0 ignored in the thread compares only
      - ``stcx_same_cycle`` (159)
@@ -478,14 +500,21 @@ revision C's RTL. Each must fail every run listed for it on a testbench error.
      - ``inv_other_half`` (142)
 
 Every first error is a model mismatch at the core return port, and the
-testbench's own stcx check reports ``no_reset`` and ``early`` as well. We also
+testbench's own stcx check reports ``no_reset``, ``early`` and ``late`` as
+well. The ``late`` mutant passes the other five directed runs, because none of
+them drives a back-invalidate in the cycle after a packet. Run by hand,
+``revc_inv_after_packet`` also fails on ``stuck_1``, ``no_packet``,
+``stcx_only`` and ``wrong_bit``, and passes on ``no_reset``, ``thread_only``
+and ``wide_line``. We also
 ran the directed runs by hand on the low-power build's RTL with the low-power
 build's model, where no model difference can occur. Each run stopped on its own
 expectation, for example ``thread 0, other half in the compare cycle: stcx not
 sent``.
 
-We measured these results on the working tree over ``a2d13e5``, with the
-patches of ``eco/revc`` applied to the low-power build of that commit.
+We measured these results on the working tree over ``3d178aa``, with the
+patches of ``eco/revc`` applied to the low-power build of that commit. The
+Verilator build of ``make revc-test`` found its outputs unchanged from an
+earlier run on the same sources, which rebuilt it and took 61 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -499,20 +528,23 @@ patches of ``eco/revc`` applied to the low-power build of that commit.
      - 1 s
    * - ``make revc-test``
      - 16 of 16 runs pass
-     - 60 s, of which about 55 s is the Verilator build
+     - 5 s
    * - ``make revc-bench``
-     - 5 of 5 pass on revision C (558 to 1,549 cycles), 5 of 5 fail on the
-       low-power build's RTL
-     - 8 s
+     - 6 of 6 pass on revision C (558 to 1,549 cycles, 905 for
+       ``revc_inv_after_packet``), 6 of 6 fail on the low-power build's RTL
+       (``revc_inv_after_packet`` in cycle 125)
+     - 13 s
    * - ``make revc-bench-selftest``
-     - 9 of 9 mutants caught
-     - 21 s
+     - 10 of 10 mutants caught
+     - 28 s
 
-The five directed runs also pass in Verilator, run by hand with the testbench
+The six directed runs also pass in Verilator, run by hand with the testbench
 that ``make revc-test`` builds (0.06 to 0.16 s each). They are not in revision C's design
 file, which keeps the low-power build's 12 runs. No directed run combines the
 bit with a core reset, and all of these runs are on the RTL, not on the ECO
-netlist.
+netlist. No directed run places a stcx compare together with a
+back-invalidate in the cycle after a packet, so that boundary is checked on
+the reservations' compares only.
 
 Not verified
 ------------

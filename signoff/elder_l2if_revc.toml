@@ -139,4 +139,4 @@ files = ["build/revc/src/model/elder_l2if_model.sv", "build/revc/src/tb/elder_l2
   "build/revc/src/tb/elder_l2if_tb_pkg.sv", "build/revc/src/tb/elder_l2if_tb.sv"]
 inc = ["build/revc/src/tb"]
 plusargs = ["+test=revc_inv_other_half", "+test=revc_stcx_same_cycle", "+test=revc_larx_same_cycle",
-  "+test=revc_bit_toggle", "+test=revc_reset"]
+  "+test=revc_bit_toggle", "+test=revc_reset", "+test=revc_inv_after_packet"]

@@ -44,7 +44,7 @@ REVC_BENCH_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 REVC_BENCH_PERIOD  := +period_ns=1.111
 REVC_BENCH_JOBS    := 1
 REVC_BENCH_TIMEOUT := 600
-REVC_BENCH_RUNS    := inv_other_half stcx_same_cycle larx_same_cycle bit_toggle reset
+REVC_BENCH_RUNS    := inv_other_half stcx_same_cycle larx_same_cycle bit_toggle reset inv_after_packet
 REVC_RELEASED_RUNS := atomics
 REVC_BENCH_FILES    = $(REVC_SRC)/model/elder_l2if_model.sv $(REVC_SRC)/tb/elder_l2if_tb_io.sv \
   $(REVC_SRC)/tb/elder_l2if_tb_pkg.sv $(REVC_SRC)/tb/elder_l2if_tb.sv
@@ -53,6 +53,7 @@ revc_bench_args_stcx_same_cycle := +test=revc_stcx_same_cycle
 revc_bench_args_larx_same_cycle := +test=revc_larx_same_cycle
 revc_bench_args_bit_toggle      := +test=revc_bit_toggle
 revc_bench_args_reset           := +test=revc_reset
+revc_bench_args_inv_after_packet := +test=revc_inv_after_packet
 revc_bench_args_atomics         := +test=atomics
 
 # $(1) run, $(2) folder of the logs, $(3) folder of the RTL. The status is that of the simulator.
@@ -108,13 +109,14 @@ revc-bench: $(REVC_DESIGN)
 # Each is a sed edit of one file in a copy of revision C's RTL, which must change the file, and
 # its runs (directed or released) must fail on a testbench error. The granule loaded without a
 # packet takes data[24] in every cycle, from a register block of its own. The early granule
-# is taken in the packet's own cycle, a cycle before the other configuration registers. The
-# wide line match applies the granule to the stcx check and to the stores' clear as well.
-REVC_MUTANTS := stuck_0 stuck_1 no_reset no_packet early thread_only stcx_only wrong_bit wide_line
+# is taken in the packet's own cycle, a cycle before the other configuration registers, and the
+# late one passes through a further register, a cycle after them. The wide line match applies
+# the granule to the stcx check and to the stores' clear as well.
+REVC_MUTANTS := stuck_0 stuck_1 no_reset no_packet early late thread_only stcx_only wrong_bit wide_line
 
 revc_mutant_file_stuck_0     := l2if_config.sv
 revc_mutant_edit_stuck_0     := -e 's/^\(  assign inv_granule  = \)inv_granule_q;/\11'"'"'b0;/'
-revc_mutant_runs_stuck_0     := inv_other_half stcx_same_cycle larx_same_cycle bit_toggle reset
+revc_mutant_runs_stuck_0     := inv_other_half stcx_same_cycle larx_same_cycle bit_toggle reset inv_after_packet
 
 revc_mutant_file_stuck_1     := l2if_config.sv
 revc_mutant_edit_stuck_1     := -e 's/^\(  assign inv_granule  = \)inv_granule_q;/\11'"'"'b1;/'
@@ -131,7 +133,11 @@ revc_mutant_runs_no_packet   := inv_other_half bit_toggle
 
 revc_mutant_file_early       := l2if_config.sv
 revc_mutant_edit_early       := -e 's/^\(  assign inv_granule  = \)inv_granule_q;/\1packet ? packet_granule : inv_granule_q;/'
-revc_mutant_runs_early       := bit_toggle
+revc_mutant_runs_early       := bit_toggle inv_after_packet
+
+revc_mutant_file_late        := l2if_config.sv
+revc_mutant_edit_late        := -e 's/^  assign inv_granule  = inv_granule_q;/  logic inv_granule_late;\n\n  always_ff @(posedge clk) begin\n    if (reset) begin\n      inv_granule_late <= 1'"'"'b0;\n    end else begin\n      inv_granule_late <= inv_granule_q;\n    end\n  end\n\n  assign inv_granule  = inv_granule_late;/'
+revc_mutant_runs_late        := inv_after_packet
 
 revc_mutant_file_thread_only := l2if_reservation.sv
 revc_mutant_edit_thread_only := -e 's/^\( *&& \){inv_addr\[LINE_W-1:1\], inv_granule ? stage_line\[0\] : inv_addr\[0\]} == stage_line;/\1inv_addr == stage_line;/'
