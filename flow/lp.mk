@@ -70,7 +70,7 @@ lp-gds: lp-route
 lp-views: lp-route
 	@$(MAKE) --no-print-directory views $(LP_SETTINGS)
 lp-picture: lp-route
-	@$(MAKE) --no-print-directory routed-picture $(LP_SETTINGS) ROUTED_PICTURE=$(LP_PICTURE)
+	@$(MAKE) --no-print-directory routed-picture $(LP_SETTINGS) ROUTED_PICTURE=$(LP_PICTURE) PICTURE_MARK="spare_*"
 
 # EQUIVALENCE
 # The routed netlist against the build's RTL, the SRAM gates being in both.

@@ -90,12 +90,23 @@ revc-checks: $(REVC_FINAL_DEF) $(REVC_DESIGN)
 	@$(MAKE) --no-print-directory -k $(LP_CHECKS) $(REVC_CHECK_SETTINGS)
 
 # VIEWS AND PICTURE
-REVC_VIEW_SETTINGS = PLACE_DIR=$(LP_DIR)/place CTS_DIR=$(LP_DIR)/cts ROUTE_DIR=$(REVC_ROUTE) \
+# The views' session reads revision C's database by VIEW_DB. ROUTE_DIR stays
+# the base's, whose route stage is built, so that nothing here can start one.
+REVC_VIEW_SETTINGS = PLACE_DIR=$(LP_DIR)/place CTS_DIR=$(LP_DIR)/cts ROUTE_DIR=$(LP_ROUTE) \
   VIEWS_DIR=$(REVC_DIR)/views NETLIST=$(LP_NETLIST) SDC=$(LP_SDC) FLOW_OVERLAY=flow/revc_settings.tcl \
   VIEW_DB=$(REVC_ROUTE)/$(DESIGN).final.odb
 revc-views: $(REVC_FINAL_DEF)
 	@$(MAKE) --no-print-directory views $(REVC_VIEW_SETTINGS)
-revc-picture: $(REVC_FINAL_DEF)
-	@$(MAKE) --no-print-directory routed-picture $(REVC_VIEW_SETTINGS) ROUTED_PICTURE=$(REVC_PICTURE) \
-	  FINAL_DEF=$(REVC_FINAL_DEF)
+# The spares that the ECO uses are drawn highlighted.
+$(REVC_PICTURE): $(call stamps_in,$(REVC_DIR),$(REVC_FINAL_DEF) flow/picture.tcl flow/picture_draw.tcl)
+	@mkdir -p $(@D) $(REVC_ROUTE)/logs
+	@rm -f $@ $(REVC_ROUTE)/routed_full.png
+	@QT_QPA_PLATFORM=offscreen $(REVC_ENV) PICTURE_DEF=$(REVC_FINAL_DEF) PICTURE=$(REVC_ROUTE)/routed_full.png \
+	  PICTURE_HIDDEN="$(ROUTED_PICTURE_HIDDEN)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_MARK="$$(jq -r '[.spares[].instance] | join(" ")' $(REVC_ECO_DIR)/eco.json)" \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(REVC_ROUTE)/logs/picture.log 2>&1 || \
+	  { tail -20 $(REVC_ROUTE)/logs/picture.log; exit 1; }
+	@test -s $(REVC_ROUTE)/routed_full.png || { echo "no picture written"; exit 1; }
+	@$(IMAGE_CONVERT) $(REVC_ROUTE)/routed_full.png -colors 16 PNG8:$@
+revc-picture: $(REVC_PICTURE)
 .PHONY: revc-timing revc-checks
