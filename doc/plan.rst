@@ -1175,3 +1175,188 @@ Run 23 peaked at 36 GB with three sign-offs side by side on five cores each,
 and the machine has 48 GB and 15 cores. ``make signoff`` therefore runs the
 three released sign-offs together and the low-power build's after them on all
 15 cores, and logs the memory in use every 10 s (review LP-5).
+
+Revision C: a metal-only ECO on the low-power build
+---------------------------------------------------
+
+The low-power build becomes the tapeout base. It keeps its RTL, constraints
+and function and is built again from synthesis with spare cells and an ECO
+reserve, and it is still signed off by ``signoff/elder_l2if_lp.toml``.
+Revision C, the invalidate granule of the specification (configuration bit
+``data[24]``), is then made on the base's routed database as a metal-only ECO
+and signed off by ``signoff/elder_l2if_revc.toml``, which includes the same
+locked limits. Release 1.2's layout of the low-power build stays buildable
+from its released commit ``19b0986``.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds what a small late change needs: a register with a load enable
+and a synchronous reset, a multiplexer, a two-level AND-OR and an equality
+bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use
+   * - ``SDFHx1``
+     - 2
+     - a register, in a scan chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, a reset term
+   * - ``NOR2x2``
+     - 1
+     - a gate with a few loads
+   * - ``INVx1``
+     - 3
+     - polarity
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 2 each
+     - a multiplexer, an AND-OR
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - an equality bit
+   * - ``BUFx4``
+     - 1
+     - a long wire
+   * - ``HB1xp67``
+     - 1
+     - hold on a short path into a spare flop
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's inputs
+
+That is 22 cells a cluster, all RVT. 24 clusters stand on a grid of eight
+columns 27 um apart (x = 10 to 199 um) and three rows 36 um apart (y = 16, 52
+and 88 um), so that every point of the core has a cluster within about 23 um.
+The north row falls in the channels between the store SRAMs and the south row
+beside the return SRAMs, and a cluster whose centre meets an SRAM or a channel
+mouth moves sideways to the nearest free run of sites. The grid does not
+follow the loop's cells, so no cluster is placed inside the compare. The west
+column lies in the FIFO band and clocks its spare flops from ``core_clk``;
+the others take ``l2_clk``. In all, 528 cells, 48 of them flops, about 1% of
+the placed cells.
+
+The clusters are placed by ``flow/spares.tcl`` at the end of the floorplan
+stages, once the taps stand and the scan flops are swapped in, on legal
+sites, and locked, so they count in the utilization
+at the floorplan and placement, repair and the tree work round them. Every
+gate input sits on the cluster's tie pair, alternately high and low, and its
+output is open. The gates and ties are do-not-touch, so repair neither sizes,
+buffers nor removes them. The spare flops take their clock from the root net
+of their clock and ``scan_en``, with ``D`` tied low, so the tree hangs them on
+an ungated leaf and stitching puts them in the chains: a flop used later ticks
+in every cycle, changes no clock net and stays scanned. They are not
+do-not-touch, because the tree builder stops on such a sink. Their leakage and
+clock pins are charged to power by sign-off.
+
+ECO reserve
+~~~~~~~~~~~
+
+The base takes back revision A's 60 ps at SS. Synthesis holds every path into
+the store queue to 60 ps (the released margin), and the loop-slack check holds
+the gather endpoints and the stcx check's cone to it: the entries' valid and
+open flops, ``tail_q``, ``count_q``, ``unsent_q``, ``free_q``,
+``write_valid_q`` and the enable of the store write gate. The cone is timed on
+every path into it, and the paths from the back-invalidate registers are
+reported apart, since the ECO lengthens them. The base carries no hook net or
+keep attribute for revision C.
+
+Where revision C lands
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis builds each of the five compares of the back-invalidate address
+(the four threads' reservations and the stcx check) as an ``AO221x1`` that
+gives the mismatch of bit 0 in AND-OR form, ``inv0'·line0 + inv0·line0'``,
+with ``!inv_valid`` on its third input. One pin reads bit 0 of
+``u_status_input.inv_addr`` inverted and the other reads it true, each through
+the register's ``QN`` and its inverters. Forcing both of those pins low removes
+the bit-0 term, so bit 0 compares equal, which is what the RTL's multiplexer
+on bit 0 gives. The ECO drives the five inverted pins from
+``NOR2(inv0, granule)`` and the five true pins from ``NOR2(inv0', granule)``,
+with ``inv0`` made again by a spare inverter from the register's ``QN``. Two
+NOR2 gates replace the ten multiplexers that a literal reading of the plan
+would take, and no reservation register gains a load. The inverters that fed
+the compares before are left without loads.
+
+The configuration bit is a spare flop near the return path's registers,
+loaded from ``data_q[24]`` on a packet and cleared by the L2 reset:
+
+* packet = NOR2(``cfg_q``', ``valid_q``'), from the registers' ``QN``
+* select' = AOI22(packet, ``data_q[24]``, packet', granule), the complement of
+  the packet's bit on a packet and of the held bit otherwise
+* D = NOR2(select', reset), with reset the nearest buffered copy of
+  ``l2_reset`` (the net into ``l2_reset_late``)
+* granule = INV(``QN``), twice: one for the compares and one for the long wire
+  back to the load logic, so that wire stays off the loop
+
+Eleven spares in all: five in the cluster nearest the return path's registers
+(``spare_0_7``), the flop, three inverters and one NOR2 in the cluster
+nearest the compares (``spare_1_7``), and the second NOR2x2 in the next
+cluster (``spare_1_6``). The flop sits by the compares, because its path to
+them is in the loop, while its load logic has a whole cycle. ``flow/revc_eco.py`` derives every
+pin from the base DEF (the compares are the cells that read bit 0 in both
+senses, and the stage stops unless it finds exactly five ``AO`` cells),
+picks the nearest free spares and writes the patched database.
+
+Layers
+~~~~~~
+
+The new wires stay on M1 to M4 with vias V1 to V3. The kit's pins are on M1
+and M2, so the router reaches them on M1 and V1, and a connection of up to
+50 um needs a layer each way and one more to cross the rows' M2 and M3
+traffic. M5 to M9 and V4 to V8 keep the base's wiring exactly, which also
+keeps every reserved M7 track clear. The
+stage places, sizes, buffers and fills nothing. It cuts only the wires that
+land on a pin that leaves its net (a tie or a compare input), with the branch
+that led only there, and routes only the new connections. In the router's
+session every other net is special wiring, which it keeps and routes round.
+The nets that gain or lose a pin, and the other nets of the five compare
+cells, stay ordinary nets there, but only where all their wires lie on M1 to
+M4: the router may then redraw a patch or a stub of theirs on those layers,
+and the stage stops if any of their wires above M4 would change. A new load
+may join only such a net, which is why the reset is taken from the nearest
+buffered copy wired on M1 to M4 alone. The spliced database must pass the
+router's own check with no violation.
+on the net and joined to the net's wiring there.
+
+Timing of the changed path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change lengthens the stcx path from the back-invalidate register by a
+spare inverter, a NOR2x2 and their wires, and adds a new startpoint, the
+granule flop. A timing session on the base before the ECO, and on revision C
+after it, each with its own extracted parasitics (``make revc-timing``),
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, SS setup
+     - base (ps)
+     - revision C (ps)
+   * - through the five compare pins, worst
+     - +196.3
+     - +111.9
+   * - from ``inv_addr[0]`` through the compares
+     - +196.3
+     - +137.7
+   * - from the granule flop through the compares
+     -
+     - +111.9
+   * - into the granule flop
+     -
+     - +717.4
+
+So the inverter, the NOR2x2 and about 10 um of wire cost 58.6 ps on the
+register's path, within the 60 ps reserve, and the granule flop's path keeps
+111.9 ps. A first mapping put the flop beside the load logic, 37 um from the
+compares, with one INVx1 driving both the compares' NOR2 gates and the long
+wire back, and left 45.6 ps. The worst endpoint of both is
+``u_store_queue.open_q[29]``. Hold at FF through the compares is +165.9 ps,
+and into the granule flop +69.2 ps from ``data_q[24]``, so the cluster's hold
+buffer is not needed. The whole block's worst setup and hold in the flow's
+session are unchanged by the ECO (+43.9 ps and +4.9 ps).
