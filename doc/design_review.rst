@@ -489,6 +489,173 @@ their writing, with the trial's and the first route's databases at hand.
        such cycle, and a mutant ties the test enable low.
      - that run in make lp-bench, the mutant in make lp-bench-selftest
 
+Review of revision C
+--------------------
+
+The plan of revision C was read for faults in the spare cells and the
+metal-only ECO, with the requirements, the specification, the RTL of the
+reservations, the configuration registers and the store queue, the bench's
+environment, the low-power build's run records and revision B's ECO stage
+(RC-1 to RC-5). The plan section, the RTL, model and bench patches, the ECO
+scripts and the specification's revision C sections then had one more
+reading, by a reader who had no part in them, while the ECO stage was first
+run (RC-6 to RC-17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-1 the released runs turn the new bit on at random
+     - The bench builds each configuration packet from random bits, so about
+       half the packets of the random and configuration runs set
+       ``data[24]``. With a reservation on line X and a back-invalidate of
+       X's other half, revision C fails the next stcx, and the bench's own
+       tracking, which counts only the exact line, reports a stcx that failed
+       with its reservation held.
+     - high
+     - Revision C's bench patch teaches the tracking the 128-byte rule while
+       the bit is set, and the released runs keep their random packets.
+     - revision B's sixteen runs on revision C's RTL with the patched model
+       and bench (make revc-test, sign-off's bench group)
+   * - RC-2 the base kept no reserve on the path the ECO lengthens
+     - The low-power build was built with no store-queue margin and a loop
+       reserve of 0 ps, and the change puts a spare gate and its wires at the
+       start of the stcx path with no resizing possible.
+     - high
+     - The base takes back revision A's 60 ps at SS, with the stcx check's
+       cone among the loop-slack endpoints.
+     - the loop-slack check on the base, and make revc-timing before and
+       after
+   * - RC-3 the base has no net that holds the changed term
+     - The RTL compares whole lines, so no net of the synthesised compare
+       holds the equality of bit 0.
+     - high
+     - The change lands on the pins that read bit 0 of the back-invalidate
+       register at the five compares, and the base keeps no hook net.
+     - sign-off's equivalence of revision C, make revc-lec, the spares used
+       in the ECO's record
+   * - RC-4 routing whole nets again breaks the metal-only freeze
+     - Revision B's ECO stage repairs, places, refills and routes each touched
+       net whole over M2 to M7, which would change cells, fill and every
+       layer.
+     - high
+     - Revision C's stage places, sizes, buffers and fills nothing, cuts only
+       the wires at the pins it moves and routes the new connections on M1 to
+       M4.
+     - sign-off's frozen check with ``base_layers``, ``clock_tree`` and M5
+       to M9, and its ``nets_rerouted``
+   * - RC-5 the core is not told that an invalidate covers 128 bytes
+     - With the bit set, a core load of X's other half is outstanding when
+       the L2 sends one back-invalidate for X, and a core that matches by
+       64-byte line installs a stale line.
+     - medium
+     - The specification and the integration notes require the core to match
+       by 128-byte line while the bit is set.
+     - the specification's and the integration notes' revision C sections
+   * - RC-6 the ECO stage went on past router violations
+     - The first routes left 7 to 26 violations (minimum area and end of line
+       on the cut nets, spacing to held wires), and the stage spliced them
+       into the final database.
+     - high
+     - The stage runs the router's checker on the whole spliced database and
+       stops on any violation. Cut nets and the compares' other nets are
+       routed as ordinary nets where their wires lie on M1 to M4, so the
+       router can mend them.
+     - make revc-eco (0 violations), sign-off's routing and DRC groups
+   * - RC-7 two links to one net shared one anchor pin
+     - The granule flop's output gained two loads, both linked to the flop's
+       own pin, and one link came back unrouted. Every link also showed a
+       false short at its anchor.
+     - high
+     - Links are gone. A net that gains a pin is an ordinary net in the
+       router's session, with its wires, and the stage stops if any of its
+       wires above M4 changes.
+     - make revc-eco
+   * - RC-8 the cut's geometry ignored widths and free ends
+     - Pruning counted touching pieces, so a stub that met two others at its
+       tip was kept, and a patch beside a live via could be taken for a
+       floating piece.
+     - medium
+     - Dead ends are found on a graph of wire ends and junctions, and a patch
+       stays while a live end lies within 60 nm. What this still misjudges is
+       left to the router's check of the spliced database.
+     - make revc-eco, sign-off's routing, DRC and LVS groups
+   * - RC-9 the source of the inverted sense was misdescribed, and inverters
+       are left without loads
+     - The compares' inverted pins read bit 0 through two inverters, not the
+       register's ``QN``, and after the ECO those inverters drive no load.
+     - medium
+     - The plan describes the netlist as built. The ECO makes ``inv0`` again
+       with a spare inverter from ``QN``. The unloaded inverters and their
+       wires stay, since removing them is not a metal-only change.
+     - the plan's section Where revision C lands
+   * - RC-10 the granule flop sat on the wrong side of the long wire
+     - With the flop by the load logic, 37 um from the compares, and one
+       INVx1 driving the compares' NOR2 gates and the wire back, the flop's
+       path through the compares kept 45.6 ps at SS, under the reserve.
+     - medium
+     - The flop and its inverters sit by the compares, a second inverter
+       drives the wire back, and both compare gates are NOR2x2. make
+       revc-timing stops on a negative slack.
+     - make revc-timing (+111.9 ps)
+   * - RC-11 hold into the spare flop was printed but not judged
+     - The stage printed FF hold into the granule flop and went on whatever
+       it was.
+     - low
+     - make revc-timing stops on negative hold at FF, and the cluster's hold
+       buffer is there if it is needed.
+     - make revc-timing (+69.2 ps)
+   * - RC-12 the plan step accepted any AND-OR compare
+     - Forcing both pins low is right only when bit 0 is a mismatch term
+       with one sense in each product term. A base built with an equality
+       term would pass the plan step.
+     - medium
+     - The plan step stops unless each compare is an ``AO`` cell with one
+       bit-0 pin in each product term. It does not trace the partner pins'
+       senses, so equivalence remains the proof.
+     - make revc-eco, sign-off's equivalence, make revc-lec
+   * - RC-13 the spare flop's clock was not checked
+     - The nearest spare flop could be one of the west column's, on
+       ``core_clk``.
+     - medium
+     - The mapping takes no spare flop from the west column.
+     - make revc-eco, sign-off's equivalence (both clocks are compared)
+   * - RC-14 the plan, the script and the configuration disagreed on layers
+     - The plan said M2 to M4, while the router reaches the kit's pins on M1
+       and the script allowed it.
+     - medium
+     - M1 to M4 and V1 to V3 everywhere. The wiring of untouched nets is
+       written back from the base's DEF unchanged, which only sign-off's
+       frozen check on M5 to M9 judges.
+     - sign-off's frozen check
+   * - RC-15 the stage's outputs came from overlapping runs
+     - Two runs of the stage shared its folder, so file times and counts
+       disagreed.
+     - low
+     - Figures are quoted from one run alone, on a settled base.
+     - the run record of revision C
+   * - RC-16 the directed runs did not pin down their cycles
+     - The packet-and-invalidate case never checked that the two landed in
+       the same cycle, no case put the invalidate one cycle after the
+       packet, and no mutant applied the granule a cycle late.
+     - low
+     - The case fails unless the two go out in the same cycle, a new run
+       puts the invalidate one cycle after the packet (it fails on the
+       low-power build's RTL), and a mutant that applies the granule a cycle
+       late is caught by that run alone.
+     - make revc-bench, make revc-bench-selftest
+   * - RC-17 unfinished text
+     - The plan's timing section was a placeholder, and the integration
+       notes' spares table was empty.
+     - low
+     - Both filled from the ECO's run.
+     - the plan and the integration notes
+
 Decisions of the specification
 ------------------------------
 
