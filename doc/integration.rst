@@ -439,8 +439,12 @@ Obligations of the L2 and the core
 Spare cells after revision C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table of spare cells left after revision C, by cluster and kind, comes from
-the ECO stage's run record.
+Revision C used 11 of the base's 480 spare gates and flops, in three
+clusters, and left 469 of them beside the 48 tie cells. The NOR2 column counts
+both drives (two NOR2x1 and one NOR2x2 in a full cluster). Clusters are named
+``spare_ROW_COLUMN``, rows 0 to 2 from south to north (y = 16, 52 and 88 um)
+and columns 0 to 7 from west to east (x = 10 to 199 um, 27 um apart). The
+table comes from the ECO stage's record of run 29.
 
 .. list-table::
    :header-rows: 1
@@ -458,16 +462,55 @@ the ECO stage's run record.
      - XNOR2
      - BUFx4
      - hold buffer
-   * -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - ``spare_0_7``
+     - l2_clk
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``spare_1_6``
+     - l2_clk
+     - 2
+     - 2
+     - 2
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``spare_1_7``
+     - l2_clk
+     - 1
+     - 2
+     - 2
+     - 0
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+   * - each of the other 21
+     - ``l2_clk``, ``core_clk`` in column 0
+     - 2
+     - 2
+     - 3
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
