@@ -30,7 +30,7 @@ for index, chain in enumerate(chains):
         sys.exit(f"chain {index}: header gives {chain['length']} stages, file lists {len(chain['stages'])}")
 
 # SCAN FLOPS OF THE NETLIST
-instance = re.compile(r"^\s*(SDF\w+)\s+\\(\S+)\s")
+instance = re.compile(r"^\s*(SDF\w+)\s+\\?(\S+)\s")
 scan_flops = set()
 with open(netlist_path) as netlist:
     for line in netlist:
