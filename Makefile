@@ -41,15 +41,16 @@ include tools/tools.mk
 # SIGN-OFF OF BOTH REVISIONS, THE GRADE, THE BASE AND REVISION C
 # Each is judged by its own configuration and by the same project checks on
 # its layout, netlist and RTL. Three sign-offs side by side took 43.8 GB of
-# the machine's 48 in run 27, so the base and revision C run after the other
-# three, two at once on seven cores each.
+# the machine's 48 in run 27, less than 4 GB short of it, so they run two at
+# once on seven cores each, and revision C last on all fifteen.
 ECO_SIGNOFF_CONFIG ?= signoff/elder_l2if_eco.toml
 ECO_SIGNOFF_STATUS = build/signoff_eco.status
 GRADE_SIGNOFF_CONFIG ?= signoff/elder_l2if_1000.toml
 GRADE_SIGNOFF_STATUS = build/signoff_grade.status
 LP_SIGNOFF_CONFIG ?= signoff/elder_l2if_lp.toml
 LP_SIGNOFF_STATUS = build/signoff_lp.status
-LP_SIGNOFF_JOBS ?= 7
+SIGNOFF_PAIR_JOBS ?= 7
+SIGNOFF_ALL_JOBS ?= 15
 REVC_SIGNOFF_CONFIG ?= signoff/elder_l2if_revc.toml
 REVC_SIGNOFF_STATUS = build/signoff_revc.status
 SIGNOFF_MEMORY_LOG = build/logs/signoff_memory.log
@@ -64,18 +65,19 @@ signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-g
 	@mkdir -p build/logs
 	@( while sleep 10; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_MEMORY_LOG) & \
 	  echo $$! > build/logs/signoff_memory.pid
-	@echo "== sign-off of both revisions and the grade, side by side (build/logs/signoff_*.log)"
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
-	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1 & b=$$!; \
-	  $(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_grade.log 2>&1 & g=$$!; \
+	@echo "== sign-off of revisions A and B, side by side (build/logs/signoff_a.log, signoff_b.log)"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
+	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) > build/logs/signoff_b.log 2>&1 & b=$$!; \
 	  wait $$a; echo $$? > $(SIGNOFF_STATUS); wait $$b; echo $$? > $(ECO_SIGNOFF_STATUS); \
-	  wait $$g; echo $$? > $(GRADE_SIGNOFF_STATUS); \
-	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_grade.log
-	@echo "== sign-off of the base and revision C, side by side (build/logs/signoff_lp.log, signoff_revc.log)"
-	@$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(LP_SIGNOFF_JOBS) > build/logs/signoff_lp.log 2>&1 & l=$$!; \
-	  $(SIGNOFF) run $(REVC_SIGNOFF_CONFIG) -j $(LP_SIGNOFF_JOBS) > build/logs/signoff_revc.log 2>&1 & c=$$!; \
-	  wait $$l; echo $$? > $(LP_SIGNOFF_STATUS); wait $$c; echo $$? > $(REVC_SIGNOFF_STATUS); \
-	  tail -n 3 build/logs/signoff_lp.log build/logs/signoff_revc.log
+	  tail -n 3 build/logs/signoff_a.log build/logs/signoff_b.log
+	@echo "== sign-off of the grade and the base, side by side (build/logs/signoff_grade.log, signoff_lp.log)"
+	@$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) > build/logs/signoff_grade.log 2>&1 & g=$$!; \
+	  $(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) > build/logs/signoff_lp.log 2>&1 & l=$$!; \
+	  wait $$g; echo $$? > $(GRADE_SIGNOFF_STATUS); wait $$l; echo $$? > $(LP_SIGNOFF_STATUS); \
+	  tail -n 3 build/logs/signoff_grade.log build/logs/signoff_lp.log
+	@echo "== sign-off of revision C (build/logs/signoff_revc.log)"
+	@$(SIGNOFF) run $(REVC_SIGNOFF_CONFIG) -j $(SIGNOFF_ALL_JOBS) > build/logs/signoff_revc.log 2>&1; \
+	  echo $$? > $(REVC_SIGNOFF_STATUS); tail -n 3 build/logs/signoff_revc.log
 	@kill $$(cat build/logs/signoff_memory.pid) 2>/dev/null; \
 	  sort -k2 -n $(SIGNOFF_MEMORY_LOG) | tail -n 1 | awk '{printf "== peak memory in use during sign-off: %.1f GB\n", $$2 / 1024}'
 	@echo "== project checks, revision A"
