@@ -75,9 +75,15 @@ $(REVC_NETLIST): $(REVC_DESIGN)
 	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN)
 endif
 revc-synth: $(REVC_NETLIST)
-revc-lec: $(REVC_FINAL_DEF) $(REVC_NETLIST)
+# The checker pairs registers by name, and the granule register is a spare
+# flop of the base, so the netlist it reads is a copy in which that flop bears
+# the RTL register's name.
+REVC_LEC_NETLIST = $(REVC_DIR)/lec_netlist.v
+$(REVC_LEC_NETLIST): $(REVC_FINAL_DEF) $(REVC_NETLIST)
+	@python3 flow/revc_eco.py name $(REVC_ROUTE)/$(DESIGN).v $(REVC_NETLIST) $(REVC_ECO_DIR)/eco.json $@
+revc-lec: $(REVC_LEC_NETLIST)
 	@$(MAKE) --no-print-directory lec SYNTH_DIR=$(REVC_DIR)/synth SYNTH_RTL="$(REVC_RTL)" \
-	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN) LEC_NETLIST=$(REVC_ROUTE)/$(DESIGN).v LEC_DIR=$(REVC_DIR)/lec
+	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN) LEC_NETLIST=$(REVC_LEC_NETLIST) LEC_DIR=$(REVC_DIR)/lec
 
 # PROJECT CHECKS
 # The base's checks on revision C's routed database, netlist and RTL. The
@@ -90,11 +96,10 @@ revc-checks: $(REVC_FINAL_DEF) $(REVC_DESIGN)
 	@$(MAKE) --no-print-directory -k $(LP_CHECKS) $(REVC_CHECK_SETTINGS)
 
 # VIEWS AND PICTURE
-# The views' session reads revision C's database by VIEW_DB. ROUTE_DIR stays
-# the base's, whose route stage is built, so that nothing here can start one.
-REVC_VIEW_SETTINGS = PLACE_DIR=$(LP_DIR)/place CTS_DIR=$(LP_DIR)/cts ROUTE_DIR=$(LP_ROUTE) \
-  VIEWS_DIR=$(REVC_DIR)/views NETLIST=$(LP_NETLIST) SDC=$(LP_SDC) FLOW_OVERLAY=flow/revc_settings.tcl \
-  VIEW_DB=$(REVC_ROUTE)/$(DESIGN).final.odb
+# The views' session reads revision C's database by VIEW_DB. The other
+# settings are the base's, whose stages are built, so that nothing here can
+# start one again.
+REVC_VIEW_SETTINGS = $(LP_SETTINGS) VIEWS_DIR=$(REVC_DIR)/views VIEW_DB=$(REVC_ROUTE)/$(DESIGN).final.odb
 revc-views: $(REVC_FINAL_DEF)
 	@$(MAKE) --no-print-directory views $(REVC_VIEW_SETTINGS)
 # The spares that the ECO uses are drawn highlighted.

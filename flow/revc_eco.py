@@ -748,7 +748,26 @@ def splice(args):
     print(f"ECO spliced {len(record['new_nets'])} new nets and {len(record['links'])} links, layers {' '.join(sorted(layers))}")
 
 
+def name(args):
+    """Writes a copy of the routed netlist in which the spare flop that holds
+    the granule bears the name of the RTL register it implements, for the
+    equivalence checker. A name changes no function."""
+    netlist, synthesised, record_path, out = args
+    flop = json.load(open(record_path))["spares"]["granule_q"]["instance"]
+    registers = set(re.findall(r"(\\u_config\.inv_granule_q\S*)", open(synthesised).read()))
+    if len(registers) != 1:
+        fail(f"{len(registers)} registers named u_config.inv_granule_q in {synthesised}")
+    register = registers.pop()
+    text = open(netlist).read()
+    renamed, count = re.subn(rf"^(\s*SDF\w+\s+){re.escape(flop)}(\s+\()", lambda m: m.group(1) + register + " " + m.group(2),
+                             text, flags=re.M)
+    if count != 1:
+        fail(f"{count} instances of {flop} in {netlist}")
+    open(out, "w").write(renamed)
+    print(f"ECO {flop} named {register} for the equivalence check")
+
+
 WIDTHS = {}
 
 if __name__ == "__main__":
-    {"plan": plan, "splice": splice}[sys.argv[1]](sys.argv[2:])
+    {"plan": plan, "splice": splice, "name": name}[sys.argv[1]](sys.argv[2:])
