@@ -62,17 +62,36 @@ elder_l2if_lp,bench_cycles,13031
 elder_l2if_lp,bench_drain_rate_pct,100
 elder_l2if_lp,bench_request_rate_pct,100
 elder_l2if_lp,bench_return_rate_pct,100
-elder_l2if_lp,cell_area_um2,8810.94
+elder_l2if_lp,cell_area_um2,8858.56
 elder_l2if_lp,core_area_um2,21386.7
 elder_l2if_lp,die_area_um2,22062.6
 elder_l2if_lp,excepted_endpoints,2843
 elder_l2if_lp,exceptions,14
-elder_l2if_lp,hold_slack_ns,0.006082
+elder_l2if_lp,hold_slack_ns,0.004908
 elder_l2if_lp,max_delays_ns,1.8
 elder_l2if_lp,multicycles,7
 elder_l2if_lp,period_ns,1.111
-elder_l2if_lp,power_mw,49.7252
-elder_l2if_lp,setup_slack_ns,0.073521
-elder_l2if_lp,synth_cells,43766
-elder_l2if_lp,timed_endpoints,84230
-elder_l2if_lp,wire_length_um,430001
+elder_l2if_lp,power_mw,49.6873
+elder_l2if_lp,setup_slack_ns,0.063667
+elder_l2if_lp,synth_cells,43939
+elder_l2if_lp,timed_endpoints,84374
+elder_l2if_lp,wire_length_um,427222
+elder_l2if_revc,bench_crit_return_cycles,4
+elder_l2if_revc,bench_cycles,13031
+elder_l2if_revc,bench_drain_rate_pct,100
+elder_l2if_revc,bench_request_rate_pct,100
+elder_l2if_revc,bench_return_rate_pct,100
+elder_l2if_revc,cell_area_um2,8858.56
+elder_l2if_revc,core_area_um2,21386.7
+elder_l2if_revc,die_area_um2,22062.6
+elder_l2if_revc,excepted_endpoints,2843
+elder_l2if_revc,exceptions,14
+elder_l2if_revc,hold_slack_ns,0.004908
+elder_l2if_revc,max_delays_ns,1.8
+elder_l2if_revc,multicycles,7
+elder_l2if_revc,period_ns,1.111
+elder_l2if_revc,power_mw,49.6895
+elder_l2if_revc,setup_slack_ns,0.06365
+elder_l2if_revc,synth_cells,44378
+elder_l2if_revc,timed_endpoints,84377
+elder_l2if_revc,wire_length_um,427555
