@@ -108,7 +108,7 @@ lp-gates-selftest:
 lp-stcx-selftest:
 	@mkdir -p $(CHECK_SELFTEST_DIR)
 	@cp $(SDC) $(CHECK_SELFTEST_DIR)/stcx_slow.sdc
-	@echo 'set_annotated_delay -cell -from [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/CLK}] -to [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/QN}] 300' \
+	@echo 'set_assigned_delay -cell -from [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/CLK}] -to [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/QN}] 300' \
 	  >> $(CHECK_SELFTEST_DIR)/stcx_slow.sdc
 	@echo "FAULT 300 ps on the back-invalidate register's bit 0"
 	$(call expect_failure,loop_slack,stcx_slow,SDC=$(CHECK_SELFTEST_DIR)/stcx_slow.sdc)
