@@ -151,3 +151,54 @@ Not checked here
 The stage writes the base's wiring of every untouched net back from the base
 DEF text, so it cannot change it, but nothing compares those nets on M1 to M4
 after the splice; sign-off's frozen check keeps M5 to M9 and V4 to V8.
+
+Sign-off and checks (run 30)
+----------------------------
+
+``SIGNOFF PASS elder_l2if_revc: 29 passed`` on try 5, with ``--record``.
+Sign-off's frozen check against the base's final DEF:
+
+::
+
+    frozen base_layers pass 0 changes
+    frozen clock_tree pass 0 changes
+    frozen ports pass 0 changes          (pins, pin_order and outline alike)
+    frozen layer/M5 pass 0 changes       (M6 to M9 and V4 to V8 alike)
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 27
+
+The 27 rerouted nets are the 10 new ones and 17 of the 28 that the router's
+session held as ordinary nets; the other 11 came back as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (run 28)
+     - revision C
+   * - setup at SS, sign-off
+     - +63.7 ps
+     - +63.7 ps (the same path)
+   * - hold at FF, sign-off
+     - +4.9 ps
+     - +4.9 ps
+   * - loop slack at SS into the stcx cone
+     - +93.2 ps
+     - +66.0 ps, +137.7 ps from the back-invalidate registers
+   * - power at TT on the workload
+     - 49.69 mW
+     - 49.69 mW
+   * - IR drop, VDD and VSS
+     - 1.25%, 1.58%
+     - 1.25%, 1.58%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+``make revc-checks`` passed every check of the base on this layout, the scan
+shift through all 16 chains included (13,381 stages, the granule flop among
+them). ``make revc-lec`` first gave no answer ("no relation between the
+registers was found") after 19 minutes, because the checker pairs registers by
+name and the granule register is a spare flop. With the flop given the RTL
+register's name in the checker's copy of the netlist, it proved the two equal
+in 2 minutes. A name changes no function, and sign-off's own equivalence and
+RTL checks, which need no such map, passed on the netlist as built.
