@@ -1,7 +1,7 @@
 Run 29: revision C as a metal-only ECO on the base
 ===================================================
 
-``make revc-eco`` on run 28's routed base, with the stage of ``33f97b8``
+``make revc-eco`` on run 28's routed base, with the stage of ``4edc000``
 (``flow/revc_eco.py``, ``flow/revc_route.tcl``, ``flow/revc_finish.tcl``).
 The stage derives the pins from the base DEF, maps the change onto the
 nearest spares, cuts the wires at the pins that leave their nets, routes the
