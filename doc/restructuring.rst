@@ -160,3 +160,30 @@ ticking in every cycle whatever their enables.
        the register file reads and writes nothing on an edge whose enable is
        low, so the gate removes only edges that do nothing. The locked
        testbench's 16 runs pass on the build's RTL.
+
+Revision C
+----------
+
+Revision C changes function, so its RTL is not a restructuring. It is noted
+here because the routed netlist implements it differently from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - RTL
+     - routed netlist
+     - why they agree
+   * - ``u_config.inv_granule_q``, loaded on ``packet`` from ``data_q[24]``
+       and cleared by the L2 reset.
+     - A spare ``SDFHx1`` of the base with four spare gates before it, built
+       from the registers' outputs and a buffered copy of ``l2_reset``.
+     - The routed netlist is proved equal to revision C's RTL by sign-off's
+       equivalence and RTL checks and by ``make revc-lec``.
+   * - Each of the five back-invalidate compares takes bit 0 of the line it
+       is compared with in place of ``inv_addr[0]`` while the granule is set.
+     - The compares' two bit-0 pins are driven by ``NOR2(inv0, granule)`` and
+       ``NOR2(inv0', granule)``, which removes the bit-0 term of each
+       compare's AND-OR mismatch.
+     - With both pins low the term is 0, which is the RTL's mismatch of a bit
+       compared with itself.

@@ -9,8 +9,8 @@ SRAM and go to the core one 128-bit beat per cycle. The block is one flat ASAP7
 level, `elder_l2if`, clocked at 900 MHz (`l2_clk`) with an asynchronous core
 clock of up to 1.0 GHz, with 8 SRAM macros.
 
-It is delivered in two revisions, one speed grade and one low-power build, all
-with the same ports, pins and outline:
+It is delivered in three revisions, one speed grade and one low-power build,
+all with the same ports, pins and outline:
 
 * **Revision A**, the frozen RTL (`rtl/`), built by the flow from synthesis to
   GDS.
@@ -29,7 +29,16 @@ with the same ports, pins and outline:
   which ticks only in cycles that use its port. Its RTL change is a patch in
   `lp/` applied after the grade's, and its build goes to `build/lp`
   (`flow/lp.mk`, `flow/lp_settings.tcl`, and `constraints/elder_l2if_lp.sdc`, which
-  states only what it changes in revision B's constraints).
+  states only what it changes in revision B's constraints). Since release 1.3
+  it is the tapeout base: 528 spare cells in 24 clusters (`flow/spares.tcl`)
+  and revision A's 60 ps reserve on the gather loop and the stcx check's cone.
+  Release 1.2's layout of it stays buildable from `19b0986`.
+* **Revision C**, a metal-only ECO on the base's routed database: the
+  configuration bit `data[24]` (invalidate granule) makes back-invalidates
+  match by 128-byte line. Its RTL, model and testbench changes are patches in
+  `eco/revc/`, and `flow/revc_eco.py` with `flow/revc.mk` maps the change onto
+  11 spare cells and routes only the new connections, on M1 to M4, into
+  `build/revc`.
 
 ![routed layout](doc/images/routed.png)
 
@@ -38,8 +47,10 @@ along the north edge, load-return SRAMs in the south-east, core pins on the
 west edge and L2 pins on the east edge. Revision B differs by 103 cells in the
 store-queue region. The grade's routed layout (run 22, made by
 `make grade-picture`) is `doc/images/grade_routed.png`, and the placed layout
-of revision A is `doc/images/placed.png`. The low-power build's routed layout
-(run 26, made by `make lp-picture`) is `doc/images/lp_routed.png`.
+of revision A is `doc/images/placed.png`. The base's routed layout with its
+spare clusters highlighted (run 28, made by `make lp-picture`) is
+`doc/images/lp_routed.png`, and revision C's with the 11 used spares
+highlighted (run 29, `make revc-picture`) is `doc/images/revc_routed.png`.
 
 ## Status
 
@@ -64,41 +75,43 @@ the patches of `eco/`, the grade's RTL is revision B's with the patch of
 `grade/`, and the low-power build's is the grade's with the patch of `lp/`.
 
 Figures of revisions A and B are those of run 20, figures of the grade those
-of run 22, and figures of the low-power build those of run 26, on the commit
-in the heading of each column. Run 23 reproduced the first three columns on
+of run 22, figures of the low-power build those of run 26, and figures of the
+base and revision C those of run 30 (the sign-off of runs 28 and 29, with the
+project's checks on those layouts), on the commit in the heading of each
+column. Run 23 reproduced the first three columns on
 `b459633`, and run 27 all four on `19b0986`, but for the low-power build's
 mutants, which its benches of `8582345` bring to 30 of 30 in run 27.
 
-| target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) | low-power build (run 26, `2102a95`) |
-|---|---|---|---|---|---|
-| L2 clock | 900 MHz (grade: 1000 MHz) | 1111 ps | 1111 ps | 1000 ps | 1111 ps |
-| request rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% |
-| return rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% |
-| drain rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% |
-| critical beat to core port | at most 4 cycles | 4 | 4 | 4 | 4 |
-| FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) | 4 (load), 5 (store) at 1000 ps | 4 (load), 5 (store) |
-| setup, SS, every mode | no negative slack | +66.3 ps | +65.9 ps | +27.2 ps | +73.5 ps |
-| hold, FF, every mode | no negative slack | +5.0 ps | +5.0 ps | +2.3 ps | +6.1 ps |
-| port registers from the mean clock arrival | within 30 ps | 9.2 ps | 9.2 ps | 5.4 ps | 8.2 ps |
-| gather-loop slack after routing | at least 60 ps (A); what the plan leaves, 16 ps (B); positive (grade, low-power build) | 109.1 ps, 96.3 ps through the gather term | 68.0 ps, 47.5 ps through the gather term | 52.3 ps, 49.8 ps from the term's registers and the compare | 95.1 ps, 78.5 ps from the term's registers and the compare |
-| SRAM inputs, setup at SS | positive (grade, low-power build) | 67.0 ps | 50.2 ps | 29.4 ps | 57.2 ps |
-| SRAM clock gate enables, setup at SS | positive (low-power build) | | | | 69.5 ps (return read), 116.4 ps (store read), writes over 570 ps |
-| crossing paths (Gray pointers, FIFO storage) | within the bound: 1000 ps (A, B), 800 ps (grade, low-power build) | 805.0 ps worst (storage) | 805.0 ps worst (storage) | 743.7 ps worst (storage) | 711.9 ps worst (storage) |
-| SRAM clock ahead of registers at FF | at least 45 ps | 71.8 ps | 71.8 ps | 67.9 ps | 72.9 ps (behind the gates) |
-| SLVT share | at most 28% | 2.4% | 2.5% | 4.0% | 3.9% |
-| every third M7 track free | none used | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks |
-| static IR drop | at most 3% per rail | 1.94% VDD, 1.84% VSS | 1.94% VDD, 1.84% VSS | 2.28% VDD, 1.96% VSS | 1.14% VDD, 1.57% VSS |
-| die (outline 210.06 x 105.03 um) | at most 22,063 um2; the grade and the low-power build also its width and height | 22,063 um2 | 22,063 um2 | 22,063 um2, 210.06 x 105.03 um | 22,063 um2, 210.06 x 105.03 um |
-| utilization at floorplan | 48% | 47.7% with scan flops | the same floorplan | 47.9% with scan flops | 47.8% with scan flops |
-| power at TT (workload) | about 45 mW planned (grade: about 81 mW); at most 55 mW (low-power build) | 75.2 mW, of which SRAMs 63.9 mW | 75.2 mW | 81.0 mW, of which SRAMs 68.2 mW | 49.7 mW, of which SRAMs 38.4 mW |
-| placed instances | about 53,000 | 50,994 cells and 8 SRAMs | 51,097 cells and 8 SRAMs | 52,688 cells and 8 SRAMs | 51,796 cells and 8 SRAMs |
-| ECO instances added or moved | at most 400 | | 103 added, 0 moved | | |
-| clock tree, SRAMs and existing flops | frozen in revision B | | unchanged (sign-off frozen check) | | |
-| ports, pins, pin order, outline | as revision A (grade, low-power build) | | | unchanged (sign-off frozen check) | unchanged (sign-off frozen check) |
-| DRC, LVS, routing | clean | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) |
-| scan shift through every chain | every stage | 16 chains, 13,328 stages | 16 chains, 13,333 stages (chain 12 at 819) | 16 chains, 13,333 stages | 16 chains, 13,333 stages |
-| mutants (all, control) | at least 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| lines, branches covered | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| target | specification | revision A (run 20, `502963d`) | revision B (run 20, `502963d`) | 1000 MHz grade (run 22, `fdb3644`) | low-power build (run 26, `2102a95`; release 1.2, run 27) | base (run 30 on run 28, `1e0ea52`) | revision C (run 30 on run 29, `4edc000`) |
+|---|---|---|---|---|---|---|---|
+| L2 clock | 900 MHz (grade: 1000 MHz) | 1111 ps | 1111 ps | 1000 ps | 1111 ps | 1111 ps | 1111 ps |
+| request rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% |
+| return rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% |
+| drain rate | at least 99.5% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% |
+| critical beat to core port | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 |
+| FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) | 4 (load), 5 (store) at 1000 ps | 4 (load), 5 (store) | 4 (load), 5 (store) | 4 (load), 5 (store) |
+| setup, SS, every mode | no negative slack | +66.3 ps | +65.9 ps | +27.2 ps | +73.5 ps | +63.7 ps | +63.7 ps |
+| hold, FF, every mode | no negative slack | +5.0 ps | +5.0 ps | +2.3 ps | +6.1 ps | +4.9 ps | +4.9 ps |
+| port registers from the mean clock arrival | within 30 ps | 9.2 ps | 9.2 ps | 5.4 ps | 8.2 ps | 10.4 ps | 10.1 ps |
+| gather-loop slack after routing | at least 60 ps (A, and base and revision C with the stcx cone); what the plan leaves, 16 ps (B); positive (grade, low-power build) | 109.1 ps, 96.3 ps through the gather term | 68.0 ps, 47.5 ps through the gather term | 52.3 ps, 49.8 ps from the term's registers and the compare | 95.1 ps, 78.5 ps from the term's registers and the compare | 93.2 ps, 81.6 ps from the term's registers and the compare; stcx cone 93.2 ps (reserve 60 ps) | 93.2 ps, 81.6 ps; stcx cone 66.0 ps, 137.7 ps from the back-invalidate registers |
+| SRAM inputs, setup at SS | positive (grade, low-power build) | 67.0 ps | 50.2 ps | 29.4 ps | 57.2 ps | 43.9 ps | 43.9 ps |
+| SRAM clock gate enables, setup at SS | positive (low-power build) | | | | 69.5 ps (return read), 116.4 ps (store read), writes over 570 ps | 66.5 ps (return read), 101.2 ps (store read), writes over 470 ps | 66.5 ps (return read), 101.2 ps (store read), writes over 470 ps |
+| crossing paths (Gray pointers, FIFO storage) | within the bound: 1000 ps (A, B), 800 ps (grade, low-power build) | 805.0 ps worst (storage) | 805.0 ps worst (storage) | 743.7 ps worst (storage) | 711.9 ps worst (storage) | 713.3 ps worst (storage) | 713.3 ps worst (storage) |
+| SRAM clock ahead of registers at FF | at least 45 ps | 71.8 ps | 71.8 ps | 67.9 ps | 72.9 ps (behind the gates) | 63.7 ps (behind the gates) | 63.8 ps (behind the gates) |
+| SLVT share | at most 28% | 2.4% | 2.5% | 4.0% | 3.9% | 2.3% | 2.3% |
+| every third M7 track free | none used | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks | 0 shapes on 1,094 reserved tracks |
+| static IR drop | at most 3% per rail | 1.94% VDD, 1.84% VSS | 1.94% VDD, 1.84% VSS | 2.28% VDD, 1.96% VSS | 1.14% VDD, 1.57% VSS | 1.25% VDD, 1.58% VSS | 1.25% VDD, 1.58% VSS |
+| die (outline 210.06 x 105.03 um) | at most 22,063 um2; the grade and the low-power build also its width and height | 22,063 um2 | 22,063 um2 | 22,063 um2, 210.06 x 105.03 um | 22,063 um2, 210.06 x 105.03 um | 22,063 um2, 210.06 x 105.03 um | 22,063 um2, 210.06 x 105.03 um |
+| utilization at floorplan | 48% | 47.7% with scan flops | the same floorplan | 47.9% with scan flops | 47.8% with scan flops | 48.2% with scan flops and spares | the base's |
+| power at TT (workload) | about 45 mW planned (grade: about 81 mW); at most 55 mW (low-power build) | 75.2 mW, of which SRAMs 63.9 mW | 75.2 mW | 81.0 mW, of which SRAMs 68.2 mW | 49.7 mW, of which SRAMs 38.4 mW | 49.7 mW, of which SRAMs 38.4 mW | 49.7 mW, of which SRAMs 38.4 mW |
+| placed instances | about 53,000 | 50,994 cells and 8 SRAMs | 51,097 cells and 8 SRAMs | 52,688 cells and 8 SRAMs | 51,796 cells and 8 SRAMs | 51,588 cells (528 of them spares) and 8 SRAMs | the base's 51,588 cells and 8 SRAMs |
+| ECO instances added or moved | at most 400 (revision C: spares only, none added, moved or resized) | | 103 added, 0 moved | | |  | spares used 11 (of 480), cells added 0, moved 0, resized 0; 27 nets rerouted; layers changed M1 to M4, V1 to V3 |
+| clock tree, SRAMs and existing flops | frozen in revision B | | unchanged (sign-off frozen check) | | |  | unchanged (sign-off frozen check: base layers, clock tree, M5 to M9, V4 to V8) |
+| ports, pins, pin order, outline | as revision A (grade, low-power build) | | | unchanged (sign-off frozen check) | unchanged (sign-off frozen check) | unchanged (sign-off frozen check) | unchanged (sign-off frozen check) |
+| DRC, LVS, routing | clean | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) | clean (0 router markers) | clean (0 router markers in the spliced database) |
+| scan shift through every chain | every stage | 16 chains, 13,328 stages | 16 chains, 13,333 stages (chain 12 at 819) | 16 chains, 13,333 stages | 16 chains, 13,333 stages | 16 chains, 13,381 stages (48 spare flops) | 16 chains, 13,381 stages, the granule flop among them |
+| mutants (all, control) | at least 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 (run 27) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| lines, branches covered | at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 
 Figures that rest on the SRAMs (their timing and power views are typical only)
 are estimates. The SRAM-input and crossing rows of revisions A and B come from
@@ -112,11 +125,11 @@ SRAMs' fixed 3 mW unchanged.
 
 Closed:
 
-* Specification (`doc/interface.rst`, with its Revision B section), plan
-  (`doc/plan.rst`, with its sections on revision B, the 1000 MHz grade and the
-  low-power build),
+* Specification (`doc/interface.rst`, with its Revision B and Revision C
+  sections), plan (`doc/plan.rst`, with its sections on revision B, the
+  1000 MHz grade, the low-power build and revision C),
   review table with the findings of the plan, of the landed revision A (RV-1
-  to RV-4), of revision B (RB-1 to RB-7) and of the grade and its RTL change (GR-1 to GR-5) and of the low-power build (LP-1 to LP-9)
+  to RV-4), of revision B (RB-1 to RB-7) and of the grade and its RTL change (GR-1 to GR-5), of the low-power build (LP-1 to LP-9) and of revision C (RC-1 to RC-17)
   (`doc/design_review.rst`), verification record (`doc/verification.rst`),
   integration notes for both revisions, the grade and the low-power build
   (`doc/integration.rst`)
@@ -166,6 +179,27 @@ Closed:
   the trial record with the worst path into each gate family (run 24), and
   the power record by part beside revision B's (run 25). Power fell from
   75.2 to 49.7 mW, under the 55 mW of its limits.
+* The tapeout base (RL-4): the low-power build's RTL and constraints, built
+  again with 528 spare cells in 24 clusters of 22 (scan flops on ungated
+  leaves and in the chains, gates and ties do-not-touch, placed and locked at
+  the end of the floorplan stages) and revision A's 60 ps in synthesis and on
+  the loop check, whose endpoints take the stcx check's cone (RC-2). Signed off
+  by `signoff/elder_l2if_lp.toml` (run 30: 49.7 mW, +63.7 ps, +4.9 ps), its
+  project checks passing and its routed netlist proved equal to its RTL.
+* Revision C: `data[24]` widens back-invalidates to the 128-byte line; RTL,
+  model and bench patches in `eco/revc/` (the bench's reservation tracking
+  follows the 128-byte rule, RC-1); six directed runs, each failing on the
+  low-power build's RTL, and ten mutants of the new logic caught
+  (`make revc-bench`, `make revc-bench-selftest`); revision B's 16 runs
+  passing on its RTL. The metal-only ECO stage (`make revc-eco`): pins from
+  the base DEF, 11 spares of three clusters, wires cut only at the moved pins,
+  new connections on M1 to M4, the spliced database clean by the router's
+  check; the changed path +196.3 ps before and +111.9 ps after at SS. Signed
+  off by `signoff/elder_l2if_revc.toml` with a `[frozen]` table on the base
+  (0 cells added, moved or resized, 27 nets rerouted, M5 to M9 unchanged),
+  its project checks passing and its routed netlist proved equal to its RTL
+  (`make revc-lec`). Its views by `make revc-views`, the spares left by
+  cluster in `doc/integration.rst`.
 * Benches of the low-power build (`make lp-bench`): directed first reads
   after an idle gap on both SRAM kinds, a clock-edge run at the 16 SRAM ports
   with their edge rates, a run with `scan_en` high, and a check at the
@@ -174,11 +208,15 @@ Closed:
   two correct superset enables pass (`make lp-bench-selftest`).
 * CI: testbench, lock, design, bench, mutants and coverage of revision A, lock,
   design and bench of revision B, lock and design of the grade, lock, design
-  and bench of the low-power build with its own benches, the flow through
+  and bench of the low-power build with its own benches, lock and design of
+  revision C with its directed runs, the flow through
   global placement, equivalence of the placed netlist with the RTL, early
   sign-off and the floorplan targets, in a new empty build folder each run.
-  CI leaves to `make signoff` the layouts of all four, their sign-off, the
-  project checks on the layouts and the equivalence of the routed netlists.
+  CI also runs revision C's lock and design groups and its directed runs.
+  CI leaves to `make signoff` the layouts of all five, their sign-off, the
+  project checks on the layouts, the equivalence of the routed netlists,
+  revision C's released runs (`make revc-test`) and the bench group of its
+  configuration.
 
 Open: nothing is pending in `signoff/pending`. These are known and left as
 they are:
@@ -214,8 +252,24 @@ they are:
   3 mW a macro is 24 mW; the workload's power does not include the aged-entry
   rule's activity there either.
 * Three sign-offs side by side peaked at 43.8 GB of the machine's 48 GB in
-  run 27, against 36 GB in run 23, so the margin for the schedule of
-  `make signoff` is thin.
+  run 27, less than 4 GB short of it, so `make signoff` now runs them two at a
+  time and revision C last.
+* After revision C, the two inverters that gave the compares their copies of
+  `inv_addr[0]` drive no load but keep their wires (RC-9); taking them out is
+  not a metal-only change.
+* The ECO stage writes every untouched net's wiring back from the base's DEF
+  text, so it cannot change it, but only sign-off's frozen check on M5 to M9
+  and V4 to V8 compares wiring; M1 to M4 of untouched nets are not compared
+  (RC-14).
+* The ECO's plan step checks that each compare holds bit 0 in both product
+  terms of an `AO` cell, not the partner pins' senses; equivalence is the
+  proof of the change (RC-12). `make revc-lec` reads a copy of the netlist in
+  which the granule's spare flop bears the RTL register's name, since the
+  checker pairs registers by name and gave no answer without it; sign-off's
+  equivalence and RTL checks passed on the netlist as built.
+* No revision C run applies a back-invalidate in the cycle after a packet
+  while a stcx is being checked; that boundary is tested on the reservation
+  compares only.
 * The grade's constraints repeat the released ones but for the clock period
   and the crossing bounds, because the released constraints do not move.
 * The low-power build's check at the register files' clock pins holds only
@@ -254,8 +308,15 @@ they are:
 | `make lp-views` | the low-power build's hand-off views |
 | `make lp-checks` | the project's checks on the low-power build's layout, netlist and RTL |
 | `make lp-lec` | equivalence of the low-power build's routed netlist with its RTL |
+| `make lp-picture` | the base's routed layout with its spare clusters marked |
+| `make revc-src revc-test` | revision C's sources, and the 16 released testbench runs on its RTL with its model and bench |
+| `make revc-bench revc-bench-selftest` | revision C's directed runs (each must fail on the low-power build's RTL), and their mutants |
+| `make revc-eco revc-gds` | revision C's metal-only ECO on the base's routed database, and its GDS |
+| `make revc-timing` | the changed path at SS and FF, before the ECO on the base and after it |
+| `make revc-synth revc-lec` | synthesis of revision C's RTL, and equivalence of its routed netlist with that RTL |
+| `make revc-checks revc-views revc-picture` | the project's checks on revision C, its hand-off views and its picture |
 | `make checks` | the project's own checks on the routed layout |
-| `make signoff` | both revisions, the grade and the low-power build from a clean checkout, sign-off of the four configurations (three at once, then the fourth), the project's checks on all four, the low-power build's benches and the equivalence of the grade and the low-power build |
+| `make signoff` | both revisions, the grade, the base and revision C from a clean checkout, sign-off of the five configurations (two at once, then revision C), the project's checks on all five, the benches of the base and of revision C and the equivalence of the grade, the base and revision C |
 | `make lec` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make model` | the protocol models (outside CI) |
@@ -297,10 +358,11 @@ records every RTL restructuring of all four.
 | `eco/` | revision B as patches to the RTL, the model and the testbench |
 | `grade/` | the 1000 MHz grade's patch to revision B's RTL |
 | `lp/` | the low-power build's patch (the SRAM clock gates) |
+| `eco/revc/` | revision C as patches to the low-power build's RTL, model and testbench |
 | `constraints/` | timing constraints of every mode, of the released revisions and of the grade, and what the low-power build changes in them |
 | `flow/` | the implementation flow, one script per stage, the ECO stage and the settings of the grade and the low-power build |
 | `scripts/` | the project's own checks and reports |
-| `tests/` | the project's own benches, those of the low-power build in `tests/lp/` |
+| `tests/` | the project's own benches, those of the low-power build in `tests/lp/` and of revision C in `tests/revc/` |
 | `signoff/` | sign-off configurations of both revisions, the grade and the low-power build, and the locked limits |
 | `tools/` | tool bindings, synthesis script, equivalence job |
 | `doc/` | specification, plan, review table, verification, integration |
