@@ -24,6 +24,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set parasitics [read_check_parasitics $block $spef]
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 
+proc endpoint_pin {cell name pin_name} {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+  if {[llength $pin] != 1} {
+    fail "$name has no pin $pin_name"
+  }
+  return $pin
+}
+
 # GATHER ENDPOINTS
 # Each entry's state flops and the enable of its clock gate, which loads the
 # byte enables, granule and thread on a merge.
@@ -42,11 +50,7 @@ foreach cell [get_cells u_store_queue.*] {
   } else {
     continue
   }
-  set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
-  if {[llength $pin] != 1} {
-    fail "$name has no pin $pin_name"
-  }
-  dict lappend endpoints $kind $pin
+  dict lappend endpoints $kind [endpoint_pin $cell $name $pin_name]
   dict set entries $entry 1
   dict incr per_entry "$kind $entry"
 }
@@ -347,11 +351,7 @@ if {$stcx_expected} {
     } else {
       continue
     }
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
-    if {[llength $pin] != 1} {
-      fail "$name has no pin $pin_name"
-    }
-    dict lappend stcx_ends $kind $pin
+    dict lappend stcx_ends $kind [endpoint_pin $cell $name $pin_name]
   }
   foreach kind {valid open tail count unsent free write_valid write_gate} {
     if {![dict exists $stcx_ends $kind]} {
