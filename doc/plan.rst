@@ -1360,3 +1360,13 @@ wire back, and left 45.6 ps. The worst endpoint of both is
 and into the granule flop +69.2 ps from ``data_q[24]``, so the cluster's hold
 buffer is not needed. The whole block's worst setup and hold in the flow's
 session are unchanged by the ECO (+43.9 ps and +4.9 ps).
+
+Sign-off schedule
+~~~~~~~~~~~~~~~~~
+
+Run 27 peaked at 43.8 GB with three sign-offs side by side, less than 4 GB
+short of the machine's 48 GB, and a fourth and fifth configuration come with
+the base and revision C. ``make signoff`` therefore runs two at a time on
+seven cores each (revisions A and B, then the grade and the base) and
+revision C last on all 15, and logs the memory in use every 10 s. Each of the
+base's and revision C's sign-offs alone stayed under 15 GB in run 30.
