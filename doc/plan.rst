@@ -1368,5 +1368,6 @@ Run 27 peaked at 43.8 GB with three sign-offs side by side, less than 4 GB
 short of the machine's 48 GB, and a fourth and fifth configuration come with
 the base and revision C. ``make signoff`` therefore runs two at a time on
 seven cores each (revisions A and B, then the grade and the base) and
-revision C last on all 15, and logs the memory in use every 10 s. Each of the
-base's and revision C's sign-offs alone stayed under 15 GB in run 30.
+revision C last on all 15, and logs the memory in use every 10 s. With the
+base's and revision C's sign-offs side by side in run 30, one reading of the
+memory in use gave 28 GB.
