@@ -90,7 +90,7 @@ signoff: $(NETLIST) $(GDS) views $(ECO_GDS) eco-views grade-gds grade-views lp-g
 	@echo "== project checks, benches and equivalence, the base"
 	@$(MAKE) --no-print-directory -k lp-checks lp-bench lp-lec; echo $$? > build/checks_lp.status
 	@echo "== project checks, benches and equivalence, revision C"
-	@$(MAKE) --no-print-directory -k revc-checks revc-test revc-bench revc-lec; echo $$? > build/checks_revc.status
+	@$(MAKE) --no-print-directory -k revc-checks revc-test revc-bench revc-lp-bench revc-lec; echo $$? > build/checks_revc.status
 	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) \
 	  $(REVC_SIGNOFF_STATUS) build/checks.status build/checks_eco.status build/checks_grade.status \
 	  build/checks_lp.status build/checks_revc.status; do \

@@ -189,3 +189,16 @@ revc-bench-selftest: $(REVC_DESIGN)
 	  if [ $$status -ne 0 ] || [ $$passed -ne $(words $(REVC_MUTANTS)) ] || grep -q '^SELFTEST FAIL' $(REVC_BENCH_DIR)/selftest.log; then \
 	    echo "SELFTEST FAIL revc-bench: $$passed of $(words $(REVC_MUTANTS)) mutants caught ($(REVC_BENCH_DIR)/selftest.log)"; exit 1; fi; \
 	  echo "SELFTEST PASS revc-bench: all $(words $(REVC_MUTANTS)) mutants caught"
+
+# BENCHES OF THE LOW-POWER BUILD ON REVISION C
+# The low-power build's own benches, on a copy of revision C's sources laid
+# out as the low-power build's, so that the bench's make rules never rebuild
+# or remove revision C's own folder.
+REVC_LP_SRC = $(REVC_DIR)/lp_src
+.PHONY: revc-lp-bench
+revc-lp-bench: $(REVC_DESIGN)
+	@rm -rf $(REVC_LP_SRC)
+	@cp -r $(REVC_SRC) $(REVC_LP_SRC)
+	@sed -i 's#$(REVC_SRC)/#$(REVC_LP_SRC)/#g' $(REVC_LP_SRC)/design.json
+	@$(MAKE) --no-print-directory lp-bench LP_SRC=$(REVC_LP_SRC) LP_DESIGN=$(REVC_LP_SRC)/design.json \
+	  LP_BENCH_DIR=$(REVC_DIR)/lp_bench

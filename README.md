@@ -190,8 +190,9 @@ Closed:
   model and bench patches in `eco/revc/` (the bench's reservation tracking
   follows the 128-byte rule, RC-1); six directed runs, each failing on the
   low-power build's RTL, and ten mutants of the new logic caught
-  (`make revc-bench`, `make revc-bench-selftest`); revision B's 16 runs
-  passing on its RTL. The metal-only ECO stage (`make revc-eco`): pins from
+  (`make revc-bench`, `make revc-bench-selftest`); revision B's 16 runs and
+  the low-power build's 11 bench runs passing on its RTL (`make revc-test`,
+  `make revc-lp-bench`). The metal-only ECO stage (`make revc-eco`): pins from
   the base DEF, 11 spares of three clusters, wires cut only at the moved pins,
   new connections on M1 to M4, the spliced database clean by the router's
   check; the changed path +196.3 ps before and +111.9 ps after at SS. Signed
@@ -311,6 +312,7 @@ they are:
 | `make lp-picture` | the base's routed layout with its spare clusters marked |
 | `make revc-src revc-test` | revision C's sources, and the 16 released testbench runs on its RTL with its model and bench |
 | `make revc-bench revc-bench-selftest` | revision C's directed runs (each must fail on the low-power build's RTL), and their mutants |
+| `make revc-lp-bench` | the low-power build's own benches on revision C's RTL, model and bench |
 | `make revc-eco revc-gds` | revision C's metal-only ECO on the base's routed database, and its GDS |
 | `make revc-timing` | the changed path at SS and FF, before the ECO on the base and after it |
 | `make revc-synth revc-lec` | synthesis of revision C's RTL, and equivalence of its routed netlist with that RTL |
