@@ -31,12 +31,12 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/lp.mk
+-include tests/revc/revc.mk
 -include flow/revc.mk
 -include scripts/checks.mk
 -include scripts/lp_checks.mk
 -include tests/tests.mk
 -include tests/lp/lp.mk
--include tests/revc/revc.mk
 
 # SIGN-OFF OF BOTH REVISIONS, THE GRADE, THE BASE AND REVISION C
 # Each is judged by its own configuration and by the same project checks on
