@@ -270,6 +270,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.3%
      - 51,588
      - revision C (``eco/revc/`` over the low-power build)
+   * - :doc:`31 <31_release_1_3>`
+     - both revisions, the grade, the base and revision C, sign-off
+     - 57.4, 47.5, 20.8, 43.9, 43.9
+     - 0
+     - 2.6, 2.6, 4.0, 4.9, 4.9
+     - 0
+     - 0
+     - 51.0%, 51.0%, 51.2%, 51.3%, 51.3%
+     - 50,994, 51,097, 52,688, 51,588, 51,588
+     - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
@@ -288,7 +298,10 @@ build's.
 Runs 28 and 29 are the tapeout base and revision C, built with the flow of
 ``1e0ea52`` and the ECO stage of ``4edc000``. Run 30 is the sign-off of both
 (each whole, with ``--record``), given in their records; revision C's
-figures are the ECO stage's. Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
+figures are the ECO stage's. Run 31 rebuilt runs 27, 28 and 29 from a clean
+checkout of ``155b254``, continued at ``e95f4db`` after a make fault, and
+signed off all five; its row gives revision A's figure, then revision B's,
+the grade's, the base's and revision C's. Run 08 is the sign-off of run 07's layout, and runs 11, 12 and 13 are those
 of run 10's, so they have no row of their own. Run 17 is the sign-off of run
 16's layout. Runs 18 and 19 start from run 16's routed database, and their
 flow figures are those of the ECO stage. Run 20 rebuilt runs 16 and 19 from a

@@ -54,21 +54,31 @@ highlighted (run 29, `make revc-picture`) is `doc/images/revc_routed.png`.
 
 ## Status
 
-**Release 1.2 is `19b0986`**, the commit that run 27 built and signed off:
-`make signoff` on a clean checkout of it rebuilt revisions A and B and the
-grade byte for byte as run 23 had built them and the low-power build as run
-26 had built it, and gave SIGNOFF PASS on `signoff/elder_l2if.toml`,
-`signoff/elder_l2if_eco.toml`, `signoff/elder_l2if_1000.toml` and
-`signoff/elder_l2if_lp.toml`, with every project check passing on all four.
-`signoff/pending` is empty. The commits after `19b0986` add documents, run
-records and one fix to a make target that `make signoff` does not call
-(`make lp-checks-selftest`, `b0ed337`).
+**Release 1.3 is `e95f4db`**, the commit at which run 31 signed off all five
+configurations. `make signoff` on a clean checkout of `155b254` built
+revisions A and B and the grade byte for byte as runs 23 and 27 had built
+them, the base from synthesis to GDS and revision C by its ECO stage on the
+base, each byte for byte as runs 28 and 29, and then stopped at revision C's
+synthesis on a make fault (an include order). The same clone, brought to
+`e95f4db` (which reorders the make includes, adds `make revc-lp-bench` to the
+checks of revision C, lays out the loop check's code with one procedure more
+and fixes a selftest, besides documents) ran `make signoff` again in the same
+build folder: nothing was built again, and
+it gave SIGNOFF PASS on `signoff/elder_l2if.toml`,
+`signoff/elder_l2if_eco.toml`, `signoff/elder_l2if_1000.toml`,
+`signoff/elder_l2if_lp.toml` and `signoff/elder_l2if_revc.toml`, with every
+project check passing on all five and the routed netlists of the grade, the
+base and revision C proved equal to their RTL (174 minutes in all, peak
+memory 36.6 GB of 48). `signoff/pending` is empty. The commits after
+`e95f4db` add documents and run records. Release 1.2's layout of the
+low-power build, without spares, stays buildable from `19b0986`.
 
 | release | released commit | built and signed off by | content |
 |---|---|---|---|
 | 1.0 | `502963d` (declared in `551e2b8`, run record excerpts in `b2df02f`) | run 20, from a clean checkout | revisions A and B at 900 MHz |
 | 1.1 | `b459633` | run 23, from a clean checkout | revisions A and B as in 1.0, and the 1000 MHz grade |
 | 1.2 | `19b0986` | run 27, from a clean checkout | revisions A and B and the grade as in 1.1, and the low-power build of revision B at 49.7 mW |
+| 1.3 | `e95f4db` | run 31, from a clean checkout of `155b254` continued at `e95f4db` | revisions A and B and the grade as in 1.2; the low-power build as the tapeout base with 528 spare cells and the 60 ps reserve; revision C (128-byte back-invalidates) as a metal-only ECO on it |
 
 **RTL freeze of revision A: `f1b6c09`**. Revision B's RTL is `f1b6c09` with
 the patches of `eco/`, the grade's RTL is revision B's with the patch of
@@ -78,7 +88,8 @@ Figures of revisions A and B are those of run 20, figures of the grade those
 of run 22, figures of the low-power build those of run 26, and figures of the
 base and revision C those of run 30 (the sign-off of runs 28 and 29, with the
 project's checks on those layouts), on the commit in the heading of each
-column. Run 23 reproduced the first three columns on
+column. Run 31 reproduced the base's and revision C's columns on the same
+layouts, and its record check matched every figure of run 30. Run 23 reproduced the first three columns on
 `b459633`, and run 27 all four on `19b0986`, but for the low-power build's
 mutants, which its benches of `8582345` bring to 30 of 30 in run 27.
 
@@ -254,7 +265,12 @@ they are:
   rule's activity there either.
 * Three sign-offs side by side peaked at 43.8 GB of the machine's 48 GB in
   run 27, less than 4 GB short of it, so `make signoff` now runs them two at a
-  time and revision C last.
+  time and revision C last: run 31 peaked at 36.6 GB and took 174 minutes.
+* Run 31 is one clean checkout's `make signoff` in two parts: the first, on
+  `155b254`, built all five layouts and stopped on a make include order
+  before any sign-off; the second, on `e95f4db` in the same folder, built
+  nothing again and signed off all five. No single uninterrupted run of
+  `e95f4db` from an empty folder was made.
 * After revision C, the two inverters that gave the compares their copies of
   `inv_addr[0]` drive no load but keep their wires (RC-9); taking them out is
   not a metal-only change.
