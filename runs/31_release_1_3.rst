@@ -8,14 +8,15 @@ revision C's synthesis: the rule that synthesises revision C's RTL named its
 source folder as a prerequisite through a variable that the make file of
 revision C's sources defines, and that file was read after it, so the sources
 had not been made. ``e95f4db`` reads that file first. The clone was brought
-to ``e95f4db``, which besides that reorders nothing that a stage reads: it
-adds ``make revc-lp-bench`` to the checks of revision C, lays out the loop
-check's code with one procedure more (the same figures on the base), fixes a
-selftest that ``make signoff`` does not call, and adds documents. ``make
-signoff`` then ran again in the same build folder. Every stage of the five layouts is keyed to
-the content of its inputs, so nothing was built again; it synthesised
-revision C's RTL, ran the five sign-offs and the project's checks.
-Both parts together took 174 minutes and the second ended with status 0.
+to ``e95f4db``. Besides the include order, that commit changes nothing that a
+layout stage reads: it adds ``make revc-lp-bench`` to the checks of revision
+C, lays out the loop check's code with one procedure more (the same figures
+on the base), fixes a selftest that ``make signoff`` does not call, and adds
+documents. ``make signoff`` then ran again in the same build folder. Every
+stage of the five layouts is keyed to the content of its inputs, so nothing
+was built again: it synthesised revision C's RTL and ran the five sign-offs
+and the project's checks. Both parts together took 174 minutes, and the
+second ended with status 0.
 
 .. list-table::
    :header-rows: 1
