@@ -44,25 +44,41 @@ REVC_BENCH_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 REVC_BENCH_PERIOD  := +period_ns=1.111
 REVC_BENCH_JOBS    := 1
 REVC_BENCH_TIMEOUT := 600
-REVC_BENCH_RUNS    := inv_other_half stcx_same_cycle larx_same_cycle bit_toggle reset inv_after_packet
+REVC_BENCH_RUNS    := inv_other_half stcx_same_cycle larx_same_cycle bit_toggle reset inv_after_packet \
+  inv_stcx_after_packet
 REVC_RELEASED_RUNS := atomics
+REVC_BENCH_TOP      = $(REVC_SRC)/tb/elder_l2if_tb.sv
 REVC_BENCH_FILES    = $(REVC_SRC)/model/elder_l2if_model.sv $(REVC_SRC)/tb/elder_l2if_tb_io.sv \
-  $(REVC_SRC)/tb/elder_l2if_tb_pkg.sv $(REVC_SRC)/tb/elder_l2if_tb.sv
+  $(REVC_SRC)/tb/elder_l2if_tb_pkg.sv $(REVC_BENCH_TOP)
 revc_bench_args_inv_other_half  := +test=revc_inv_other_half
 revc_bench_args_stcx_same_cycle := +test=revc_stcx_same_cycle
 revc_bench_args_larx_same_cycle := +test=revc_larx_same_cycle
 revc_bench_args_bit_toggle      := +test=revc_bit_toggle
 revc_bench_args_reset           := +test=revc_reset
 revc_bench_args_inv_after_packet := +test=revc_inv_after_packet
+revc_bench_args_inv_stcx_after_packet := +test=revc_inv_stcx_after_packet
 revc_bench_args_atomics         := +test=atomics
+
+# TESTS IN FILES OF THEIR OWN
+# Such a file is a package of its own name with a class revc_tests, which extends the released
+# test class. Its run takes the released top with the bench declared of that class, written
+# beside the run's log, in place of the released top.
+revc_bench_test_inv_stcx_after_packet := tests/revc/revc_inv_stcx_after_packet.sv
+revc_bench_class = $(basename $(notdir $(revc_bench_test_$(1))))::revc_tests
+revc_bench_files = $(if $(revc_bench_test_$(1)),$(filter-out $(REVC_BENCH_TOP),$(REVC_BENCH_FILES)) \
+  $(revc_bench_test_$(1)) $(2)/$(1)_tb.sv,$(REVC_BENCH_FILES))
 
 # $(1) run, $(2) folder of the logs, $(3) folder of the RTL. The status is that of the simulator.
 define revc_bench_run
 	@mkdir -p $(2)
 	@rm -f $(2)/$(1).log $(2)/$(1).status
+	$(if $(revc_bench_test_$(1)),@sed 's/^  tb_tests bench = null;$$/  $(call revc_bench_class,$(1)) bench = null;/' \
+	  $(REVC_BENCH_TOP) > $(2)/$(1)_tb.sv; \
+	  [ "$$(diff $(REVC_BENCH_TOP) $(2)/$(1)_tb.sv | grep -c '^>')" = 1 ] || \
+	  { echo "REVC BENCH FAIL $(2)/$(1)_tb.sv: the bench of the released top not found"; exit 1; })
 	@{ jq -r '.files[]' $(REVC_DESIGN) | sed 's#^$(REVC_SRC)/rtl/#$(3)/#'; \
-	  printf '%s\n' $(sort $(wildcard $(REVC_SRC)/tb/macros/*.sv)) $(REVC_BENCH_CELLS) $(REVC_BENCH_FILES) -I$(REVC_SRC)/tb; } \
-	  > $(2)/$(1).f
+	  printf '%s\n' $(sort $(wildcard $(REVC_SRC)/tb/macros/*.sv)) $(REVC_BENCH_CELLS) $(call revc_bench_files,$(1),$(2)) \
+	  -I$(REVC_SRC)/tb; } > $(2)/$(1).f
 	@for file in $$(grep -v '^-' $(2)/$(1).f); do test -s $$file || { echo "REVC BENCH FAIL $$file missing"; exit 1; }; done
 	@status=0; timeout $(REVC_BENCH_TIMEOUT) \
 	  $(call sim_bench,$(2)/$(1).f,elder_l2if_tb,$(revc_bench_args_$(1)) $(REVC_BENCH_PERIOD)) \
@@ -133,11 +149,11 @@ revc_mutant_runs_no_packet   := inv_other_half bit_toggle
 
 revc_mutant_file_early       := l2if_config.sv
 revc_mutant_edit_early       := -e 's/^\(  assign inv_granule  = \)inv_granule_q;/\1packet ? packet_granule : inv_granule_q;/'
-revc_mutant_runs_early       := bit_toggle inv_after_packet
+revc_mutant_runs_early       := bit_toggle inv_after_packet inv_stcx_after_packet
 
 revc_mutant_file_late        := l2if_config.sv
 revc_mutant_edit_late        := -e 's/^  assign inv_granule  = inv_granule_q;/  logic inv_granule_late;\n\n  always_ff @(posedge clk) begin\n    if (reset) begin\n      inv_granule_late <= 1'"'"'b0;\n    end else begin\n      inv_granule_late <= inv_granule_q;\n    end\n  end\n\n  assign inv_granule  = inv_granule_late;/'
-revc_mutant_runs_late        := inv_after_packet
+revc_mutant_runs_late        := inv_after_packet inv_stcx_after_packet
 
 revc_mutant_file_thread_only := l2if_reservation.sv
 revc_mutant_edit_thread_only := -e 's/^\( *&& \){inv_addr\[LINE_W-1:1\], inv_granule ? stage_line\[0\] : inv_addr\[0\]} == stage_line;/\1inv_addr == stage_line;/'
