@@ -100,6 +100,7 @@ foreach inst $north {
 }
 set north_span [expr {[lindex $offsets end] + $north_width}]
 set x0 [sram_x [expr {($core_llx + $core_urx - $north_span) / 2.0 - $strap_step / 2.0}] 1]
+set x0 [expr {$x0 - $north_row_shift * $strap_step}]
 set y [snap [expr {$core_ury - $north_height}] $pin_step]
 foreach inst $north offset $offsets {
   set x [expr {round(($x0 + $offset) * 1000) / 1000.0}]

@@ -46,6 +46,7 @@ set north_srams fakeregfile_64x64
 set south_srams fakeregfile_128x64
 set sram_orientation R0
 set channel_mouth 5.0
+set north_row_shift 0       ;# strap steps west of the centre
 
 # PINS
 set edge_pin_layers {M4 M6}

@@ -105,6 +105,17 @@ if {$scan_enable eq "NULL"} {
 }
 
 # CLUSTERS
+# A cluster centre outside the core would have its cells pushed into the
+# port band by the search below, so the grid must lie inside the core.
+set core [$block getCoreArea]
+foreach x_um $spare_columns {
+  foreach y_um $spare_rows {
+    if {$x_um * $dbu <= [$core xMin] || $x_um * $dbu >= [$core xMax] ||
+        $y_um * $dbu <= [$core yMin] || $y_um * $dbu >= [$core yMax]} {
+      fail "spare cluster at $x_um $y_um um lies outside the core"
+    }
+  }
+}
 set spare_search [expr {round(15.0 * $dbu)}]
 set cluster_rows 4
 set made 0
