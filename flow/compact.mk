@@ -1,0 +1,115 @@
+# THE COMPACT BUILD
+# Revision C's function built again from synthesis in the 188.46 x 94.23 um
+# slot at 60% utilization, as a new tapeout base with spares. Its sources are
+# revision C's, with the build's own patches in compact/ applied after
+# revision C's; the stages are the base's, with flow/compact_settings.tcl
+# read last.
+COMPACT_DIR ?= build/compact
+COMPACT_SRC = $(COMPACT_DIR)/src
+COMPACT_PATCHES = $(sort $(wildcard compact/*.patch))
+COMPACT_DESIGN = $(COMPACT_SRC)/design.json
+COMPACT_SDC = $(COMPACT_SRC)/$(notdir $(LP_SDC))
+COMPACT_RTL = $(patsubst $(REVC_SRC)/%,$(COMPACT_SRC)/%,$(REVC_RTL))
+COMPACT_NETLIST = $(COMPACT_DIR)/synth/$(DESIGN).v
+COMPACT_ROUTE = $(COMPACT_DIR)/route
+COMPACT_FINAL_DEF = $(COMPACT_ROUTE)/$(DESIGN).final.def
+COMPACT_GDS = $(COMPACT_ROUTE)/$(DESIGN).gds
+COMPACT_PICTURE = doc/images/compact_routed.png
+COMPACT_SETTINGS = PLACE_DIR=$(COMPACT_DIR)/place CTS_DIR=$(COMPACT_DIR)/cts ROUTE_DIR=$(COMPACT_ROUTE) \
+  VIEWS_DIR=$(COMPACT_DIR)/views NETLIST=$(COMPACT_NETLIST) SDC=$(COMPACT_SDC) \
+  FLOW_OVERLAY=flow/compact_settings.tcl FLOW_EXTRA=flow/spares.tcl
+$(eval $(call stamp_rule,$(COMPACT_DIR)))
+
+.PHONY: compact-src compact-synth compact-place compact-cts compact-global-route compact-route
+.PHONY: compact-gds compact-views compact-picture compact-lec compact-test
+
+# SOURCES
+$(COMPACT_DESIGN): $(REVC_DESIGN) $(call stamps_in,$(COMPACT_DIR),$(COMPACT_PATCHES) flow/compact.mk)
+	@rm -rf $(COMPACT_SRC)
+	@mkdir -p $(COMPACT_SRC)
+	@cp -r $(addprefix $(REVC_SRC)/,$(ECO_COPIED) $(notdir $(LP_SDC))) $(COMPACT_SRC)/
+	@rm -f $(COMPACT_SRC)/design.json
+	@for patch in $(COMPACT_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@jq --arg from "$(REVC_SRC)/" --arg to "$(COMPACT_SRC)/" "$$REVC_DESIGN_PATHS" $(REVC_DESIGN) > $@.new
+	@mv $@.new $@
+	@echo "COMPACT $(words $(COMPACT_PATCHES)) patches applied in $(COMPACT_SRC) over revision C"
+compact-src: $(COMPACT_DESIGN)
+$(COMPACT_SDC) $(COMPACT_RTL): $(COMPACT_DESIGN)
+
+# SYNTHESIS
+COMPACT_SYNTH_MARGIN := 60
+ifneq ($(SYNTH_DIR),$(COMPACT_DIR)/synth)
+$(COMPACT_NETLIST): $(COMPACT_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_RTL="$(COMPACT_RTL)" \
+	  SYNTH_SDC=$(COMPACT_SDC) SYNTH_MARGIN=$(COMPACT_SYNTH_MARGIN)
+endif
+compact-synth: $(COMPACT_NETLIST)
+
+# LAYOUT
+compact-place: $(COMPACT_NETLIST)
+	@$(MAKE) --no-print-directory place $(COMPACT_SETTINGS)
+compact-cts: $(COMPACT_NETLIST)
+	@$(MAKE) --no-print-directory cts $(COMPACT_SETTINGS)
+compact-global-route: $(COMPACT_NETLIST)
+	@$(MAKE) --no-print-directory global_route $(COMPACT_SETTINGS)
+compact-route: $(COMPACT_NETLIST)
+	@$(MAKE) --no-print-directory route $(COMPACT_SETTINGS)
+compact-gds: compact-route
+	@$(MAKE) --no-print-directory gds $(COMPACT_SETTINGS)
+compact-views: compact-route
+	@$(MAKE) --no-print-directory views $(COMPACT_SETTINGS)
+compact-picture: compact-route
+	@$(MAKE) --no-print-directory routed-picture $(COMPACT_SETTINGS) ROUTED_PICTURE=$(COMPACT_PICTURE) PICTURE_MARK="spare_*"
+
+# EQUIVALENCE
+compact-lec: compact-route
+	@$(MAKE) --no-print-directory lec SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_RTL="$(COMPACT_RTL)" \
+	  SYNTH_SDC=$(COMPACT_SDC) SYNTH_MARGIN=$(COMPACT_SYNTH_MARGIN) LEC_NETLIST=$(COMPACT_ROUTE)/$(DESIGN).v \
+	  LEC_DIR=$(COMPACT_DIR)/lec
+
+# TESTS
+# Revision A's twelve runs and revision B's four, with revision C's model and testbench.
+compact-test: $(COMPACT_DESIGN)
+	@$(MAKE) --no-print-directory -C $(COMPACT_SRC) -f tb/tb.mk test TB_BUILD=$(CURDIR)/$(COMPACT_DIR)/tb
+
+# PROJECT CHECKS
+# The base's checks, with its 60 ps loop reserve and the stcx cone, on the
+# build's routed database, netlist, chains and RTL.
+COMPACT_CHECK_DB = $(COMPACT_ROUTE)/$(DESIGN).final.odb
+COMPACT_CHECK_SETTINGS = $(COMPACT_SETTINGS) CHECK_DB=$(COMPACT_CHECK_DB) CHECK_TREE_DB=$(COMPACT_CHECK_DB) \
+  CHECK_DEF=$(COMPACT_FINAL_DEF) CHECK_SPEF=$(COMPACT_ROUTE)/$(DESIGN).final.spef CHECK_DIR=$(COMPACT_DIR)/checks \
+  SCAN_NETLIST=$(COMPACT_ROUTE)/$(DESIGN).v SCAN_CHAINS=$(COMPACT_DIR)/place/$(DESIGN).scan_chains \
+  SCAN_BUILD=$(COMPACT_DIR)/scan TESTS_RTL="$(COMPACT_RTL)" XPROP_BUILD=$(COMPACT_DIR)/xprop \
+  LATENCY_BUILD=$(COMPACT_DIR)/latency LATENCY_L2_PERIOD=1.111 LATENCY_CORE_PERIOD=1.0 LOOP_RESERVE_PS=60 \
+  LOOP_SRAM_GATES=$(LP_SRAM_GATES) LOOP_STCX=1
+.PHONY: compact-checks compact-checks-selftest
+compact-checks: compact-route $(COMPACT_DESIGN)
+	@$(MAKE) --no-print-directory -k $(LP_CHECKS) $(COMPACT_CHECK_SETTINGS)
+compact-checks-selftest: compact-route $(COMPACT_DESIGN)
+	@$(MAKE) --no-print-directory -k $(LP_CHECK_SELFTESTS) $(COMPACT_CHECK_SETTINGS)
+
+# BENCHES
+# Revision C's directed runs on the build's RTL, each of which must pass,
+# and the low-power build's benches on a copy of the build's sources laid
+# out as the low-power build's.
+COMPACT_BENCH_DIR = $(COMPACT_DIR)/bench
+COMPACT_LP_SRC = $(COMPACT_DIR)/lp_src
+.PHONY: compact-bench compact-lp-bench
+compact-bench: $(COMPACT_DESIGN) $(REVC_DESIGN)
+	@rm -rf $(COMPACT_BENCH_DIR)
+	@$(MAKE) --no-print-directory -j $(REVC_BENCH_JOBS) $(addprefix revc-bench-run-,$(REVC_BENCH_RUNS)) \
+	  REVC_RUN_DIR=$(COMPACT_BENCH_DIR) REVC_RUN_RTL=$(COMPACT_SRC)/rtl
+	@failed=0; \
+	$(foreach run,$(REVC_BENCH_RUNS),\
+	  if $(call revc_bench_passed,$(run),$(COMPACT_BENCH_DIR)); then echo "PASS $(run) on the compact build"; \
+	  else failed=$$((failed + 1)); echo "FAIL $(run) on the compact build ($(COMPACT_BENCH_DIR)/$(run).log)"; \
+	    grep -h -m 3 -e 'ERROR' -e '%Error' $(COMPACT_BENCH_DIR)/$(run).log; fi;) \
+	if [ $$failed -eq 0 ]; then echo "COMPACT BENCH PASS"; else echo "COMPACT BENCH FAIL: $$failed runs failed"; exit 1; fi
+compact-lp-bench: $(COMPACT_DESIGN)
+	@rm -rf $(COMPACT_LP_SRC)
+	@cp -r $(COMPACT_SRC) $(COMPACT_LP_SRC)
+	@sed -i 's#$(COMPACT_SRC)/#$(COMPACT_LP_SRC)/#g' $(COMPACT_LP_SRC)/design.json
+	@$(MAKE) --no-print-directory lp-bench LP_SRC=$(COMPACT_LP_SRC) LP_DESIGN=$(COMPACT_LP_SRC)/design.json \
+	  LP_BENCH_DIR=$(COMPACT_DIR)/lp_bench
