@@ -115,3 +115,21 @@ $(REVC_PICTURE): $(call stamps_in,$(REVC_DIR),$(REVC_FINAL_DEF) flow/picture.tcl
 	@$(IMAGE_CONVERT) $(REVC_ROUTE)/routed_full.png -colors 16 PNG8:$@
 revc-picture: $(REVC_PICTURE)
 .PHONY: revc-timing revc-checks
+
+# CLOSE-UP
+# The spares that the ECO uses and its new nets, 6 um round them, over the
+# cells alone.
+REVC_CLOSEUP = doc/images/revc_spares_closeup.png
+$(REVC_CLOSEUP): $(call stamps_in,$(REVC_DIR),$(REVC_FINAL_DEF) flow/picture.tcl flow/picture_draw.tcl)
+	@mkdir -p $(@D) $(REVC_ROUTE)/logs
+	@rm -f $@ $(REVC_ROUTE)/closeup_full.png
+	@QT_QPA_PLATFORM=offscreen $(REVC_ENV) PICTURE_DEF=$(REVC_FINAL_DEF) PICTURE=$(REVC_ROUTE)/closeup_full.png \
+	  PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_ZOOM=6 \
+	  PICTURE_MARK="$$(jq -r '[.spares[].instance] | join(" ")' $(REVC_ECO_DIR)/eco.json)" \
+	  PICTURE_NETS="$$(jq -r '.new_nets | join(" ")' $(REVC_ECO_DIR)/eco.json)" \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(REVC_ROUTE)/logs/closeup.log 2>&1 || \
+	  { tail -20 $(REVC_ROUTE)/logs/closeup.log; exit 1; }
+	@test -s $(REVC_ROUTE)/closeup_full.png || { echo "no picture written"; exit 1; }
+	@$(IMAGE_CONVERT) $(REVC_ROUTE)/closeup_full.png -colors 16 PNG8:$@
+.PHONY: revc-closeup
+revc-closeup: $(REVC_CLOSEUP)
