@@ -113,3 +113,36 @@ compact-lp-bench: $(COMPACT_DESIGN)
 	@sed -i 's#$(COMPACT_SRC)/#$(COMPACT_LP_SRC)/#g' $(COMPACT_LP_SRC)/design.json
 	@$(MAKE) --no-print-directory lp-bench LP_SRC=$(COMPACT_LP_SRC) LP_DESIGN=$(COMPACT_LP_SRC)/design.json \
 	  LP_BENCH_DIR=$(COMPACT_DIR)/lp_bench
+
+# CONGESTION
+# The database after global route, routed again in the viewer's session,
+# with its usage by layer and a picture of the routing congestion.
+COMPACT_CONGESTION_PICTURE = doc/images/compact_congestion.png
+.PHONY: compact-congestion
+compact-congestion: compact-global-route
+	@mkdir -p $(COMPACT_ROUTE)/logs
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_OVERLAY=flow/compact_settings.tcl \
+	  CONGESTION_DEF=$(COMPACT_ROUTE)/8_global_route.def CONGESTION_REPORT=$(COMPACT_ROUTE)/congestion_picture.rpt \
+	  PICTURE=$(COMPACT_ROUTE)/congestion_full.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -exit -no_splash flow/congestion.tcl > $(COMPACT_ROUTE)/logs/congestion.log 2>&1 || \
+	  { tail -20 $(COMPACT_ROUTE)/logs/congestion.log; exit 1; }
+	@test -s $(COMPACT_ROUTE)/congestion_full.png || { echo "no picture written"; exit 1; }
+	@sed -n '/Final congestion report/,/^Total /p' $(COMPACT_ROUTE)/logs/congestion.log | sed 's/^\[INFO GRT-0096\] //'
+	@$(IMAGE_CONVERT) $(COMPACT_ROUTE)/congestion_full.png -colors 16 PNG8:$(COMPACT_CONGESTION_PICTURE)
+
+# SPARE REACH
+# Every placed cell within 21 um of a cluster's centre. The selftest drops
+# one cluster from a copy of the DEF, which must fail.
+COMPACT_SPARE_REACH_UM = 21
+.PHONY: compact-spares compact-spares-selftest
+compact-spares: compact-route
+	@python3 scripts/spare_reach.py $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_REACH_UM)
+compact-spares-selftest: compact-route
+	@mkdir -p $(COMPACT_DIR)/checks/selftest
+	@grep -v '^ *- spare_1_4_' $(COMPACT_FINAL_DEF) > $(COMPACT_DIR)/checks/selftest/spare_dropped.def
+	@if python3 scripts/spare_reach.py $(COMPACT_DIR)/checks/selftest/spare_dropped.def $(COMPACT_SPARE_REACH_UM) \
+	  > $(COMPACT_DIR)/checks/selftest/spare_dropped.log; then \
+	  echo "selftest spare_dropped: the check passed a grid without spare_1_4"; exit 1; \
+	elif grep -q '^SPARE FAIL farthest' $(COMPACT_DIR)/checks/selftest/spare_dropped.log; then \
+	  echo "selftest spare_dropped: rejected"; tail -n 1 $(COMPACT_DIR)/checks/selftest/spare_dropped.log; \
+	else echo "selftest spare_dropped: the check did not run"; exit 1; fi
