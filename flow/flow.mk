@@ -179,7 +179,14 @@ $(ROUTED_PICTURE): $(call stamps_in,$(ROUTE_DIR),$(FINAL_DEF) flow/picture.tcl f
 routed-picture: $(ROUTED_PICTURE)
 
 # FLOORPLAN CHECK
-FLOORPLAN_CHECK_ENV = $(FLOW_ENV) CHECK_CHAINS=$(PLACE_DIR)/elder_l2if.scan_chains
+# Each build's outline and utilization targets, revision A's unless its make
+# rules give others.
+TARGET_DIE_WIDTH ?= 210.06
+TARGET_DIE_HEIGHT ?= 105.03
+TARGET_UTILIZATION ?= 0.48
+TARGET_ENV = TARGET_DIE_WIDTH=$(TARGET_DIE_WIDTH) TARGET_DIE_HEIGHT=$(TARGET_DIE_HEIGHT) \
+  TARGET_UTILIZATION=$(TARGET_UTILIZATION)
+FLOORPLAN_CHECK_ENV = $(FLOW_ENV) $(TARGET_ENV) CHECK_CHAINS=$(PLACE_DIR)/elder_l2if.scan_chains
 FLOORPLAN_SELFTEST_DIR = $(PLACE_DIR)/selftest
 
 check-floorplan: $(PLACE_DIR)/6_place.odb
@@ -205,3 +212,11 @@ check-floorplan-selftest: $(PLACE_DIR)/6_place.odb
 	    echo "selftest $$fault: rejected"; grep '^FAIL' $(FLOORPLAN_SELFTEST_DIR)/$$fault.log; \
 	  fi; \
 	done
+	@log=$(FLOORPLAN_SELFTEST_DIR)/settings_moved.log; \
+	  { $(if $(FLOW_OVERLAY),echo "source $(abspath $(FLOW_OVERLAY))";) \
+	    echo "set target_utilization 0.55"; echo "set die_width 200.0"; } > $(FLOORPLAN_SELFTEST_DIR)/settings_moved.tcl; \
+	  $(FLOORPLAN_CHECK_ENV) FLOW_OVERLAY=$(FLOORPLAN_SELFTEST_DIR)/settings_moved.tcl CHECK_STAGE=placed \
+	    CHECK_DEF=$(PLACE_DIR)/6_place.def $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; \
+	  if ! grep -q '^FAIL settings_utilization' $$log || ! grep -q '^FAIL settings_outline' $$log; then \
+	    echo "selftest settings_moved: the check took settings that leave the build's targets"; tail -5 $$log; exit 1; \
+	  else echo "selftest settings_moved: rejected"; grep '^FAIL settings' $$log; fi

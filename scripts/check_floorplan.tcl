@@ -1,12 +1,15 @@
 source [file dirname [file normalize [info script]]]/../flow/settings.tcl
 
 # TARGETS
-# The outline and the utilization at the floorplan are the build's own, from
-# its settings; revision A's slot and 48% unless the build names others.
-set want_utilization $target_utilization
+# The outline and the utilization at the floorplan are the build's own, given
+# by its make rules, and revision A's where a build gives none.
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set want_outline [list [env_or TARGET_DIE_WIDTH 210.06] [env_or TARGET_DIE_HEIGHT 105.03]]
+set want_utilization [env_or TARGET_UTILIZATION 0.48]
 set utilization_tolerance 0.02
 set want_aspect 2.0
-set want_outline [list $die_width $die_height]
 set want_chains {core_clk 2 l2_clk 14}
 set want_top_signal_layer M7
 set want_power_layers {M8 M9}
@@ -50,8 +53,9 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 
 # SETTINGS
-puts [format "INFO build slot %.2f x %.2f um at %.0f%% from the settings" $die_width $die_height \
-  [expr {100 * $target_utilization}]]
+check settings_utilization [expr {$target_utilization == $want_utilization}] "target $target_utilization"
+check settings_outline [expr {$die_width == [lindex $want_outline 0] && $die_height == [lindex $want_outline 1]}] \
+  "die $die_width x $die_height um"
 check settings_chains [expr {$scan_chains eq $want_chains}] "chains $scan_chains"
 check settings_signal_layers [expr {[lindex [split $signal_layers -] 1] eq $want_top_signal_layer}] \
   "signal layers $signal_layers"

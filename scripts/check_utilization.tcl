@@ -99,7 +99,11 @@ if {!$same_die} {
 }
 set later [expr {$later_area / $core_area}]
 
-verdict [expr {abs($at_floorplan - $target_utilization) <= $tolerance}] \
+# The build's own target, given by its make rules, and revision A's 48% where
+# a build gives none.
+set target [expr {[info exists ::env(TARGET_UTILIZATION)] && $::env(TARGET_UTILIZATION) ne "" ?
+  $::env(TARGET_UTILIZATION) : 0.48}]
+verdict [expr {abs($at_floorplan - $target) <= $tolerance}] \
   [format "%.1f%% at the floorplan (target %.0f%% within %.0f points, core %.1f um2), %.1f%% in %s" \
-    [expr {100 * $at_floorplan}] [expr {100 * $target_utilization}] [expr {100 * $tolerance}] $core_area \
+    [expr {100 * $at_floorplan}] [expr {100 * $target}] [expr {100 * $tolerance}] $core_area \
     [expr {100 * $later}] [file tail $later_def]]
