@@ -83,7 +83,8 @@ COMPACT_CHECK_SETTINGS = $(COMPACT_SETTINGS) CHECK_DB=$(COMPACT_CHECK_DB) CHECK_
   SCAN_NETLIST=$(COMPACT_ROUTE)/$(DESIGN).v SCAN_CHAINS=$(COMPACT_DIR)/place/$(DESIGN).scan_chains \
   SCAN_BUILD=$(COMPACT_DIR)/scan TESTS_RTL="$(COMPACT_RTL)" XPROP_BUILD=$(COMPACT_DIR)/xprop \
   LATENCY_BUILD=$(COMPACT_DIR)/latency LATENCY_L2_PERIOD=1.111 LATENCY_CORE_PERIOD=1.0 LOOP_RESERVE_PS=60 \
-  LOOP_SRAM_GATES=$(LP_SRAM_GATES) LOOP_STCX=1
+  LOOP_SRAM_GATES=$(LP_SRAM_GATES) LOOP_STCX=1 TARGET_DIE_WIDTH=188.46 TARGET_DIE_HEIGHT=94.23 \
+  TARGET_UTILIZATION=0.60 STCX_FAULT_PS=500
 .PHONY: compact-checks compact-checks-selftest
 compact-checks: compact-route $(COMPACT_DESIGN)
 	@$(MAKE) --no-print-directory -k $(LP_CHECKS) $(COMPACT_CHECK_SETTINGS)
@@ -98,6 +99,8 @@ COMPACT_BENCH_DIR = $(COMPACT_DIR)/bench
 COMPACT_LP_SRC = $(COMPACT_DIR)/lp_src
 .PHONY: compact-bench compact-lp-bench
 compact-bench: $(COMPACT_DESIGN) $(REVC_DESIGN)
+	@diff -rq $(COMPACT_SRC)/model $(REVC_SRC)/model && diff -rq $(COMPACT_SRC)/tb $(REVC_SRC)/tb || \
+	  { echo "COMPACT BENCH FAIL the build's model or testbench differs from revision C's, which the runs take"; exit 1; }
 	@rm -rf $(COMPACT_BENCH_DIR)
 	@$(MAKE) --no-print-directory -j $(REVC_BENCH_JOBS) $(addprefix revc-bench-run-,$(REVC_BENCH_RUNS)) \
 	  REVC_RUN_DIR=$(COMPACT_BENCH_DIR) REVC_RUN_RTL=$(COMPACT_SRC)/rtl
@@ -131,18 +134,39 @@ compact-congestion: compact-global-route
 	@$(IMAGE_CONVERT) $(COMPACT_ROUTE)/congestion_full.png -colors 16 PNG8:$(COMPACT_CONGESTION_PICTURE)
 
 # SPARE REACH
-# Every placed cell within 21 um of a cluster's centre. The selftest drops
-# one cluster from a copy of the DEF, which must fail.
+# Every placed cell within 21 um of a cluster's centre, and 24 clusters of 22
+# cells with 48 flops. The selftests drop one cluster, and one cell of a
+# cluster, from copies of the DEF, and each must fail.
 COMPACT_SPARE_REACH_UM = 21
+COMPACT_SPARE_FAULTS = cluster_dropped:'^ *- spare_1_4_' cell_dropped:'^ *- spare_1_4_invx1_0 '
 .PHONY: compact-spares compact-spares-selftest
 compact-spares: compact-route
-	@python3 scripts/spare_reach.py $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_REACH_UM)
+	@python3 scripts/spare_reach.py $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_REACH_UM) | grep -v '^SPARE spare_'
 compact-spares-selftest: compact-route
 	@mkdir -p $(COMPACT_DIR)/checks/selftest
-	@grep -v '^ *- spare_1_4_' $(COMPACT_FINAL_DEF) > $(COMPACT_DIR)/checks/selftest/spare_dropped.def
-	@if python3 scripts/spare_reach.py $(COMPACT_DIR)/checks/selftest/spare_dropped.def $(COMPACT_SPARE_REACH_UM) \
-	  > $(COMPACT_DIR)/checks/selftest/spare_dropped.log; then \
-	  echo "selftest spare_dropped: the check passed a grid without spare_1_4"; exit 1; \
-	elif grep -q '^SPARE FAIL farthest' $(COMPACT_DIR)/checks/selftest/spare_dropped.log; then \
-	  echo "selftest spare_dropped: rejected"; tail -n 1 $(COMPACT_DIR)/checks/selftest/spare_dropped.log; \
-	else echo "selftest spare_dropped: the check did not run"; exit 1; fi
+	@for fault in $(COMPACT_SPARE_FAULTS); do \
+	  name=$${fault%%:*}; pattern=$${fault#*:}; file=$(COMPACT_DIR)/checks/selftest/spare_$$name; \
+	  grep -v "$$pattern" $(COMPACT_FINAL_DEF) > $$file.def; \
+	  if cmp -s $$file.def $(COMPACT_FINAL_DEF); then echo "selftest $$name: the fault left the DEF as it was"; exit 1; fi; \
+	  if python3 scripts/spare_reach.py $$file.def $(COMPACT_SPARE_REACH_UM) > $$file.log; then \
+	    echo "selftest $$name: the check passed a faulty grid"; exit 1; \
+	  elif grep -q '^SPARE FAIL' $$file.log; then \
+	    echo "selftest $$name: rejected"; grep '^SPARE FAIL' $$file.log; \
+	  else echo "selftest $$name: the check did not run"; exit 1; fi; \
+	done
+
+# COST OF A SPARE GATE
+# A NAND2x1 and the NOR2x2 of every cluster, each spliced in turn before the
+# worst gather endpoint of the routed layout, timed at SS on placement
+# estimates before and after.
+COMPACT_COST_ENDPOINT = u_store_queue.open_q\[59\]$$_SDFF_PP0_/D
+COMPACT_COST_CELLS = $(foreach row,0 1 2,$(foreach column,0 1 2 3 4 5 6 7,\
+  spare_$(row)_$(column)_nand2x1_0 spare_$(row)_$(column)_nor2x2_0))
+.PHONY: compact-spare-cost
+compact-spare-cost: compact-route
+	@mkdir -p $(COMPACT_DIR)/checks/logs
+	@$(FLOW_ENV) $(COMPACT_SETTINGS) COST_DB=$(COMPACT_CHECK_DB) COST_ENDPOINT='$(COMPACT_COST_ENDPOINT)' \
+	  COST_CELLS="$(COMPACT_COST_CELLS)" $(PNR_RUN) flow/spare_cost.tcl > $(COMPACT_DIR)/checks/logs/spare_cost.log 2>&1 || \
+	  { grep -E 'FLOW-FAIL|ERROR' $(COMPACT_DIR)/checks/logs/spare_cost.log | head; exit 1; }
+	@grep '^COST endpoint' $(COMPACT_DIR)/checks/logs/spare_cost.log
+	@grep '^COST spare' $(COMPACT_DIR)/checks/logs/spare_cost.log | sort -t '(' -k 2 -n

@@ -61,6 +61,14 @@ lp-check-floorplan-selftest:
 	    echo "selftest $$fault: rejected"; grep '^FAIL' $$log; \
 	  fi; \
 	done
+	@log=$(CHECK_SELFTEST_DIR)/floorplan/settings_moved.log; \
+	  { $(if $(FLOW_OVERLAY),echo "source $(abspath $(FLOW_OVERLAY))";) \
+	    echo "set target_utilization 0.55"; echo "set die_width 200.0"; } > $(CHECK_SELFTEST_DIR)/floorplan/settings_moved.tcl; \
+	  $(FLOORPLAN_CHECK_ENV) FLOW_OVERLAY=$(CHECK_SELFTEST_DIR)/floorplan/settings_moved.tcl CHECK_STAGE=placed \
+	    CHECK_DEF=$(PLACE_DIR)/6_place.def $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; \
+	  if ! grep -q '^FAIL settings_utilization' $$log || ! grep -q '^FAIL settings_outline' $$log; then \
+	    echo "selftest settings_moved: the check took settings that leave the build's targets"; tail -5 $$log; exit 1; \
+	  else echo "selftest settings_moved: rejected"; grep '^FAIL settings' $$log; fi
 
 # SRAM CLOCK GATES
 # A chain of hold buffers before one gate enable, and a false path to
@@ -105,12 +113,15 @@ lp-gates-selftest:
 # STCX CHECK
 # 300 ps more on the back-invalidate register's bit 0 must fail the loop on
 # the stcx check's cone alone, since no gather path starts there.
+# Where the granule is synthesized, bit 0 reaches the cone through its
+# multiplexer with some 330 ps to spare, so such a build needs a slower fault.
+STCX_FAULT_PS ?= 300
 lp-stcx-selftest:
 	@mkdir -p $(CHECK_SELFTEST_DIR)
 	@cp $(SDC) $(CHECK_SELFTEST_DIR)/stcx_slow.sdc
-	@echo 'set_assigned_delay -cell -from [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/CLK}] -to [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/QN}] 300' \
+	@echo 'set_assigned_delay -cell -from [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/CLK}] -to [get_pins {u_status_input.inv_addr[0]$$_DFF_P_/QN}] $(STCX_FAULT_PS)' \
 	  >> $(CHECK_SELFTEST_DIR)/stcx_slow.sdc
-	@echo "FAULT 300 ps on the back-invalidate register's bit 0"
+	@echo "FAULT $(STCX_FAULT_PS) ps on the back-invalidate register's bit 0"
 	$(call expect_failure,loop_slack,stcx_slow,SDC=$(CHECK_SELFTEST_DIR)/stcx_slow.sdc)
 	@grep -q '^CHECK loop_slack FAIL .*; below: stcx cone$$' $(CHECK_SELFTEST_DIR)/stcx_slow.log || \
 	  { echo "selftest stcx_slow: the stcx cone was not the reason"; exit 1; }

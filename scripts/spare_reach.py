@@ -9,7 +9,7 @@ COMPONENT = re.compile(r'^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|LOCKED|FIRM) \( (-?
 SKIPPED = ('TAPCELL', 'FILLER', 'DECAP', 'fakeregfile')
 
 
-def main(def_file, reach_limit):
+def main(def_file, reach_limit, clusters_wanted=24, cells_wanted=22, flops_wanted=48):
     units = None
     spares = defaultdict(list)
     cells = []
@@ -41,23 +41,28 @@ def main(def_file, reach_limit):
         for master, _, _ in members:
             kinds[master.split('_ASAP7')[0]] += 1
     total = sum(len(members) for members in spares.values())
-    print(f'SPARE {total} cells in {len(spares)} clusters, '
-          f'{min(len(m) for m in spares.values())} to {max(len(m) for m in spares.values())} a cluster')
+    flops = sum(count for kind, count in kinds.items() if kind.startswith('SDF'))
+    sizes = {len(members) for members in spares.values()}
+    counted = len(spares) == clusters_wanted and sizes == {cells_wanted} and flops == flops_wanted
+    print(f'SPARE {"PASS" if counted else "FAIL"} {total} cells in {len(spares)} clusters, '
+          f'{min(sizes)} to {max(sizes)} a cluster, {flops} flops '
+          f'(wanted {clusters_wanted} clusters of {cells_wanted}, {flops_wanted} flops)')
     print('SPARE kinds ' + ', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items())))
     for cluster, (x, y) in sorted(centres.items()):
         print(f'SPARE {cluster} at {x:.1f} {y:.1f} um, {len(spares[cluster])} cells')
 
-    farthest = (0.0, None, None)
+    farthest = (0.0, None, None, 0.0)
     for name, x, y in cells:
         cluster, distance = min(((c, math.hypot(x - cx, y - cy)) for c, (cx, cy) in centres.items()),
                                 key=lambda item: item[1])
         if distance > farthest[0]:
-            farthest = (distance, name, cluster)
-    distance, name, cluster = farthest
+            cx, cy = centres[cluster]
+            farthest = (distance, name, cluster, abs(x - cx) + abs(y - cy))
+    distance, name, cluster, manhattan = farthest
     verdict = 'PASS' if distance <= reach_limit else 'FAIL'
-    print(f'SPARE {verdict} farthest of {len(cells)} cells {distance:.1f} um from a cluster '
-          f'({name}, nearest {cluster}; limit {reach_limit:.1f} um)')
-    return 0 if verdict == 'PASS' else 1
+    print(f'SPARE {verdict} farthest of {len(cells)} cells {distance:.1f} um from a cluster, '
+          f'{manhattan:.1f} um Manhattan ({name} by its origin, nearest {cluster}; limit {reach_limit:.1f} um)')
+    return 0 if verdict == 'PASS' and counted else 1
 
 
 if __name__ == '__main__':
