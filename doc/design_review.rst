@@ -656,6 +656,155 @@ run (RC-6 to RC-17).
      - Both filled from the ECO's run.
      - the plan and the integration notes
 
+Review of the compact build
+---------------------------
+
+The compact build's section of the plan was first read for faults against
+the requirements, the whole plan and the released project (CB-1 to CB-4).
+The section as written, the flow changes, the sign-off configuration, the
+make rules and the measured trials then had one more reading, by a reader
+who had no part in them, once the first routed layout stood (CR-1 to CR-10).
+The compact build has no RTL change of its own, so none was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CB-1 less horizontal capacity where the block overflowed
+     - Revision A's only recorded overflow (run 06), 247 horizontal edges
+       between the south SRAMs and under the north row's mouths, cleared
+       only with the M4 and M6 adjustments that the flow still uses. In the
+       compact outline the released macro rules overlap the rows over 54 um
+       with 28 um between the halos, so a cut through the overlap has fewer
+       M4 and M6 tracks for the same buses.
+     - high
+     - The store row moves west by two strap steps (overlap 42.9 um), chosen
+       from three placed trials taken through global route. Usage and
+       overflow by layer and a congestion picture are read before any
+       detailed route.
+     - runs 32 and 33, make compact-congestion
+   * - CB-2 density costs about 6 ps a point
+     - Runs 13 and 15 moved the loop slack by about 6 ps a point, so twelve
+       points could take the base's 93.2 ps near 20 ps, and the return
+       SRAMs' read address near zero.
+     - high
+     - The plan budgets the loss and lists its recovery (synthesis margin,
+       LVT and SLVT on the compare, RTL in ``compact/``). The trial's loop,
+       stcx-cone, SRAM-input and gate-enable slacks and the SRAM clock
+       advance decide whether routing starts. None of the recovery was
+       needed.
+     - runs 32 and 33 (loop 85.9 ps, return SRAM inputs 66.6 ps routed)
+   * - CB-3 the released flow held the old slot
+     - The floorplan check held 210.06 x 105.03 um and 48%, and the base's
+       spare grid put its east column at x = 199 um, outside the compact
+       die.
+     - medium
+     - The check's targets come from each build's make rules (revision A's
+       by default) and the spare grid from the build's settings. The spare
+       stage stops on a centre outside the core.
+     - make compact-checks and compact-checks-selftest, the grid fault of run
+       32, the released floorplan stages byte for byte (run 32)
+   * - CB-4 the reserve against the cost of a spare change
+     - Revision C's change cost 58.6 ps on the back-invalidate register's
+       path, and a wider cluster reach would cost more on a loop endpoint.
+     - medium
+     - The grid is derived from the core (reach 20.3 um), and the plan
+       states the measured cost of one spare gate against the reserve. See
+       CR-1, which found the reserve too small at that reach.
+     - make compact-spares, make compact-spare-cost
+   * - CR-1 one spare gate at the grid's reach does not fit the reserve
+     - The plan's first estimate, about 55 ps at full reach, took 0.17 fF/um
+       and a guessed drive. Spliced into the worst gather endpoint, a spare
+       NAND2x1 cost 33.2 ps from a cluster 8.3 um away and 82.4 to 97.1 ps
+       from the clusters 22 to 23 um away (placement estimates).
+     - high
+     - The plan states the measured cost: one gate fits the 60 ps reserve
+       within about 15 um of a loop endpoint, and the loop flops lie 10 to
+       19 um from their nearest cluster (median 14.5 um). A change on a far
+       endpoint needs the slack above the reserve (25.9 ps routed) or a
+       NOR2x2. Left open, because the issue fixes the grid's count and reach.
+     - make compact-spare-cost (run 33)
+   * - CR-2 the floorplan check's targets came from the settings it checks
+     - With the targets read from ``die_width``, ``die_height`` and
+       ``target_utilization``, an overlay that changed them changed the
+       targets too, and revision A's outline was no longer held by anything
+       apart from the settings.
+     - high
+     - The targets are literal values in each build's make rules
+       (``TARGET_DIE_WIDTH``, ``TARGET_DIE_HEIGHT``,
+       ``TARGET_UTILIZATION``), revision A's by default, and the settings
+       are checked against them again. The utilization check takes the same
+       target.
+     - the settings_moved fault of check-floorplan-selftest and
+       lp-check-floorplan-selftest, and the compact build's floorplan check
+       failing without its targets
+   * - CR-3 the overflow that moved the store row lay outside the overlap
+     - The one edge over capacity in the released position stood at (62.7,
+       35.9) um, west of the return row, which a store-row move does not
+       widen. One seed is one sample.
+     - medium
+     - Both positions taken through global route again with a second
+       placement seed, and the plan says the move changes where the
+       placer puts the logic rather than the capacity of that cut.
+     - run 32
+   * - CR-4 the trial's loop check failed and the plan did not say so
+     - The loop check on the global-route database, on placement estimates,
+       gave 57.8 ps from the compare against the 60 ps reserve.
+     - medium
+     - The plan states the 2.2 ps miss and why routing started (the base
+       missed by 6.2 ps at the same point and gained 28 ps once routed).
+     - runs 32 and 33 (85.9 ps routed)
+   * - CR-5 the spare check measured little
+     - It took the straight-line distance only, with a limit 0.7 um above
+       the figure, and never failed on the cluster count or size.
+     - medium
+     - It fails on anything but 24 clusters of 22 cells with 48 flops, and
+       reports the Manhattan distance beside the straight one (28.7 um). A
+       second selftest drops one cell of a cluster. The 21 um limit is the
+       issue's "about 20 um".
+     - make compact-spares, compact-spares-selftest
+   * - CR-6 IR drop and power were not read
+     - The plan gave no figure for the smaller mesh.
+     - medium
+     - Read from the compact build's sign-off and quoted beside the base's.
+     - run 33 (sign-off's ir and power groups)
+   * - CR-7 the compact build's check selftests had not run
+     - Only the spare selftest had run on the compact layout. The stcx
+       fault of 300 ps then passed there, because with the granule
+       synthesized bit 0 reaches the cone through its multiplexer with
+       some 330 ps to spare.
+     - medium
+     - The compact build sets the stcx fault to 500 ps
+       (``STCX_FAULT_PS``), and every selftest of the checks ran on its
+       layout.
+     - make compact-checks-selftest (run 33)
+   * - CR-8 byte for byte rested on two configurations
+     - Only revision A's and the base's floorplan stages had been compared.
+     - low
+     - The grade's three floorplan stages were compared too. Revisions B
+       and C take A's and the base's databases.
+     - run 32, the release run
+   * - CR-9 the schedule gave no time or memory
+     - Revision C moves from 15 cores to 7 beside the compact build.
+     - low
+     - The plan gives the expected total and peak, and the release run
+       measures them.
+     - the release run's record
+   * - CR-10 the new directed run is not in sign-off's benches
+     - ``revc_inv_stcx_after_packet`` needs a copy of the released top that
+       make writes, and the compact bench took revision C's model and
+       testbench.
+     - low
+     - Left out of the sign-off configurations, and run by make
+       compact-bench on the compact RTL. That target now stops if the
+       build's model or testbench differs from revision C's.
+     - make compact-bench
+
 Decisions of the specification
 ------------------------------
 

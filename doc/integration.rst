@@ -514,3 +514,106 @@ table comes from the ECO stage's record of run 29.
      - 1
      - 1
      - 1
+
+The compact build
+-----------------
+
+The compact build is revision C's function in a smaller slot of the top
+level, 188.46 by 94.23 um (17,759 um2) against 210.06 by 105.03 um, built
+again from synthesis at 60% utilization at the floorplan. It is a new tapeout
+base with its own spare cells, and it is signed off by its own configuration.
+Its views are made by ``make compact-views`` into ``build/compact/views``,
+with the same files as the other builds. Against revision C it differs as
+follows.
+
+* Clocks, modes, port prefixes, ports, pin order and SRAMs are revision A's,
+  and the function, the configuration bit ``data[24]`` included, is revision
+  C's. Obligations of the L2 and the core are those of revision C.
+* The outline, the pin positions, the supply pins, placement, clock tree and
+  routing are new, and so are the timing views.
+
+Pins along the shorter edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus keeps its edge, layer alternation (M4 and M6) and order, and each
+group is spread over its half of the edge as before, so every pin moves
+towards the middle of its edge. ``build/compact/views/elder_l2if.pins`` gives
+each pin's position. The main groups lie as follows (y from the south edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+     - y
+   * - west
+     - ``core_req_data``
+     - 128
+     - 65.55 to 91.12 um
+   * - west
+     - ``core_req_be`` to ``core_req_ready``
+     - 86
+     - 48.21 to 65.34 um
+   * - west
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - 47.38 and 46.86 um
+   * - west
+     - ``core_ret_stall`` to ``core_ret_pass``
+     - 17
+     - 41.20 to 45.95 um
+   * - west
+     - ``core_ret_data``
+     - 128
+     - 3.13 to 40.91 um
+   * - east
+     - ``l2_req_data``
+     - 128
+     - 70.48 to 91.16 um
+   * - east
+     - ``l2_req_be`` to ``l2_stat_inv_addr``
+     - 137
+     - 48.20 to 70.33 um
+   * - east
+     - ``l2_clk``, ``l2_rst_n``
+     - 2
+     - 47.38 and 46.86 um
+   * - east
+     - ``l2_ret_valid`` to ``l2_ret_check``
+     - 26
+     - 38.99 to 46.00 um
+   * - east
+     - ``l2_ret_data``
+     - 128
+     - 3.15 to 38.70 um
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 34
+     - x = 5.24 to 183.23 um
+
+Pins stand 0.29 to 0.34 um apart on each layer of the east edge and 0.38 to
+0.45 um apart on the west edge. The top's bus routing into the block must
+therefore narrow by about 10% against revision C's.
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the block's M9 straps, 1.6 um wide and full height: 16
+for ``VDD`` with centres at x = 5.776 + 11.52k um and 16 for ``VSS`` at x =
+11.536 + 11.52k um (k = 0 to 15). The top's bumps or straps must land on
+them, as in the other builds, and the drop that sign-off reports is the
+block's own share.
+
+Spare cells
+~~~~~~~~~~~
+
+The build carries the base's mix of spares (22 cells a cluster, 528 in all,
+48 of them flops) on a grid of eight columns and three rows derived from the
+core. Clusters are named ``spare_ROW_COLUMN``, rows 0 to 2 from south to
+north (y = 16.43, 47.12 and 77.81 um) and columns 0 to 7 from west to east (x
+= 12.72 to 175.74 um, 23.29 um apart). A cluster that meets an SRAM stands
+beside it. Every placed cell is within 20.3 um of a cluster (``make
+compact-spares``). Column 0 clocks its flops from ``core_clk`` and the others
+from ``l2_clk``, and every spare flop is in a scan chain. All 480 spare gates
+and flops are free for the next change.

@@ -1371,3 +1371,307 @@ seven cores each (revisions A and B, then the grade and the base) and
 revision C last on all 15, and logs the memory in use every 10 s. With the
 base's and revision C's sign-offs side by side in run 30, one reading of the
 memory in use gave 28 GB.
+
+The compact build: revision C in a smaller slot
+-----------------------------------------------
+
+The next chip's tile plan asks for the unit in a smaller slot, and the block
+is placed 48 times. The compact build is revision C's function built again
+from synthesis at 60% utilization at the floorplan, as a new tapeout base
+with spares and the 60 ps reserve. It builds into ``build/compact`` and is
+signed off by ``signoff/elder_l2if_compact.toml``, which includes the locked
+``signoff/elder_l2if_compact.limits.toml``. Its RTL is revision C's, with the
+invalidate granule synthesized into the compares. It has no patch of its own
+in ``compact/``, because the routed layout met every loop and SRAM target
+with the released synthesis margin and Vt mix. Revisions A
+and B, the grade, the base and revision C stay as released.
+
+Slot
+~~~~
+
+The base put 10,308 um2 of cells, taps, spares and SRAMs into its floorplan,
+48.2% of its 21,387 um2 core. At 60% that needs 17,180 um2 of core. A 2:1 die
+of 188.46 by 94.23 um (3,490 sites by 349 rows) with revision A's 1.08 um
+margin has a core of 186.30 by 92.07 um, 17,152 um2, so the same content
+fills 60.1% of it. The die is 17,759 um2, 4,304 um2 (19.5%) less than revision
+A's 22,063 um2, or 0.21 mm2 over the 48 copies.
+
+The floorplan check and the spare grid take the outline and the utilization
+from the build's settings (``flow/compact_settings.tcl``), with revision A's
+slot and 48% as the defaults, so the released five do not move. Their
+floorplan and spare stages were run again after the change and came out byte
+for byte.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The released macro rules place the store row in the middle of the north edge
+and the return row against the east end of the south edge. In the compact
+outline that leaves the two rows overlapping over 54.4 um in x (48.7 um in the
+base), with 28.4 um between their halos (39.2 um). The SRAMs block M1 to M4,
+so a vertical cut through the overlap crosses 592 M4 tracks between the
+halos against 817 in the base, and 1,438 M6 tracks over the whole core height
+against 1,608.
+
+The store row can move west by strap steps of 5.76 um, so that each SRAM
+still spans an M9 strap of each net. The check keeps at least 16 um of tapped
+rows between the row and the core edge, which allows two steps (20.9 um) and
+not three (15.1 um). The return row is already 18.8 um from the east core
+edge, so it cannot move east by a step. We took the placed trial through
+global route with the store row where the released rules put it and two and
+three steps west (run 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - store row
+     - overlap
+     - placed setup
+     - global route overflow
+     - setup after global route
+     - floorplan check
+   * - released position
+     - 54.4 um
+     - +98.9 ps
+     - 1 horizontal edge
+     - not reached
+     - passes
+   * - 2 steps west
+     - 42.9 um
+     - +78.2 ps
+     - none
+     - +39.3 ps
+     - passes
+   * - 3 steps west
+     - 37.1 um
+     - +57.7 ps
+     - none
+     - +24.3 ps
+     - fails (15.1 um channel)
+
+The released position overflowed one horizontal edge at (62.7, 35.9) um, 40
+um west of the return row and level with its top, outside the overlap. A cut
+there crosses no SRAM, so the move does not widen it. It changes where the
+placer puts the store queue's logic, which then leaves that cut less loaded.
+Of the two positions that routed, two steps west has the better setup, at
+the price of about 20 ps of placed setup a step. The build keeps the store
+row two steps west. The placer's target density rises from 0.62 to 0.72 with
+the utilization, which leaves 7.8 points above the routed 64.2% (10.7 in the
+base). The layer adjustments stay as
+released (M4 at 0.1, M6 at 0.0, the rest 0.25), and so does the M7
+reservation.
+
+Usage and overflow by layer after global route, from the picture's session,
+which routes the database again with the flow's layers and adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - usage, base
+     - usage, compact
+     - overflow, compact
+   * - M2
+     - horizontal
+     - 40.9%
+     - 44.2%
+     - 0
+   * - M3
+     - vertical
+     - 29.9%
+     - 36.3%
+     - 0
+   * - M4
+     - horizontal
+     - 31.5%
+     - 36.7%
+     - 0
+   * - M5
+     - vertical
+     - 9.4%
+     - 14.4%
+     - 0
+   * - M6
+     - horizontal
+     - 15.0%
+     - 22.5%
+     - 0
+   * - M7
+     - vertical
+     - 0.2%
+     - 0.5%
+     - 0
+
+The global route's wire length fell from 540,138 um to 519,870 um (3.8%,
+against the 10% that the linear size would give), and the usage rose by about
+a fifth on M2 to M4 and by half on M5 and M6. M6, the layer already at an
+adjustment of 0.0, carries 22.5% of its capacity. The hottest
+gcells lie in the channel between the rows west of the return SRAMs, where
+the compares and the store queue's entry logic sit, and under the mouths of
+the store row (``doc/images/compact_congestion.png``). None is over
+capacity.
+
+.. image:: images/compact_congestion.png
+   :width: 100%
+
+Pins
+~~~~
+
+The west and east edges are 94.23 um long. The released pin script spreads
+each bus group over its half of the edge, 3 um in from the corners and 1 um
+either side of the clock and reset pins, alternating M4 and M6 in bus order.
+The 361 core pins lie 0.38 to 0.45 um apart on each layer (0.43 to 0.51 um in
+the base), and the 421 L2 pins 0.29 to 0.34 um apart (0.32 to 0.38 um), at
+least six M4 and five M6 tracks. The scan and test pins stay on the south
+edge in M5, in the spans free of the return SRAMs. Port order is unchanged,
+which the sign-off's frozen check holds against the base.
+
+Power grid
+~~~~~~~~~~
+
+The grid is built by the released script from the new outline: rails on M1
+and M2, M8 straps 0.12 um wide at a 10.8 um pitch, M9 straps 1.6 um wide at
+an 11.52 um pitch, the SRAM stacks from M4 to M9 under both straps of each
+SRAM, and the supply pins on the M9 straps. The compact die has 16 M9 straps
+of each net against 18 in the base, and the same current through the smaller
+mesh raises the current density by about a quarter. IR drop is read by
+sign-off on the routed layout.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Between runs 13 and 15 the loop slack moved by about 6 ps a point of
+utilization, so twelve points could cost some 70 ps, which would take the
+base's 93.2 ps loop and stcx slack near 20 ps. We planned to win it back with
+a larger synthesis margin on the store queue's paths, LVT and SLVT cells on
+the compare and the OR tree, and RTL restructuring where the paths asked for
+it. The trial with scan flops, gates, OCV and uncertainty in showed far less
+loss. On the global-route database, with placement estimates, the loop check
+failed by 2.2 ps (57.8 ps from the compare against 60 ps), where the base had
+failed by 6.2 ps at the same point and then gained 28 ps once routed. Every
+other family had more slack than the base's at that point, so detailed
+routing started with the released synthesis margin of 60 ps and the released
+Vt mix, and the routed layout met the reserve. The runs 13 to 15 figure mixed
+RTL and grid changes with the density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS
+     - base, global route (estimate)
+     - compact, global route (estimate)
+     - base, routed
+     - compact, routed
+   * - gather endpoints
+     - 79.6 ps
+     - 70.1 ps
+     - 93.2 ps
+     - 89.5 ps
+   * - compare to any endpoint
+     - 53.8 ps
+     - 57.8 ps
+     - 81.6 ps
+     - 85.9 ps
+   * - stcx cone
+     - 76.5 ps
+     - 70.1 ps
+     - 93.2 ps
+     - 85.9 ps
+   * - return SRAM inputs
+     - 31.2 ps
+     - 58.3 ps
+     - 43.9 ps
+     - 66.6 ps
+   * - SRAM gate enables
+     - 51.4 ps
+     - 62.0 ps
+     - 66.5 ps
+     - 74.2 ps
+
+The estimate at global route is pessimistic for both (the base gained 28 ps
+on the compares once routed). The routed compact keeps 25.9 ps over the 60 ps
+reserve on its worst loop endpoint, with the granule term in the stcx cone.
+The return SRAMs' read address, which the reserve does not cover, is 22.7 ps
+better than the base's. SLVT is 3.6% of the placed cells against 28%, so Vt remains an
+unused lever. The SRAM clock pins are at least 58.3 ps ahead of the register mean at FF
+after the tree (46.6 ps in the base) and 69.0 ps after routing (63.7 ps),
+against the 45 ps their hold needs.
+
+Spares and reserve
+~~~~~~~~~~~~~~~~~~
+
+The mix, clocking, scan and count are the base's: 22 cells a cluster, 24
+clusters, 528 cells with 48 flops. The grid is derived from the core: eight
+columns and three rows, each cluster in the middle of its share, so the
+centres stand 23.29 um apart across (x = 12.72 to 175.74 um) and 30.69 um
+apart up (y = 16.43, 47.12 and 77.81 um). No point of the core is more than
+19.3 um from a centre. A cluster that meets an SRAM or a channel mouth moves
+to the nearest free run, so on the routed layout the farthest placed cell is
+20.3 um from its nearest cluster (``make compact-spares``, which fails above
+21 um and fails on a copy with one cluster removed). The base's grid of fixed
+microns would have put its east column at x = 199 um, outside the compact
+die, and the spare stage now stops on a cluster centre outside the core.
+
+Revision C's change cost 58.6 ps on the path from the back-invalidate
+register through a spare inverter, a NOR2x2 and about 10 um of new wire. We
+measured the cost of one spare gate at the compact grid's reach directly
+(``make compact-spare-cost``): a spare NAND2x1, and then the NOR2x2, of each
+cluster in turn is spliced before the worst gather endpoint of the routed
+layout (``open_q[59]``, at 85.3, 38.7 um), its first input on the endpoint's
+net and its output on the endpoint, and the endpoint is timed at SS on
+placement estimates before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - distance (straight, Manhattan)
+     - NAND2x1
+     - NOR2x2
+   * - ``spare_1_3``
+     - 8.3 um, 10.1 um
+     - 33.2 ps
+     - 41.5 ps
+   * - ``spare_1_4``
+     - 22.7 um, 29.3 um
+     - 97.1 ps
+     - 80.7 ps
+   * - ``spare_0_3``
+     - 22.8 um, 24.7 um
+     - 82.4 ps
+     - 73.2 ps
+   * - ``spare_1_2``
+     - 26.6 um, 33.4 um
+     - 112.8 ps
+     - 97.1 ps
+
+The cost grows by about 3 ps a micron of detour beyond the cell's own 25 to
+30 ps, so one x1 gate fits the 60 ps reserve only within about 15 um of the
+endpoint, and the NOR2x2 drives the return leg better but loads the
+endpoint's driver with its larger input. At the grid's full reach of 20 um
+one gate costs 75 to 95 ps on these estimates, above the reserve, which the
+architecture's reasoning from revision C's path did not foresee. The loop
+endpoint flops (valid, open, unsent, free, tail and count) lie 10 to 19 um
+from their nearest cluster (median 14.5 um), and 63 of 150 lie beyond 15 um.
+A change there needs the slack above the reserve (25.9 ps on the routed
+layout) or a gate in the nearest cluster with the longer leg on the spare's
+output. The estimates read the endpoint 19 ps worse than the routed SPEF
+does, so the routed cost is likely lower. Keeping every loop endpoint within
+15 um would take about 40 clusters, which the issue's count and reach do not
+ask for, so we leave the grid as derived and list the cost as open.
+
+Sign-off schedule
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds all six configurations and signs them off two at a
+time on seven cores each: revisions A and B, then the grade and the base,
+then revision C and the compact build. Run 31 peaked at 36.6 GB of the
+machine's 48 GB with two side by side (MB over 1,000, where make's summary
+line divides by 1,024 and printed 35.7 GB), and revision C alone at 15 cores
+near 26 GB. Figures below are make's. The compact build adds
+a layout of about 8 minutes, and revision C's sign-off moves from 15 cores
+(36 minutes in run 31) to 7 beside the compact build's, as long as a pair of
+run 31 (about 50 minutes). We expect about 215 minutes in all and a peak
+near that of run 31's pairs, which the release run measures. The project's
+checks, benches and equivalence of every configuration follow.

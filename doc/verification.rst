@@ -399,7 +399,7 @@ the patched one.
 
 ``make revc-test`` runs revision A's 12 runs and revision B's four on revision
 C's RTL, model and testbench, with the released random packets. ``make
-revc-bench`` runs the six directed runs below with the simulator, first on
+revc-bench`` runs the seven directed runs below with the simulator, first on
 revision C's RTL, where each must pass, and then on the low-power build's RTL
 with revision C's model and testbench, where each must fail on a testbench
 error. Every directed run sets the bit before its cases unless stated.
@@ -446,6 +446,13 @@ error. Every directed run sets the bit before its cases unless stated.
        cleared. A back-invalidate applied in *t* sees the old value and gives
        the opposite outcome. Packets that keep the bit set or clear are
        included.
+   * - ``revc_inv_stcx_after_packet``
+     - exact cycles, with the core clock locked to the L2 clock. On each
+       thread, with a reservation held, five packets in turn (sets the bit,
+       keeps it set and clears it, each with a back-invalidate of the other
+       half a cycle later, and sets or clears it with one in the same cycle),
+       each with the stcx compared a cycle before the back-invalidate, in its
+       cycle or a cycle after. 60 cases in all.
 
 In ``revc_bit_toggle`` and ``revc_inv_after_packet`` the testbench records the
 cycles in which it drives each packet and back-invalidate, and fails the run
@@ -481,10 +488,11 @@ revision C's RTL. Each must fail every run listed for it on a testbench error.
      - ``inv_other_half`` (46), ``bit_toggle`` (45)
    * - ``early``
      - the granule taken in the packet's own cycle
-     - ``bit_toggle`` (157), ``inv_after_packet`` (45)
+     - ``bit_toggle`` (157), ``inv_after_packet`` (45),
+       ``inv_stcx_after_packet`` (456)
    * - ``late``
      - a further register between ``inv_granule_q`` and ``inv_granule``
-     - ``inv_after_packet`` (86)
+     - ``inv_after_packet`` (86), ``inv_stcx_after_packet`` (327)
    * - ``thread_only``
      - bit 0 ignored in the thread compares only
      - ``stcx_same_cycle`` (159)
@@ -542,9 +550,38 @@ The six directed runs also pass in Verilator, run by hand with the testbench
 that ``make revc-test`` builds (0.06 to 0.16 s each). They are not in revision C's design
 file, which keeps the low-power build's 12 runs. No directed run combines the
 bit with a core reset, and all of these runs are on the RTL, not on the ECO
-netlist. No directed run places a stcx compare together with a
-back-invalidate in the cycle after a packet, so that boundary is checked on
-the reservations' compares only.
+netlist.
+
+``revc_inv_stcx_after_packet`` closes the gap that release 1.3 listed: a
+back-invalidate in the cycle after a packet that sets the bit, while a stcx
+is compared. It lives in a test file of its own,
+``tests/revc/revc_inv_stcx_after_packet.sv``, a package whose class extends
+the released test class. Its run takes a copy of the released top in which
+only the declaration of the bench names that class, and make checks that
+exactly one line differs. On the low-power build's RTL it stops on
+``[327] ERROR mismatch core_ret_valid dut=0 model=1``, in the case of thread
+0 with the stcx compared in the back-invalidate's cycle, a cycle after the
+packet that sets the bit, and the ``late`` mutant stops on the same line. It
+also catches ``stuck_0``, ``stuck_1``, ``no_packet``, ``thread_only``,
+``stcx_only`` and ``wrong_bit`` run by hand, and passes on ``no_reset`` and
+``wide_line``. It runs with the simulator only (seed 1, one 128-byte line)
+and is not in revision C's sign-off configuration, whose benches take the
+released top. The six cases with the stcx compared a cycle before the
+back-invalidate and nothing cleared pass on every RTL and only place the
+cycles.
+
+The compact build
+-----------------
+
+The compact build's RTL is revision C's, so it is judged by the same runs.
+``make compact-test`` runs revision A's 12 runs and revision B's four on its
+RTL with revision C's model and testbench, ``make compact-bench`` runs the
+seven directed runs of revision C, each of which must pass, and ``make
+compact-lp-bench`` runs the low-power build's 11 bench runs. All 34 passed
+on the RTL of ``6a711ee`` (run 33). Sign-off's bench group on
+``signoff/elder_l2if_compact.toml`` runs revision A's 12 runs, revision B's
+four, revision C's six directed runs on the released top and the low-power
+build's directed and pin-check runs, and its mutants and coverage.
 
 Not verified
 ------------

@@ -280,6 +280,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.0%, 51.0%, 51.2%, 51.3%, 51.3%
      - 50,994, 51,097, 52,688, 51,588, 51,588
      - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``
+   * - :doc:`32 <32_compact_trial>`
+     - the compact build, store row 0, 2 and 3 steps west: clock tree (global route overflowed), global route, global route
+     - 33.0, 39.3, 24.3
+     - 0
+     - 9.3, 9.5, 10.0
+     - 1, 0, 0
+     -
+     - 64.1%, 64.2%, 64.1%
+     - 51,892, 52,117, 52,026
+     - revision C
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
