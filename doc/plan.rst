@@ -1453,8 +1453,10 @@ The released position overflowed one horizontal edge at (62.7, 35.9) um, 40
 um west of the return row and level with its top, outside the overlap. A cut
 there crosses no SRAM, so the move does not widen it. It changes where the
 placer puts the store queue's logic, which then leaves that cut less loaded.
-Of the two positions that routed, two steps west has the better setup, at
-the price of about 20 ps of placed setup a step. The build keeps the store
+With a second placement seed the released position routed with no
+overflow too, at +24.0 ps after global route, against +50.4 ps two steps
+west. Two steps west routed at both seeds with the better setup after global
+route each time, though it gives up about 20 ps of placed setup a step. The build keeps the store
 row two steps west. The placer's target density rises from 0.62 to 0.72 with
 the utilization, which leaves 7.8 points above the routed 64.2% (10.7 in the
 base). The layer adjustments stay as
@@ -1534,9 +1536,13 @@ The grid is built by the released script from the new outline: rails on M1
 and M2, M8 straps 0.12 um wide at a 10.8 um pitch, M9 straps 1.6 um wide at
 an 11.52 um pitch, the SRAM stacks from M4 to M9 under both straps of each
 SRAM, and the supply pins on the M9 straps. The compact die has 16 M9 straps
-of each net against 18 in the base, and the same current through the smaller
-mesh raises the current density by about a quarter. IR drop is read by
-sign-off on the routed layout.
+of each net against 18 in the base. The same current over a quarter less area
+raises the current density by about a quarter, but each M9 strap carries
+only 12.5% more and is 10% shorter, so we expected about the base's drop.
+Sign-off read 1.50% on VDD and 1.65% on VSS (1.25% and 1.58% in the base)
+against 3%, and 50.0 mW at TT on the workload (49.7 mW). The rise is all in
+the clock network (3.28 against 2.96 mW), whose tree has more buffers for
+more sinks per area, while the wire capacitance fell by 1%.
 
 Timing budget
 ~~~~~~~~~~~~~

@@ -44,9 +44,9 @@ density was 0.72 in all three.
      - passes
      - passes
      - fails
-   * - utilization at the floorplan, placed, after global route
-     - 60.2%, 62.3%, 64.1%
-     - 60.2%, 62.5%, 64.2%
+   * - utilization at the floorplan, placed, after the last stage
+     - 60.2%, 62.3%, 64.1% (clock tree)
+     - 60.2%, 62.3%, 64.2%
      - 60.2%, 62.7%, 64.1%
 
 The released position stopped in global route on one edge over capacity::
@@ -62,8 +62,34 @@ tapped rows between an SRAM row and the core edge::
     PASS utilization: 60.2% at the floorplan
     FAIL channels_north: 15.1, 20.4, 20.4, 20.4, 20.4, 47.6 um
 
-Two steps west routed globally with no overflow and the best setup, so the
-build keeps it (``north_row_shift 2`` in ``flow/compact_settings.tcl``). Its
+The overflowed edge lies 40 um west of the return row, outside the overlap,
+where no SRAM narrows the cut. A single edge on one seed is thin evidence, so
+the released position and two steps west were placed again with the second
+placement seed (``gp_seed 2``) and taken through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 2
+     - released position
+     - 2 steps west
+   * - placed setup
+     - +58.9 ps
+     - +46.7 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - setup after global route and repair
+     - +24.0 ps
+     - +50.4 ps
+   * - cells after global route
+     - 51,606
+     - 52,707
+
+So the released position routes at one seed in two, and two steps west
+routed at both with the better setup after global route each time (+39.3 and
++50.4 ps against +24.0 ps). The build keeps two steps west (``north_row_shift
+2`` in ``flow/compact_settings.tcl``) with seed 1. Its
 usage by layer, from the picture's session, and the base's:
 
 .. list-table::
@@ -114,7 +140,7 @@ The compare's 57.8 ps fell 2.2 ps short of the reserve at this estimate. The
 same check on the base's global-route database gives 53.8 ps there (79.6 ps
 gather, 76.5 ps stcx cone, 31.2 ps at the SRAM inputs), and the base closed
 at 81.6 ps once routed, so detailed routing started with the released margin
-and Vt mix (run 33).
+and Vt mix. The routed layout is recorded in run 33.
 
 Flow changes checked in this run
 --------------------------------

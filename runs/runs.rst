@@ -290,6 +290,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 64.1%, 64.2%, 64.1%
      - 51,892, 52,117, 52,026
      - revision C
+   * - :doc:`33 <33_compact_route>`
+     - the compact build, detailed route, sign-off
+     - 66.6
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 64.2%
+     - 52,117
+     - revision C
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
@@ -305,7 +315,10 @@ from a clean checkout of ``19b0986`` and signed off all four; its row gives
 revision A's figure, then revision B's, the grade's and the low-power
 build's.
 
-Runs 28 and 29 are the tapeout base and revision C, built with the flow of
+Run 32 is the compact build's trial through global route, with three
+positions of the store row (its record also holds a second placement seed),
+and run 33 its routed layout with the flow of ``2c89690`` and its sign-off
+(``--record``). Runs 28 and 29 are the tapeout base and revision C, built with the flow of
 ``1e0ea52`` and the ECO stage of ``4edc000``. Run 30 is the sign-off of both
 (each whole, with ``--record``), given in their records; revision C's
 figures are the ECO stage's. Run 31 rebuilt runs 27, 28 and 29 from a clean
