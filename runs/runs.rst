@@ -300,6 +300,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 64.2%
      - 52,117
      - revision C
+   * - :doc:`34 <34_release_1_4>`
+     - all six configurations from an empty folder, sign-off
+     - 57.4, 47.5, 20.8, 43.9, 43.9, 66.6
+     - 0
+     - 2.6, 2.6, 4.0, 4.9, 4.9, 7.9
+     - 0
+     - 0
+     - 51.0%, 51.0%, 51.2%, 51.3%, 51.3%, 64.2%
+     - 50,994, 51,097, 52,688, 51,588, 51,588, 52,117
+     - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
@@ -318,7 +328,10 @@ build's.
 Run 32 is the compact build's trial through global route, with three
 positions of the store row (its record also holds a second placement seed),
 and run 33 its routed layout with the flow of ``2c89690`` and its sign-off
-(``--record``). Runs 28 and 29 are the tapeout base and revision C, built with the flow of
+(``--record``). Run 34 rebuilt runs 31 and 33 from an empty folder with a
+clean checkout of ``4a7b4f7`` in one run and signed off all six; its row
+gives revision A's figure, then revision B's, the grade's, the base's,
+revision C's and the compact build's. Runs 28 and 29 are the tapeout base and revision C, built with the flow of
 ``1e0ea52`` and the ECO stage of ``4edc000``. Run 30 is the sign-off of both
 (each whole, with ``--record``), given in their records; revision C's
 figures are the ECO stage's. Run 31 rebuilt runs 27, 28 and 29 from a clean
