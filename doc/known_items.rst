@@ -1,0 +1,130 @@
+Elder-L2IF known items
+======================
+
+Release 1.4 signs off all six configurations of ``elder_l2if``, and nothing
+is pending in ``signoff/pending``. The items below are known and left as they
+are. Each gives its reason and the run that shows it. The figures are those
+of Elder-L2IF figures.
+
+Timing and constraints
+----------------------
+
+* **Hold margins of the released revisions and the grade.** Hold at FF is
+  +5.0 ps on revisions A and B, on a scan hop between flops behind two
+  different clock gates (``u_request_stage.g_copy[2].granule_q[3]`` to the
+  scan input of ``u_store_queue.g_entry[46].entry_granule_q[2]``). It is
+  +2.3 ps on the grade, on the core request input ``core_req_user[3]``,
+  because that input's register is clocked 25 ps after the mean arrival that
+  the input delay counts from. Both are positive at sign-off. Shown by run 20
+  (revisions A and B) and run 22 (the grade).
+* **Crossing bound of the released constraints.** The released constraints
+  bound the crossings at 1000 ps, one core clock period, which leaves no room
+  for the clock's uncertainty (GR-2, RL-2). Revisions A and B keep them, as
+  released. Their worst routed crossing path, the FIFO storage word into
+  ``u_owed_record.live_q[31]``, is 787.7 ps by sign-off's timing and 805.0 ps
+  by the project's report, and their Gray pointers take 199.8 and 276.4 ps.
+  Shown by run 22, whose crossing table times the layouts of run 20.
+* **The grade's constraints repeat the released ones.** The grade's
+  constraints repeat the released ones but for the clock period and the
+  crossing bounds, because the released constraints do not
+  move. Shown by run 22, which was built with them.
+* **The grade's loop-slack check cannot separate the gather term.** Without
+  the hook nets, the check cannot tell the paths through the aged-entry term
+  from the compare's other paths, so it holds every path from the term's
+  registers and from the compare registers to the limit (49.8 ps). Shown by
+  run 22.
+* **The low-power build's hold in its view session.** Hold at FF is +6.1 ps
+  by sign-off. The view session, with no driving cell on the ports, prints
+  -3.0 ps at the core request input register
+  ``u_request_fifo.input_q[207]``, so the top must time that input with its
+  real driver. Shown by run 26.
+
+Power
+-----
+
+* **Power above the plan.** Revisions A and B take 75 mW and the grade 81 mW
+  against the plan's 45 mW. The SRAMs draw 63.9 mW (68.2 mW in the grade),
+  because the specified 3 mW for each SRAM comes on top of their Liberty
+  energy. The low-power build takes 49.7 mW, of which the fixed 3 mW a macro
+  is 24 mW. Shown by runs 20, 22 and 26.
+* **The workload never ages an entry.** The workload run, which gives power
+  and IR drop, never makes an entry age, so the power figures of revision B,
+  the grade and the low-power build do not show the aged-entry rule's
+  activity. Shown by runs 20, 22 and 26.
+* **The compact build draws more than the base.** It draws 50.0 mW against
+  the base's 49.7 mW, not less as the architecture expected. The difference
+  is the clock network (3.28 mW against 2.96 mW). Shown by run 33.
+
+Verification
+------------
+
+* **No aged entry before a core reset.** No run combines an aged entry that a
+  load, stcx, sync or packet closed with a later core reset (RB-7), and the
+  core-reset cases of revision B and the grade are directed only. The reason
+  is that the testbench cannot tell which requests a core reset drops from
+  the FIFO (Elder-L2IF verification, Not verified). Shown by run 19, whose
+  sixteen runs are also those of the grade.
+* **Mutant 13 survives.** Mutant 13 inverts the read clock of store-data
+  SRAM 0, and it survives on both revisions and the grade. The early read
+  returns the same data, because no grant or write of that row can occur in
+  the cycle after a store grant. Shown by runs 20 and 22.
+* **The low-power build's register-file pin check.** The check at the
+  register files' clock pins holds only while every gate enable is exactly
+  its port enable. A superset enable would need the clock-edge run, which
+  binds into the SRAM wrappers and so cannot serve sign-off's flattened
+  mutants. Shown by run 25.
+* **The low-power build's ``scan_en`` run is under make only.** The sign-off
+  simulator does not settle a bench that drives the scan ports from a
+  process, so the run with ``scan_en`` high runs under ``make lp-bench``
+  only. Shown by run 25.
+* **The low-power build's bench tops are edited copies.** The directed
+  benches need tops of their own, and the locked testbench stays as
+  released, so the two tops are copies of the locked testbench's top with a
+  few lines edited. ``make lp-bench`` checks that each equals the locked top
+  with its edits. Shown by run 27 (``LP BENCH PASS``).
+* **``revc_inv_stcx_after_packet`` is outside sign-off.** It runs under make
+  only (``make revc-bench``, ``make compact-bench``), because sign-off's
+  benches take the released top and the run needs a copy of it that make
+  writes (CR-10). It has not been compiled with the simulator that ``make
+  test`` uses (see Tools, Steps). Shown by runs 33 and 34.
+
+Sign-off coverage and capacity
+------------------------------
+
+* **Partial RTL check and DRC windows.** Sign-off's RTL check rests about 130
+  of some 41,500 compare points (the SEC-DED outputs) on random cycles, and
+  its DRC deck covers 49 of the die's 242 windows a run (38 of 190 on the
+  compact die). Shown by runs 17, 20 and 23, and by run 33 for the compact
+  die.
+* **Memory of the sign-off runs.** Three sign-offs side by side peaked at
+  43.8 GB of the machine's 48 GB in run 27, less than 4 GB short of it, so
+  ``make signoff`` runs them two at a time. Run 34 peaked at 36.0 GB that
+  way.
+
+Spares and the ECO of revision C
+--------------------------------
+
+* **Cost of a spare gate in the compact build.** One spare gate spliced
+  before a loop endpoint costs 33 ps from a cluster 8 um away and 73 to
+  97 ps from one 22 um away (placement estimates, ``make
+  compact-spare-cost``). In the compact build a one-gate change therefore
+  fits the 60 ps reserve only within about 15 um of the endpoint. The loop
+  flops lie 10 to 19 um from their nearest cluster, and a far one needs the
+  25.9 ps above the reserve (CR-1). The grid keeps the count and reach that
+  the issue fixes. Shown by run 33.
+* **Unloaded inverters after revision C.** The two inverters that gave the
+  compares their copies of ``inv_addr[0]`` drive no load after revision C
+  but keep their wires (RC-9), because taking them out is not a metal-only
+  change. Shown by run 29.
+* **Lower wiring of untouched nets is not compared.** The ECO stage writes
+  every untouched net's wiring back from the base's DEF text, so it cannot
+  change it. Only sign-off's frozen check on M5 to M9 and V4 to V8 compares
+  wiring, and M1 to M4 of untouched nets are not compared (RC-14). Shown by
+  run 29 and its sign-off in run 30.
+* **The ECO's plan step and the renamed flop.** The plan step checks that
+  each compare holds bit 0 in both product terms of an ``AO`` cell, not the
+  partner pins' senses, so equivalence is the proof of the change (RC-12).
+  ``make revc-lec`` reads a copy of the netlist in which the granule's spare
+  flop bears the RTL register's name, because the checker pairs registers by
+  name and gave no answer without it. Sign-off's equivalence and RTL checks
+  passed on the netlist as built. Shown by run 29.
