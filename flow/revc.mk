@@ -133,3 +133,14 @@ $(REVC_CLOSEUP): $(call stamps_in,$(REVC_DIR),$(REVC_FINAL_DEF) flow/picture.tcl
 	@$(IMAGE_CONVERT) $(REVC_ROUTE)/closeup_full.png -colors 16 PNG8:$@
 .PHONY: revc-closeup
 revc-closeup: $(REVC_CLOSEUP)
+
+# MUTANTS OF THE LOW-POWER BUILD'S BENCHES
+# On the copy of revision C's sources that revc-lp-bench lays out.
+.PHONY: revc-lp-bench-selftest
+revc-lp-bench-selftest: $(REVC_DESIGN)
+	@rm -rf $(REVC_LP_SRC)
+	@cp -r $(REVC_SRC) $(REVC_LP_SRC)
+	@sed -i 's#$(REVC_SRC)/#$(REVC_LP_SRC)/#g' $(REVC_LP_SRC)/design.json
+	@mkdir -p $(REVC_DIR)/lp_bench
+	@$(MAKE) --no-print-directory lp-bench-selftest LP_SRC=$(REVC_LP_SRC) LP_DESIGN=$(REVC_LP_SRC)/design.json \
+	  LP_BENCH_DIR=$(REVC_DIR)/lp_bench

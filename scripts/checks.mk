@@ -85,6 +85,11 @@ define make_fault
 	@grep '^FAULT ' $(CHECK_SELFTEST_DIR)/$(2).fault.log
 endef
 
+# The functional l2_clk period in $(SDC), and the one that the period_cut
+# fault puts in its place.
+L2_PERIOD_PS ?= 1111
+PERIOD_CUT_PS ?= 950
+
 checks-selftest:
 	@mkdir -p $(CHECK_SELFTEST_DIR)
 	$(call make_fault,utilization,core_shrunk,)
@@ -95,9 +100,9 @@ checks-selftest:
 	$(call expect_failure,m7,m7_wire,CHECK_DB=$(CHECK_SELFTEST_DIR)/m7_wire.odb)
 	$(call make_fault,m7,m7_unblocked,FAULT=obstruction CHECK_DB=$(PLACE_DIR)/6_place.odb)
 	$(call expect_failure,m7,m7_unblocked,CHECK_DB=$(CHECK_SELFTEST_DIR)/m7_unblocked.odb)
-	@sed 's/^\( *set l2_period\) 1111$$/\1 950/' $(SDC) > $(CHECK_SELFTEST_DIR)/period_cut.sdc
-	@grep -q 'l2_period 950' $(CHECK_SELFTEST_DIR)/period_cut.sdc || { echo "selftest period_cut: the period was not cut"; exit 1; }
-	@echo "FAULT l2_clk period cut from 1111 to 950 ps"
+	@sed 's/^\( *set l2_period\) $(L2_PERIOD_PS)$$/\1 $(PERIOD_CUT_PS)/' $(SDC) > $(CHECK_SELFTEST_DIR)/period_cut.sdc
+	@grep -q 'l2_period $(PERIOD_CUT_PS)$$' $(CHECK_SELFTEST_DIR)/period_cut.sdc || { echo "selftest period_cut: the period was not cut"; exit 1; }
+	@echo "FAULT l2_clk period cut from $(L2_PERIOD_PS) to $(PERIOD_CUT_PS) ps"
 	$(call expect_failure,loop_slack,period_cut,SDC=$(CHECK_SELFTEST_DIR)/period_cut.sdc)
 	@test -n "$(CHECK_TREE_DB)" || { echo "selftest sram_clock_early: no layout with a clock tree for loop_slack"; exit 1; }
 	$(call make_fault,loop_slack,sram_clock_early,CHECK_DB=$(CHECK_TREE_DB))

@@ -136,11 +136,13 @@ lp-scan-sim-selftest:
 	    SCAN_FAULTS="swap:'^SCAN chain 5 stage 40[12] holds' skip:'^SCAN chain 5 length $$skipped at scan_out'"
 
 # FOUR-STATE RESET
-# The released fault in a copy of this build's RTL.
+# The released fault in a copy of the RTL that the checks take.
 LP_XPROP_SELFTEST = $(XPROP_BUILD)/selftest
+LP_XPROP_RTL = $(patsubst %/,%,$(dir $(filter %/l2if_arbiter.sv,$(TESTS_RTL))))
 lp-xprop-sim-selftest:
 	@mkdir -p $(LP_XPROP_SELFTEST)
-	@scripts/xprop_fault.sh $(LP_SRC)/rtl $(LP_XPROP_SELFTEST)
+	@test -n "$(LP_XPROP_RTL)" || { echo "SELFTEST FAIL xprop-sim: no l2if_arbiter.sv among the checks' RTL"; exit 1; }
+	@scripts/xprop_fault.sh $(LP_XPROP_RTL) $(LP_XPROP_SELFTEST)
 	@printf '%s\n' $(addprefix $(LP_XPROP_SELFTEST)/rtl/,$(notdir $(TESTS_RTL))) $(TESTS_MACROS) $(TESTS_CELLS) \
 	  tests/xprop/xprop_tb.sv > $(LP_XPROP_SELFTEST)/files.f
 	@for file in $$(cat $(LP_XPROP_SELFTEST)/files.f); do \
