@@ -93,6 +93,11 @@ switch $view {
     read_constraints
     report_setup $corner
     report_hold $corner
+    # The model is written without derates, so that the chip's top applies
+    # its own once. The timer would put them on the check arcs but not on
+    # the clock-to-output arcs, and a top with OCV would derate the inputs
+    # twice.
+    unset_timing_derate
     write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
       $views_dir/${design}_$corner.lib
   }
