@@ -17,7 +17,7 @@ COMPACT_GDS = $(COMPACT_ROUTE)/$(DESIGN).gds
 COMPACT_PICTURE = doc/images/compact_routed.png
 COMPACT_SETTINGS = PLACE_DIR=$(COMPACT_DIR)/place CTS_DIR=$(COMPACT_DIR)/cts ROUTE_DIR=$(COMPACT_ROUTE) \
   VIEWS_DIR=$(COMPACT_DIR)/views NETLIST=$(COMPACT_NETLIST) SDC=$(COMPACT_SDC) \
-  FLOW_OVERLAY=flow/compact_settings.tcl FLOW_EXTRA=flow/spares.tcl
+  FLOW_OVERLAY=flow/compact_settings.tcl FLOW_EXTRA=flow/spares.tcl ROUTE_FROM=7_loop_spares FINAL_FROM=10_hold_eco
 $(eval $(call stamp_rule,$(COMPACT_DIR)))
 
 .PHONY: compact-src compact-synth compact-place compact-cts compact-global-route compact-route
@@ -134,39 +134,73 @@ compact-congestion: compact-global-route
 	@$(IMAGE_CONVERT) $(COMPACT_ROUTE)/congestion_full.png -colors 16 PNG8:$(COMPACT_CONGESTION_PICTURE)
 
 # SPARE REACH
-# Every placed cell within 21 um of a cluster's centre, and 24 clusters of 22
-# cells with 48 flops. The selftests drop one cluster, and one cell of a
-# cluster, from copies of the DEF, and each must fail.
+# Every placed cell within 21 um of a grid cluster's centre, 24 grid clusters
+# of 22 cells with 48 flops, and every loop endpoint within 12 um, in
+# Manhattan distance, of a spare of each kind that the loop clusters hold.
+# The selftests drop a grid cluster, a grid cell, a loop cluster and a loop
+# cell from copies of the DEF, and each must fail.
 COMPACT_SPARE_REACH_UM = 21
-COMPACT_SPARE_FAULTS = cluster_dropped:'^ *- spare_1_4_' cell_dropped:'^ *- spare_1_4_invx1_0 '
+COMPACT_LOOP_REACH_UM = 12
+COMPACT_SPARE_LEFS = $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
+COMPACT_SPARE_FAULTS = cluster_dropped:'^ *- spare_1_4_' cell_dropped:'^ *- spare_1_4_invx1_0 ' \
+  loop_cluster_dropped:'^ *- spare_loop_0_' loop_cell_dropped:'^ *- spare_loop_1_aoi22x1_0 '
+COMPACT_SPARE_CHECK = python3 scripts/spare_reach.py
+COMPACT_SPARE_ARGS = $(COMPACT_SPARE_REACH_UM) --loop-reach $(COMPACT_LOOP_REACH_UM) --lef $(COMPACT_SPARE_LEFS)
 .PHONY: compact-spares compact-spares-selftest
 compact-spares: compact-route
-	@python3 scripts/spare_reach.py $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_REACH_UM) | grep -v '^SPARE spare_'
+	@$(COMPACT_SPARE_CHECK) $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_ARGS) > $(COMPACT_DIR)/checks/spares.log; \
+	  status=$$?; grep -v '^SPARE spare_' $(COMPACT_DIR)/checks/spares.log; exit $$status
 compact-spares-selftest: compact-route
 	@mkdir -p $(COMPACT_DIR)/checks/selftest
 	@for fault in $(COMPACT_SPARE_FAULTS); do \
 	  name=$${fault%%:*}; pattern=$${fault#*:}; file=$(COMPACT_DIR)/checks/selftest/spare_$$name; \
 	  grep -v "$$pattern" $(COMPACT_FINAL_DEF) > $$file.def; \
 	  if cmp -s $$file.def $(COMPACT_FINAL_DEF); then echo "selftest $$name: the fault left the DEF as it was"; exit 1; fi; \
-	  if python3 scripts/spare_reach.py $$file.def $(COMPACT_SPARE_REACH_UM) > $$file.log; then \
-	    echo "selftest $$name: the check passed a faulty grid"; exit 1; \
+	  if $(COMPACT_SPARE_CHECK) $$file.def $(COMPACT_SPARE_ARGS) > $$file.log; then \
+	    echo "selftest $$name: the check passed a faulty layout"; exit 1; \
 	  elif grep -q '^SPARE FAIL' $$file.log; then \
 	    echo "selftest $$name: rejected"; grep '^SPARE FAIL' $$file.log; \
 	  else echo "selftest $$name: the check did not run"; exit 1; fi; \
 	done
 
-# COST OF A SPARE GATE
-# A NAND2x1 and the NOR2x2 of every cluster, each spliced in turn before the
-# worst gather endpoint of the routed layout, timed at SS on placement
-# estimates before and after.
-COMPACT_COST_ENDPOINT = u_store_queue.open_q\[59\]$$_SDFF_PP0_/D
-COMPACT_COST_CELLS = $(foreach row,0 1 2,$(foreach column,0 1 2 3 4 5 6 7,\
-  spare_$(row)_$(column)_nand2x1_0 spare_$(row)_$(column)_nor2x2_0))
-.PHONY: compact-spare-cost
+# COST OF A SPARE CELL
+# The loop endpoints ranked by the Manhattan detour through their nearest
+# loop spares and by their slack less the predicted cost, and the worst of
+# both spliced with every kind, timed at SS on placement estimates before and
+# after at every load of the spliced net. A cost above 60 ps fails. The
+# prediction takes 1.65 ps for every micron of detour, from the costs of
+# release 1.4's layout. The selftest offers only the grid's spares, as a
+# layout without loop clusters, and must fail.
+COMPACT_COST_SETTINGS = COST_DB=$(COMPACT_CHECK_DB) COST_LIMIT_PS=60 COST_PS_PER_UM=1.65 COST_RANK=10
+COMPACT_COST_SPARES ?= spare_*
+.PHONY: compact-spare-cost compact-spare-cost-selftest
 compact-spare-cost: compact-route
 	@mkdir -p $(COMPACT_DIR)/checks/logs
-	@$(FLOW_ENV) $(COMPACT_SETTINGS) COST_DB=$(COMPACT_CHECK_DB) COST_ENDPOINT='$(COMPACT_COST_ENDPOINT)' \
-	  COST_CELLS="$(COMPACT_COST_CELLS)" $(PNR_RUN) flow/spare_cost.tcl > $(COMPACT_DIR)/checks/logs/spare_cost.log 2>&1 || \
-	  { grep -E 'FLOW-FAIL|ERROR' $(COMPACT_DIR)/checks/logs/spare_cost.log | head; exit 1; }
-	@grep '^COST endpoint' $(COMPACT_DIR)/checks/logs/spare_cost.log
-	@grep '^COST spare' $(COMPACT_DIR)/checks/logs/spare_cost.log | sort -t '(' -k 2 -n
+	@$(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_SPARES='$(COMPACT_COST_SPARES)' \
+	  $(PNR_RUN) flow/spare_cost.tcl > $(COMPACT_DIR)/checks/logs/spare_cost.log 2>&1; status=$$?; \
+	  grep -E '^COST (kind|splice|PASS|FAIL)|FLOW-FAIL' $(COMPACT_DIR)/checks/logs/spare_cost.log; exit $$status
+compact-spare-cost-selftest: compact-route
+	@mkdir -p $(COMPACT_DIR)/checks/selftest
+	@log=$(COMPACT_DIR)/checks/selftest/spare_cost_grid_only.log; \
+	if $(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_SPARES='spare_[0-9]*' \
+	  $(PNR_RUN) flow/spare_cost.tcl > $$log 2>&1; then \
+	  echo "selftest grid_only: the check passed a layout without loop clusters"; exit 1; \
+	elif grep -q '^COST FAIL [0-9]* splices' $$log; then \
+	  echo "selftest grid_only: rejected"; grep '^COST FAIL [0-9]* splices' $$log; \
+	else echo "selftest grid_only: the check did not run"; exit 1; fi
+
+# TRIAL AT GLOBAL ROUTE
+# The loop check, the spare reach and the cost of a spare cell on the
+# database after global route, on placement estimates, before anything is
+# detail-routed.
+COMPACT_TRIAL_DIR = $(COMPACT_DIR)/trial
+COMPACT_TRIAL_DB = $(COMPACT_ROUTE)/8_global_route.odb
+.PHONY: compact-trial
+compact-trial: compact-global-route $(COMPACT_DESIGN)
+	@mkdir -p $(COMPACT_TRIAL_DIR)/logs
+	-@$(MAKE) --no-print-directory check-loop_slack $(COMPACT_CHECK_SETTINGS) CHECK_DB=$(COMPACT_TRIAL_DB) \
+	  CHECK_TREE_DB=$(COMPACT_TRIAL_DB) CHECK_SPEF= CHECK_DIR=$(COMPACT_TRIAL_DIR)
+	-@$(COMPACT_SPARE_CHECK) $(COMPACT_ROUTE)/8_global_route.def $(COMPACT_SPARE_ARGS) | grep -v '^SPARE spare_'
+	@$(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_DB=$(COMPACT_TRIAL_DB) COST_SPARES='$(COMPACT_COST_SPARES)' \
+	  $(PNR_RUN) flow/spare_cost.tcl > $(COMPACT_TRIAL_DIR)/logs/spare_cost.log 2>&1; status=$$?; \
+	  grep -E '^COST (kind|splice|PASS|FAIL)|FLOW-FAIL' $(COMPACT_TRIAL_DIR)/logs/spare_cost.log; exit $$status

@@ -32,3 +32,21 @@ set spare_rows {}
 for {set i 0} {$i < [lindex $spare_grid 1]} {incr i} {
   lappend spare_rows [format %.2f [expr {$core_margin + ($i + 0.5) * $core_height / [lindex $spare_grid 1]}]]
 }
+
+# LOOP SPARES
+# A cluster of the loop's kinds next to every loop endpoint that no grid
+# cluster reaches within 12 um in Manhattan distance, where one spliced cell
+# was measured at 60 ps or less. The 9 um cover radius leaves 3 um for the
+# moves of placement repair and legalization.
+set loop_spare_mix {NAND2x2 1 NOR2x2 1 INVx3 1 AOI22x1 1 OAI22x1 1 AO22x2 1}
+set loop_spare_reach 12.0
+set loop_spare_radius 9.0
+set loop_driver_drive 2
+
+# HOLD ECO
+# Endpoints under 5 ps of hold after routing take HB1 cells, about 8 ps each
+# at FF, where their setup keeps 100 ps.
+set hold_eco_margin_ps 5.0
+set hold_eco_cell HB1xp67_ASAP7_75t_R
+set hold_eco_cell_ps 8.0
+set hold_eco_setup_ps 100.0

@@ -18,8 +18,11 @@ PICTURE_WIDTH ?= 800
 
 FLOW_OVERLAY ?=
 FLOW_EXTRA ?=
+ROUTE_FROM ?= 7_cts
+FINAL_FROM ?= 9_route
 FLOW_ENV = PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) VIEWS_DIR=$(VIEWS_DIR) \
-  NETLIST=$(NETLIST) SDC=$(SDC) SIGNOFF_MODE=$(SIGNOFF_MODE) FLOW_HOME=$(FLOW_HOME) FLOW_OVERLAY=$(FLOW_OVERLAY)
+  NETLIST=$(NETLIST) SDC=$(SDC) SIGNOFF_MODE=$(SIGNOFF_MODE) FLOW_HOME=$(FLOW_HOME) FLOW_OVERLAY=$(FLOW_OVERLAY) \
+  ROUTE_FROM=$(ROUTE_FROM)
 FLOW_COMMON = flow/settings.tcl flow/util.tcl $(SDC) $(FLOW_OVERLAY) $(FLOW_EXTRA)
 
 # Stages rerun on a change of content, not of date: each input has a stamp
@@ -38,7 +41,7 @@ $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(VIEWS_DIR),$(eval $(call st
 
 # STAGES
 # pnr_stage NAME SCRIPT INPUTS [FOLDER]
-STAGE_LINES = STAGE|UTILIZATION|SLACK|HOLD|VT|SCAN|AREA|CLOCK|FILL|DRC|ANTENNA|WIRING|OVERFLOW|SRAM
+STAGE_LINES = STAGE|UTILIZATION|SLACK|HOLD|VT|SCAN|AREA|CLOCK|FILL|DRC|ANTENNA|WIRING|OVERFLOW|SRAM|SPARE|LOOP
 define pnr_stage
 $(or $(4),$(PLACE_DIR))/$(1).odb: $(call stamps_in,$(or $(4),$(PLACE_DIR)),flow/$(2).tcl $(FLOW_COMMON) $(3))
 	@mkdir -p $(or $(4),$(PLACE_DIR))/logs
@@ -55,14 +58,16 @@ $(eval $(call pnr_stage,4_global_place,global_place,$(PLACE_DIR)/3_scan_swap.odb
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(PLACE_DIR)/4_global_place.odb))
 $(eval $(call pnr_stage,6_place,place,$(PLACE_DIR)/5_scan_stitch.odb))
 $(eval $(call pnr_stage,7_cts,cts,$(PLACE_DIR)/6_place.odb,$(CTS_DIR)))
-$(eval $(call pnr_stage,8_global_route,global_route,$(CTS_DIR)/7_cts.odb,$(ROUTE_DIR)))
+$(eval $(call pnr_stage,7_loop_spares,loop_spares,$(CTS_DIR)/7_cts.odb scripts/loop_endpoints.tcl,$(CTS_DIR)))
+$(eval $(call pnr_stage,8_global_route,global_route,$(CTS_DIR)/$(ROUTE_FROM).odb,$(ROUTE_DIR)))
 $(eval $(call pnr_stage,9_route,route,$(ROUTE_DIR)/8_global_route.odb,$(ROUTE_DIR)))
+$(eval $(call pnr_stage,10_hold_eco,hold_eco,$(ROUTE_DIR)/9_route.odb,$(ROUTE_DIR)))
 
 FINAL_DEF = $(ROUTE_DIR)/$(DESIGN).final.def
 FINAL_NETLIST = $(ROUTE_DIR)/$(DESIGN).v
 FINAL_OUTPUTS = $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTE_DIR)/$(DESIGN).final.odb $(ROUTE_DIR)/$(DESIGN).final.spef
-$(FINAL_OUTPUTS): $(ROUTE_DIR)/9_route.odb
-	@test -s $@ || { echo "$@ was not written by the route stage"; exit 1; }
+$(FINAL_OUTPUTS): $(ROUTE_DIR)/$(FINAL_FROM).odb
+	@test -s $@ || { echo "$@ was not written by the $(FINAL_FROM) stage"; exit 1; }
 
 .PHONY: floorplan global_place place cts global_route route gds views signoff checks
 .PHONY: picture routed-picture check-floorplan check-floorplan-selftest FORCE
@@ -101,7 +106,7 @@ gds: $(GDS)
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func capture shift
 VIEW_SDC = $(VIEWS_DIR)/$(DESIGN).no_driver.sdc
-VIEW_DB ?= $(ROUTE_DIR)/9_route.odb
+VIEW_DB ?= $(ROUTE_DIR)/$(FINAL_FROM).odb
 VIEW_INPUTS = $(call stamps_in,$(VIEWS_DIR),$(VIEW_DB) flow/views.tcl $(FLOW_COMMON))
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pins \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/util.tcl
 
 set ::clock_tree_built 1
-load_stage 7_cts $cts_dir $corners
+load_stage $::env(ROUTE_FROM) $cts_dir $corners
 add_test_mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
