@@ -61,7 +61,8 @@ compact-gds: compact-route
 compact-views: compact-route
 	@$(MAKE) --no-print-directory views $(COMPACT_SETTINGS)
 compact-picture: compact-route
-	@$(MAKE) --no-print-directory routed-picture $(COMPACT_SETTINGS) ROUTED_PICTURE=$(COMPACT_PICTURE) PICTURE_MARK="spare_*"
+	@$(MAKE) --no-print-directory routed-picture $(COMPACT_SETTINGS) ROUTED_PICTURE=$(COMPACT_PICTURE) \
+	  PICTURE_MARK="spare_?_?_* spare_loop_*"
 
 # EQUIVALENCE
 compact-lec: compact-route
@@ -135,8 +136,9 @@ compact-congestion: compact-global-route
 
 # SPARE REACH
 # Every placed cell within 21 um of a grid cluster's centre, 24 grid clusters
-# of 22 cells with 48 flops, and every loop endpoint within 12 um, in
-# Manhattan distance, of a spare of each kind that the loop clusters hold.
+# of 22 cells with 48 flops, and every one of the 2,327 loop endpoints within
+# 12 um, in Manhattan distance, of a spare of each kind that the loop
+# clusters hold.
 # The selftests drop a grid cluster, a grid cell, a loop cluster and a loop
 # cell from copies of the DEF, and each must fail.
 COMPACT_SPARE_REACH_UM = 21
@@ -145,9 +147,12 @@ COMPACT_SPARE_LEFS = $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
 COMPACT_SPARE_FAULTS = cluster_dropped:'^ *- spare_1_4_' cell_dropped:'^ *- spare_1_4_invx1_0 ' \
   loop_cluster_dropped:'^ *- spare_loop_0_' loop_cell_dropped:'^ *- spare_loop_1_aoi22x1_0 '
 COMPACT_SPARE_CHECK = python3 scripts/spare_reach.py
-COMPACT_SPARE_ARGS = $(COMPACT_SPARE_REACH_UM) --loop-reach $(COMPACT_LOOP_REACH_UM) --lef $(COMPACT_SPARE_LEFS)
+COMPACT_LOOP_ENDPOINTS = 2327
+COMPACT_SPARE_ARGS = $(COMPACT_SPARE_REACH_UM) --loop-reach $(COMPACT_LOOP_REACH_UM) \
+  --loop-endpoints $(COMPACT_LOOP_ENDPOINTS) --lef $(COMPACT_SPARE_LEFS)
 .PHONY: compact-spares compact-spares-selftest
 compact-spares: compact-route
+	@mkdir -p $(COMPACT_DIR)/checks
 	@$(COMPACT_SPARE_CHECK) $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_ARGS) > $(COMPACT_DIR)/checks/spares.log; \
 	  status=$$?; grep -v '^SPARE spare_' $(COMPACT_DIR)/checks/spares.log; exit $$status
 compact-spares-selftest: compact-route
@@ -162,6 +167,14 @@ compact-spares-selftest: compact-route
 	    echo "selftest $$name: rejected"; grep '^SPARE FAIL' $$file.log; \
 	  else echo "selftest $$name: the check did not run"; exit 1; fi; \
 	done
+
+# SPARE MAP
+# Every spare cell of the routed layout by cluster, kind and centre, for the
+# hand-off.
+COMPACT_SPARE_MAP = doc/compact_spare_map.csv
+.PHONY: compact-spare-map
+compact-spare-map: compact-route
+	@$(COMPACT_SPARE_CHECK) $(COMPACT_FINAL_DEF) $(COMPACT_SPARE_ARGS) --map $(COMPACT_SPARE_MAP) > /dev/null
 
 # COST OF A SPARE CELL
 # The loop endpoints ranked by the Manhattan detour through their nearest

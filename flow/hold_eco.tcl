@@ -37,20 +37,19 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
   lappend targets [list [get_full_name $pin] [get_property $path slack]]
 }
 puts "HOLD ECO [llength $targets] endpoints below $hold_eco_margin_ps ps"
-if {[llength $targets] == 0} {
-  fail "no endpoint below the hold margin: the stage has nothing to do"
-}
 
 # EDITS
-# Unchanged cells stay where they are while the new ones are legalized.
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# Unchanged cells stay where they are while the new ones are legalized. With
+# no endpoint below the margin the routed layout passes through unchanged.
+if {[llength $targets] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
 }
 set index 0
 foreach target $targets {
@@ -86,6 +85,7 @@ global_route -end_incremental
 detailed_route -output_drc $route_dir/10_hold_eco.drc.rpt -verbose 1
 filler_placement [fill_masters]
 global_connect
+}
 
 # STAGE CHECKS
 file delete $route_dir/10_hold_eco.drc.rpt
