@@ -111,7 +111,7 @@ revc-selftests:
 
 COMPACT_SELFTEST_DIR = $(COMPACT_DIR)/checks
 compact-selftests:
-	@$(MAKE) --no-print-directory -k $(LP_CHECK_SELFTESTS) compact-spares-selftest compact-bench-selftest \
+	@$(MAKE) --no-print-directory -k $(LP_CHECK_SELFTESTS) compact-spares-selftest compact-spare-cost-selftest compact-bench-selftest \
 	  compact-lp-bench-selftest compact-test-selftest $(COMPACT_CHECK_SETTINGS) \
 	  SCAN_BUILD=$(COMPACT_SELFTEST_DIR)/scan XPROP_BUILD=$(COMPACT_SELFTEST_DIR)/xprop \
 	  LATENCY_BUILD=$(COMPACT_SELFTEST_DIR)/latency -o compact-route
@@ -173,7 +173,21 @@ SIGNOFF_CHECK_STATUSES = build/checks.status build/selftests.status build/model_
   build/checks_grade.status build/selftests_grade.status build/model_compare_grade.status \
   build/checks_lp.status build/selftests_lp.status build/model_compare_lp.status \
   build/checks_revc.status build/selftests_revc.status build/model_compare_revc.status \
-  build/checks_compact.status build/selftests_compact.status build/model_compare_compact.status
+  build/checks_compact.status build/selftests_compact.status build/model_compare_compact.status \
+  build/spare_cost_compact.verdict
+
+# PROJECT PENDING LIST
+# A project check listed in checks.pending, as BUILD:CHECK and its reason,
+# is still run and printed, but its failure does not fail the run.
+PROJECT_PENDING = checks.pending
+# pending_verdict BUILD:CHECK STATUS VERDICT
+define pending_verdict
+	@if [ "$$(cat $(2))" = 0 ]; then \
+	  echo 0 > $(3); grep -q '^$(1) ' $(PROJECT_PENDING) && echo "== $(1) passes but is still on $(PROJECT_PENDING)"; true; \
+	elif grep -q '^$(1) ' $(PROJECT_PENDING); then \
+	  echo 0 > $(3); echo "== OPEN $(1) failed and is on $(PROJECT_PENDING): $$(grep '^$(1) ' $(PROJECT_PENDING) | cut -d' ' -f2- | sed 's/^ *//')"; \
+	else echo 1 > $(3); fi
+endef
 
 signoff:
 	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) $(REVC_SIGNOFF_STATUS) \
@@ -231,6 +245,9 @@ signoff:
 	$(call checks_phase,selftests and mutants$(comma) the compact build,build/selftests_compact.status,compact-selftests)
 	$(call checks_phase,timing-model comparisons$(comma) the compact build,build/model_compare_compact.status,\
 	  $(COMPACT_MODEL_COMPARE_TARGETS))
+	$(call checks_phase,cost of a spare cell on the loop$(comma) the compact build,build/spare_cost_compact.status,\
+	  compact-spare-cost)
+	$(call pending_verdict,compact:spare_cost,build/spare_cost_compact.status,build/spare_cost_compact.verdict)
 	@kill $$(cat build/logs/signoff_memory.pid) 2>/dev/null; \
 	  echo "== phases ($(SIGNOFF_PHASE_LOG)), with the peak memory in use in each"; \
 	  awk 'NR == FNR { time[NR] = $$1; clock[NR] = $$2; name[NR] = substr($$0, length($$1 $$2) + 3); phases = NR; next } \
