@@ -617,3 +617,210 @@ beside it. Every placed cell is within 20.3 um of a cluster (``make
 compact-spares``). Column 0 clocks its flops from ``core_clk`` and the others
 from ``l2_clk``, and every spare flop is in a scan chain. All 480 spare gates
 and flops are free for the next change.
+
+From release 1.5 the build also carries 33 loop clusters for a one-cell change
+on the compare-and-enter loop, named ``spare_loop_N``. Each holds a NAND2x2, a
+NOR2x2, an INVx3, an AOI22x1, an OAI22x1 and an AO22x2 with a TIEHI and a
+TIELO (264 cells), every input on the cluster's ties (nets
+``spare_loop_N_one`` and ``spare_loop_N_zero``) and every output open. They
+stand next to the loop endpoints that the grid does not reach, so that every
+loop endpoint has a spare of each of the six kinds within 12 um in Manhattan
+distance (farthest 11.9 um, ``make compact-spares``). Grid and loop spares
+together are 792 cells, 1.51% of the placed cells.
+
+.. list-table:: Loop cluster centres on the routed layout (um)
+   :header-rows: 1
+
+   * - clusters
+     - centres
+   * - 0 to 10
+     - (30.9, 31.9) (118.2, 26.3) (71.5, 25.3) (48.7, 25.9) (92.5, 27.0)
+       (70.0, 38.9) (26.1, 38.3) (26.4, 26.6) (116.6, 40.7) (46.3, 36.1)
+       (123.0, 28.0)
+   * - 11 to 21
+     - (59.4, 31.6) (46.6, 14.5) (80.8, 33.9) (38.4, 28.4) (97.1, 36.6)
+       (113.2, 25.9) (73.0, 14.2) (52.4, 42.9) (94.5, 57.3) (113.1, 34.3)
+       (25.5, 52.4)
+   * - 22 to 32
+     - (113.2, 18.6) (100.8, 28.6) (75.7, 41.7) (141.5, 45.9) (94.4, 38.9)
+       (75.7, 27.2) (67.9, 55.7) (42.9, 55.3) (50.2, 22.9) (52.6, 60.5)
+       (82.7, 62.9)
+
+Every spare cell with its cluster, kind and centre is in
+``doc/compact_spare_map.csv``, which ``make compact-spare-map`` writes from
+the routed DEF. For a change on a loop endpoint, take the nearest spare of the
+kind needed and measure it with ``make compact-spare-cost`` first. One cell
+within about 6 um costs at most 57 ps on placement estimates. Farther out,
+some endpoints cost up to 84 ps, which the routed loop's slack above the
+reserve covers at the gather endpoints (103.0 ps) but not everywhere in the
+stcx cone (69.4 ps at ``unsent_q[3]``). The plan's section on the tapeout of
+the compact base gives the measurements.
+
+Timing models
+-------------
+
+The chip times its copies of the block with the Liberty model in each
+configuration's view folder. The model is written for one corner per session,
+in functional mode, from the routed database with its own extracted
+parasitics and from the constraints without ``set_driving_cell``. It holds
+the block's clock insertion delay in every arc and no timing derate.
+
+``make model-compare`` (and the ``eco-``, ``grade-``, ``lp-``, ``revc-`` and
+``compact-`` targets) times every model against the flat routed netlist and
+the SPEF of the same corner. The model is timed as the only instance of a
+generated top whose ports are wired straight to it. Both sides read the same
+port constraints, the block's own with every budget counted from the clock
+port. The flat netlist is timed once with the derates off and once with them
+on. A model passes when it agrees with the flat timing within 2 ps at every
+check with the derates off, and when, with the derates on in the flat timing
+and the margins below added to the model, it is never optimistic. Every data
+port is compared, 435 inputs (setup and hold) and 375 outputs (late and early
+arrival), 1,620 checks in all.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derates. The block's constraints apply 5% OCV to cells and nets and 10%
+  to the register files. The views remove them before the model is written,
+  because the timer would otherwise put them on the input check arcs but not
+  on the clock-to-output arcs, and a top with OCV would derate the inputs
+  twice. The top restores them with the margins below.
+* The test modes. Capture and shift are not modelled. The top must time scan
+  with the flat netlist and the ``capture`` and ``shift`` constraints of the
+  view folder.
+* The driving cell. The top times its own drivers into the block's pins.
+* Accurate register-file timing. The register files have a typical view only,
+  which stands in at SS and FF in the block and so in the models.
+* The reset bound. Both resets have only ``set_max_delay 1000
+  -ignore_clock_latency`` and no input delay, and part of that bound ends at
+  gates with no timing check, which a Liberty model cannot hold. It is signed
+  off in the block. ``core_rst_n``, ``l2_rst_n``, ``scan_en`` and
+  ``test_mode`` are counted as unconstrained in the comparison.
+* Bounds that ignore clock latency. The model cannot take the insertion delay
+  out of its arcs, so the two clock-crossing bounds are counted from the clock
+  port on both sides.
+
+Margins at the chip's top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top must add these margins at every instance of every configuration's
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup and hold
+     - output setup
+     - output hold
+   * - SS
+     - 28 ps
+     - 5% of the late clock-to-output arc, plus 0.5 ps
+     - 5% of the early clock-to-output arc, plus 0.5 ps
+   * - FF
+     - 16 ps
+     - 5% of the late clock-to-output arc, plus 0.5 ps
+     - 5% of the early clock-to-output arc, plus 0.5 ps
+
+At an output the derate lengthens both the insertion delay and the path
+behind the register by 5%, so it moves the clock-to-output arc by 5% of its
+length. The outputs needed between 4.80% and 5.00%. A top that applies 1.05
+late and 0.95 early to the cell delays of every cell, the block's instances
+included, gives this share without a further command. The 0.5 ps covers the
+two decimals of the model's tables.
+
+At an input the derate lengthens the data path from the port to its register
+and shortens the capture clock's insertion delay (the other way round for
+hold). The check arc holds the difference of the two while the derate acts
+on their sum, so the margin is a fixed figure, and the input checks must not
+be derated again with ``-cell_check``. The largest sum is at
+``core_req_valid``, 285 ps of data path and 255 ps of ``core_clk`` insertion at
+SS in revision A, whose 5% is 27.0 ps, and 142 and 156 ps at FF, or 14.9 ps.
+The worst input over all configurations needed 26.97 ps at SS and 14.92 ps at
+FF, rounded up to 28 and 16 ps. The top can apply the input margin as a
+reduction of the setup and hold slack at each input pin of the instance.
+
+Results
+~~~~~~~
+
+The difference is the model's slack less the flat slack with the derates off.
+The pessimism is the flat slack with the derates on less the model's slack
+with the margins, over all 1,620 checks. No check was optimistic, and every
+row compared 435 inputs and 375 outputs with 4 ports unconstrained. Revision A
+to revision C were compared on their released layouts with views written
+again without derates (run 36), the compact build on its rebuilt layout
+(run 36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - corner
+     - worst difference, derates off
+     - worst pessimism, derates on
+     - median pessimism
+   * - ``model-compare``
+     - SS
+     - -0.78 ps (``core_ret_thread[0]`` setup)
+     - 13.06 ps
+     - 9.10 ps
+   * - ``model-compare``
+     - FF
+     - -0.51 ps (``core_ret_tag[4]`` setup)
+     - 7.01 ps
+     - 5.21 ps
+   * - ``eco-model-compare``
+     - SS
+     - -0.79 ps
+     - 13.05 ps
+     - 9.10 ps
+   * - ``eco-model-compare``
+     - FF
+     - -0.51 ps
+     - 7.01 ps
+     - 5.21 ps
+   * - ``grade-model-compare``
+     - SS
+     - -0.76 ps
+     - 13.46 ps
+     - 9.67 ps
+   * - ``grade-model-compare``
+     - FF
+     - -0.53 ps
+     - 7.02 ps
+     - 5.64 ps
+   * - ``lp-model-compare``
+     - SS
+     - -0.90 ps
+     - 12.72 ps
+     - 8.46 ps
+   * - ``lp-model-compare``
+     - FF
+     - -0.39 ps
+     - 6.93 ps
+     - 4.75 ps
+   * - ``revc-model-compare``
+     - SS
+     - -0.91 ps
+     - 12.72 ps
+     - 8.46 ps
+   * - ``revc-model-compare``
+     - FF
+     - -0.39 ps
+     - 6.93 ps
+     - 4.75 ps
+   * - ``compact-model-compare``
+     - SS
+     - -1.23 ps (``core_ret_data[86]`` setup)
+     - 12.64 ps (``l2_stat_inv_addr[20]`` setup)
+     - 9.03 ps
+   * - ``compact-model-compare``
+     - FF
+     - -0.50 ps (``core_ret_data[96]`` setup)
+     - 7.26 ps (``l2_stat_inv_addr[20]`` setup)
+     - 5.18 ps
+
+The pessimism lies almost entirely at the inputs. ``make
+model-compare-selftest`` compares revision A at SS with two faulty models, its
+own with the clock arcs of ``l2_req_valid`` 10 ps late (rejected at that port,
+-10.36 ps) and the FF model (rejected at 1,583 checks).

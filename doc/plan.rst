@@ -1681,3 +1681,246 @@ a layout of about 8 minutes, and revision C's sign-off moves from 15 cores
 run 31 (about 50 minutes). We expect about 215 minutes in all and a peak
 near that of run 31's pairs, which the release run measures. The project's
 checks, benches and equivalence of every configuration follow.
+
+Tapeout of the compact base
+---------------------------
+
+The compact build is the next chip's tapeout base. Before its base masks, three
+things that a chip team checks at tapeout were still open: spares that can
+carry a one-cell change on the compare-and-enter loop, Liberty models checked
+against the block's own timing, and a release run that shows each project
+check failing on a bad input. No function, clock, port, pin order, outline or
+limit changes. Revisions A and B, the grade, the base and revision C keep their
+layouts, and their Liberty views are written again without derates (see Timing
+models below). The compact build is laid out again from synthesis with the new
+spare plan. Release 1.4's layout of it stays buildable from ``4a7b4f7``.
+
+Where the loop endpoints lie
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop check holds 2,327 pins to the 60 ps reserve: the gather endpoints
+(the D pins of the 64 ``valid_q``, ``open_q`` and ``pending_q`` flops and the
+2,048 ``mask_q`` flops, and the enables of the 64 entry clock gates) and the
+stcx cone beyond them (``tail_q``, ``count_q``, ``unsent_q``, ``free_q``,
+``write_valid_q`` and the store write gate). On release 1.4's routed layout
+they spread over 132 by 62 um, x = 21.7 to 154.0 um and y = 10.9 to 72.5 um,
+which is most of the core west of the return SRAMs and under the store row.
+The mask flops set that spread, because each entry's 32 byte enables sit beside
+its data path. The 8 x 3 grid leaves each loop endpoint a median 12 um in
+Manhattan distance from its nearest spare of each loop kind, and the farthest
+26.8 um (run 35).
+
+.. list-table:: Release 1.4's layout, by the new reach check (run 35)
+   :header-rows: 1
+
+   * - kind
+     - farthest endpoint
+     - endpoints beyond 12 um
+   * - NAND2
+     - 26.5 um
+     - 1,174 of 2,327
+   * - NOR2
+     - 26.1 um
+     - 1,069
+   * - INV
+     - 26.6 um
+     - 1,160
+   * - AOI22
+     - 26.5 um
+     - 1,114
+   * - OAI22
+     - 26.4 um
+     - 1,108
+   * - AO22
+     - 26.8 um
+     - 1,145
+
+The cost of one spare cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A splice puts the spare's first input on the endpoint's net, holds its other
+inputs at their non-controlling values from the cluster's ties (an AOI22, for
+instance, then inverts its A1 input) and drives the endpoint alone from its
+output. Both sides are timed at SS on placement estimates, as in release 1.4,
+because a routed SPEF has no parasitics for the new net and would price any
+splice at the bare gate delay. The cost is the largest loss of slack over the
+endpoint and every other load of the spliced net.
+
+The measurements on the trial layouts and the rebuilt layout (runs 35 and 36)
+show that the cost does not follow the Manhattan distance as closely as release
+1.4's single endpoint suggested. Below 6 um every kind costs 40 to 57 ps, and
+beyond that the spread between endpoints is larger than the growth with
+distance. A typical failing splice (``mask_q[37][28]``, a NAND2x2 about 9 um
+away on a trial layout) breaks down as follows:
+
+* the NOR2x1 that drives the endpoint now drives 7.8 fF instead of 0.6 fF,
+  because placement estimates put about 0.8 fF on each micron of the detour,
+  and its delay grows from 48 to 93 ps,
+* the spare sees a 100 ps input slope and takes 72 ps,
+* the flop's setup time grows from 21 to 43 ps with the 77 ps slope at D.
+
+So most of the cost sits in the endpoint's own driver and in the slope at the
+flop, not in the spare. The rebuilt layout, ranked 40 deep by both orders
+(79 endpoints, 474 splices), gives these costs:
+
+.. list-table:: Cost of one spare cell by kind, rebuilt compact layout (run 36)
+   :header-rows: 1
+
+   * - kind
+     - spare within 6 um (median, worst)
+     - 6 to 9 um
+     - 9 to 12 um
+     - above 60 ps
+   * - NAND2 (loop x2, grid x1)
+     - 50, 64 ps
+     - 56, 73 ps
+     - 54, 84 ps
+     - 29 of 79
+   * - NOR2 (x2, grid x1 and x2)
+     - 45, 57 ps
+     - 54, 65 ps
+     - 47, 71 ps
+     - 14
+   * - INV (x3, grid x1)
+     - 40, 49 ps
+     - 47, 61 ps
+     - 40, 67 ps
+     - 3
+   * - AOI22 (x1)
+     - 45, 57 ps
+     - 55, 64 ps
+     - 45, 74 ps
+     - 14
+   * - OAI22 (x1)
+     - 45, 58 ps
+     - 56, 68 ps
+     - 48, 76 ps
+     - 23
+   * - AO22 (loop x2, grid x1)
+     - 45, 56 ps
+     - 53, 62 ps
+     - 64, 71 ps
+     - 36
+
+One cell stays inside 60 ps only within about 6 um of its endpoint, at every
+kind. The grid's x1 AO22 and NAND2 are the costliest at 9 to 12 um.
+
+Loop clusters
+~~~~~~~~~~~~~
+
+Each loop cluster holds one NAND2x2, NOR2x2, INVx3, AOI22x1, OAI22x1 and
+AO22x2 with a TIEHI and a TIELO, eight cells in two rows, every input on a tie
+and outputs open, locked and do-not-touch. These are the strongest cells of
+each kind that the flow allows, since the spare drives the return leg of the
+detour. The clusters serve a one-cell change: the AOI22 or OAI22 is the
+two-level term.
+
+The stage ``7_loop_spares`` (``flow/loop_spares.tcl``) runs after the clock
+tree and before global route. It finds the loop endpoints by name, as the loop
+check does, marks each endpoint that has no grid spare of every kind within
+12 um in Manhattan distance, and covers those endpoints greedily with cluster
+centres at most 9 um away, ties going to the first endpoint in name order, so
+the stage repeats exactly. The 3 um between the cover radius and the reach is
+left for legalization and the moves of repair. The clusters are placed in two
+rows about each centre, legalized by detailed placement with everything else,
+and locked. In the same stage each x1 gate that drives a loop endpoint takes
+the x2 cell of its own function (2,137 gates), since the driver carries the
+detour wire. On the rebuilt layout this gives 33 clusters of 8, 264 cells,
+and with the grid's 528 a total of 792 spares, 1.51% of the 52,411 placed
+cells.
+
+We first inserted the clusters after global placement, as planned, but the
+tree stage moved the entry clock gates by up to 28 um (``g_entry[52]``'s gate
+from 106.7, 38.1 to 95.0, 54.8 um), which left ten to thirteen gate enables
+beyond the reach. After the tree the endpoints move by 0.54 um at most (37 of
+2,327 move at all between the stage and the routed DEF).
+
+.. list-table:: Three attempts at global route (run 35) and the rebuilt layout (run 36)
+   :header-rows: 1
+
+   * - attempt
+     - clusters
+     - reach (farthest, beyond 12 um)
+     - cost check (above 60 ps, worst)
+     - loop at global route
+   * - 1: after global placement, x1 and x2 mix, 27 clusters
+     - 216 cells
+     - not run
+     - 22 of 72 on loop spares only, 101.1 ps
+     - 63.8 ps gather, 29.0 ps to any endpoint
+   * - 2: stronger mix (NAND2x2, INVx3, AO22x2)
+     - 216 cells
+     - 19.1 um, 10 to 13 endpoints
+     - 37 of 120, 77.3 ps
+     - 90.7 ps, 62.5 ps
+   * - 3: after the tree, drivers to x2, 33 clusters
+     - 264 cells
+     - 11.9 um, none
+     - 18 of 120, 80.0 ps
+     - 76.4 ps, 69.2 ps
+
+The cost check stays open under ``compact:spare_cost`` in ``checks.pending``.
+60 ps holds only within about 6 um, and covering the 2,327 endpoints at 6 um
+would take about 100 clusters, some 800 cells and about 3% of the placed
+cells with the grid, twice the budget. A higher synthesis margin on the store
+queue would raise the drivers further, but the drivers already take x2 and the
+slope at the flop and the spare's own delay stay. The routed loop keeps
+69.4 ps at its worst endpoint (``unsent_q[3]``, in the stcx cone) and 103.0 ps
+at the gather endpoints. Every one of the 474 splices above left at least
+23.7 ps of slack on the spliced net on the same estimates, so each measured
+one-cell change still meets timing, but it may take the slack above the
+reserve, which the reserve was meant to leave for a second fix.
+
+Two gates in series
+~~~~~~~~~~~~~~~~~~~
+
+Revision C's inverter and NOR2x2 with their wire cost 58.6 ps. A second gate in
+series adds at least its own delay and slope, about 20 to 30 ps, to the 40 to
+60 ps of the first, so a two-gate change on a loop endpoint costs 70 to 90 ps
+and needs the slack above the reserve. The rebuilt layout has 43 ps above the
+reserve at the gather endpoints and 9.4 ps at the stcx cone, so a two-gate
+change fits at most gather endpoints and not in the stcx cone without another
+fix (a resized driver in the same metal change, for one).
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+The rebuilt layout left one port register, ``u_request_fifo.input_q[15]``, at
+-2.8 ps of hold at FF after detailed routing (4.3 ps at global route), with
+494 ps of setup. The scripted stage ``10_hold_eco`` reads the routed
+database, extracts it, puts delay cells (HB1) ahead of every endpoint under
+5 ps whose setup keeps 100 ps, legalizes them with every other cell locked,
+routes the changed nets again and writes the final database. One cell took the
+pin to 5.6 ps, with no router violation.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each configuration's Liberty models are compared with the flat routed netlist
+and its SPEF at SS and FF (``make model-compare`` and the ``eco-``,
+``grade-``, ``lp-``, ``revc-`` and ``compact-`` targets). The first
+comparison showed the models' input check arcs carrying the block's derates
+while the clock-to-output arcs carried none, so the inputs differed by 15 to
+27 ps with the derates off. The views now remove the derates before the model
+is written, and the models agree with the flat timing within 1.23 ps at every
+port. The chip's top restores the derates with 28 ps (SS) and 16 ps (FF) at
+every input and 5% of the clock-to-output arc plus 0.5 ps at every output.
+The input figure is 5% of the largest sum of data path and capture
+insertion, 285 and 255 ps at ``core_req_valid`` at SS. The integration notes
+give the margins, what the models leave out, and the results.
+
+Sign-off schedule
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` keeps release 1.4's shape: the layouts of all six, then
+sign-off two at a time, then each configuration's checks, benches and
+equivalence. After each configuration's checks it now runs that
+configuration's selftests and bench mutants (``selftests``, ``eco-``,
+``grade-``, ``lp-``, ``revc-`` and ``compact-selftests``) and its model
+comparisons, and at the end the compact build's cost check, whose failure is
+reported as open while it stands in ``checks.pending``. Run 34 took 204
+minutes with a peak of 36.0 GB. The selftests and mutants took 32 minutes
+when timed one configuration at a time on the layouts in hand, and the twelve
+model comparisons about 3 minutes, so we expect about 240 minutes and the
+same peak, inside the six hours and 11 GB below the machine's 47 GB. The
+release run measures both and records each phase.
