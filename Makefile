@@ -177,16 +177,13 @@ SIGNOFF_CHECK_STATUSES = build/checks.status build/selftests.status build/model_
   build/spare_cost_compact.verdict
 
 # PROJECT PENDING LIST
-# A project check listed in checks.pending, as BUILD:CHECK and its reason,
-# is still run and printed, but its failure does not fail the run.
+# A project check listed in checks.pending, with the bounds of its figures
+# and its reason, is still run and printed. Its failure does not fail the
+# run while its figures stay within the bounds and the check ran to its end.
 PROJECT_PENDING = checks.pending
-# pending_verdict BUILD:CHECK STATUS VERDICT
+# pending_verdict BUILD:CHECK STATUS LOG VERDICT
 define pending_verdict
-	@if [ "$$(cat $(2))" = 0 ]; then \
-	  echo 0 > $(3); grep -q '^$(1) ' $(PROJECT_PENDING) && echo "== $(1) passes but is still on $(PROJECT_PENDING)"; true; \
-	elif grep -q '^$(1) ' $(PROJECT_PENDING); then \
-	  echo 0 > $(3); echo "== OPEN $(1) failed and is on $(PROJECT_PENDING): $$(grep '^$(1) ' $(PROJECT_PENDING) | cut -d' ' -f2- | sed 's/^ *//')"; \
-	else echo 1 > $(3); fi
+	@python3 scripts/pending_verdict.py $(1) $(2) $(3) $(PROJECT_PENDING); echo $$? > $(4)
 endef
 
 signoff:
@@ -247,7 +244,8 @@ signoff:
 	  $(COMPACT_MODEL_COMPARE_TARGETS))
 	$(call checks_phase,cost of a spare cell on the loop$(comma) the compact build,build/spare_cost_compact.status,\
 	  compact-spare-cost)
-	$(call pending_verdict,compact:spare_cost,build/spare_cost_compact.status,build/spare_cost_compact.verdict)
+	$(call pending_verdict,compact:spare_cost,build/spare_cost_compact.status,$(COMPACT_DIR)/checks/logs/spare_cost.log,\
+	  build/spare_cost_compact.verdict)
 	@kill $$(cat build/logs/signoff_memory.pid) 2>/dev/null; \
 	  echo "== phases ($(SIGNOFF_PHASE_LOG)), with the peak memory in use in each"; \
 	  awk 'NR == FNR { time[NR] = $$1; clock[NR] = $$2; name[NR] = substr($$0, length($$1 $$2) + 3); phases = NR; next } \

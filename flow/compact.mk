@@ -136,20 +136,21 @@ compact-congestion: compact-global-route
 
 # SPARE REACH
 # Every placed cell within 21 um of a grid cluster's centre, 24 grid clusters
-# of 22 cells with 48 flops, and every one of the 2,327 loop endpoints within
-# 12 um, in Manhattan distance, of a spare of each kind that the loop
-# clusters hold.
-# The selftests drop a grid cluster, a grid cell, a loop cluster and a loop
-# cell from copies of the DEF, and each must fail.
+# of 22 cells with 48 flops, 33 loop clusters, and every one of the 2,327 loop
+# endpoints within 12 um, in Manhattan distance, of a spare of each kind that
+# the loop clusters hold. The selftests drop a grid cluster, a grid cell, a
+# loop cluster that the reach needs and a loop cell from copies of the DEF,
+# and each must fail.
 COMPACT_SPARE_REACH_UM = 21
 COMPACT_LOOP_REACH_UM = 12
 COMPACT_SPARE_LEFS = $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
 COMPACT_SPARE_FAULTS = cluster_dropped:'^ *- spare_1_4_' cell_dropped:'^ *- spare_1_4_invx1_0 ' \
-  loop_cluster_dropped:'^ *- spare_loop_0_' loop_cell_dropped:'^ *- spare_loop_1_aoi22x1_0 '
+  loop_cluster_dropped:'^ *- spare_loop_2_' loop_cell_dropped:'^ *- spare_loop_1_aoi22x1_0 '
 COMPACT_SPARE_CHECK = python3 scripts/spare_reach.py
 COMPACT_LOOP_ENDPOINTS = 2327
+COMPACT_LOOP_CLUSTERS = 33
 COMPACT_SPARE_ARGS = $(COMPACT_SPARE_REACH_UM) --loop-reach $(COMPACT_LOOP_REACH_UM) \
-  --loop-endpoints $(COMPACT_LOOP_ENDPOINTS) --lef $(COMPACT_SPARE_LEFS)
+  --loop-endpoints $(COMPACT_LOOP_ENDPOINTS) --loop-clusters $(COMPACT_LOOP_CLUSTERS) --lef $(COMPACT_SPARE_LEFS)
 .PHONY: compact-spares compact-spares-selftest
 compact-spares: compact-route
 	@mkdir -p $(COMPACT_DIR)/checks
@@ -178,29 +179,42 @@ compact-spare-map: compact-route
 
 # COST OF A SPARE CELL
 # The loop endpoints ranked by the Manhattan detour through their nearest
-# loop spares and by their slack less the predicted cost, and the worst of
-# both spliced with every kind, timed at SS on placement estimates before and
+# spares and by their slack less the predicted cost, and the worst 40 of both
+# spliced with every kind, timed at SS on placement estimates before and
 # after at every load of the spliced net. A cost above 60 ps fails. The
-# prediction takes 1.65 ps for every micron of detour, from the costs of
-# release 1.4's layout. The selftest offers only the grid's spares, as a
-# layout without loop clusters, and must fail.
-COMPACT_COST_SETTINGS = COST_DB=$(COMPACT_CHECK_DB) COST_LIMIT_PS=60 COST_PS_PER_UM=1.65 COST_RANK=10
+# prediction takes 1.65 ps for every micron of detour, half of the 3.3 ps a
+# micron of distance measured on release 1.4's layout, since a detour runs
+# out and back. The selftests offer only the grid's spares, which must fail,
+# raise the limit to 200 ps, which must pass, and give the pending verdict a
+# log with a worse figure than checks.pending allows, which must fail.
+COMPACT_COST_SETTINGS = COST_DB=$(COMPACT_CHECK_DB) COST_PS_PER_UM=1.65 COST_RANK=40
 COMPACT_COST_SPARES ?= spare_*
 .PHONY: compact-spare-cost compact-spare-cost-selftest
 compact-spare-cost: compact-route
 	@mkdir -p $(COMPACT_DIR)/checks/logs
-	@$(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_SPARES='$(COMPACT_COST_SPARES)' \
+	@$(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_LIMIT_PS=60 COST_SPARES='$(COMPACT_COST_SPARES)' \
 	  $(PNR_RUN) flow/spare_cost.tcl > $(COMPACT_DIR)/checks/logs/spare_cost.log 2>&1; status=$$?; \
-	  grep -E '^COST (kind|splice|PASS|FAIL)|FLOW-FAIL' $(COMPACT_DIR)/checks/logs/spare_cost.log; exit $$status
+	  grep -E '^COST (kind|PASS [0-9]|FAIL)|FLOW-FAIL' $(COMPACT_DIR)/checks/logs/spare_cost.log; exit $$status
 compact-spare-cost-selftest: compact-route
 	@mkdir -p $(COMPACT_DIR)/checks/selftest
 	@log=$(COMPACT_DIR)/checks/selftest/spare_cost_grid_only.log; \
-	if $(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_SPARES='spare_[0-9]*' \
+	if $(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_LIMIT_PS=60 COST_SPARES='spare_[0-9]*' \
 	  $(PNR_RUN) flow/spare_cost.tcl > $$log 2>&1; then \
 	  echo "selftest grid_only: the check passed a layout without loop clusters"; exit 1; \
 	elif grep -q '^COST FAIL [0-9]* splices' $$log; then \
 	  echo "selftest grid_only: rejected"; grep '^COST FAIL [0-9]* splices' $$log; \
 	else echo "selftest grid_only: the check did not run"; exit 1; fi
+	@log=$(COMPACT_DIR)/checks/selftest/spare_cost_limit_200.log; \
+	if $(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_LIMIT_PS=200 COST_SPARES='$(COMPACT_COST_SPARES)' \
+	  $(PNR_RUN) flow/spare_cost.tcl > $$log 2>&1 && grep -q '^COST PASS [0-9]* splices' $$log; then \
+	  echo "selftest limit_200: passed"; grep '^COST PASS [0-9]* splices' $$log; \
+	else echo "selftest limit_200: the check failed where every splice is inside the limit"; exit 1; fi
+	@dir=$(COMPACT_DIR)/checks/selftest; echo 1 > $$dir/pending_status; \
+	sed -E 's/worst ([0-9.]+) ps/worst 999.0 ps/' $(COMPACT_DIR)/checks/selftest/spare_cost_grid_only.log > $$dir/pending_worse.log; \
+	if python3 scripts/pending_verdict.py compact:spare_cost $$dir/pending_status $$dir/pending_worse.log checks.pending \
+	  > $$dir/pending.log; then echo "selftest pending_worse: the verdict let a worse figure through"; exit 1; \
+	elif grep -q '^PENDING compact:spare_cost FAIL' $$dir/pending.log; then echo "selftest pending_worse: rejected"; \
+	else echo "selftest pending_worse: the verdict did not run"; exit 1; fi
 
 # TRIAL AT GLOBAL ROUTE
 # The loop check, the spare reach and the cost of a spare cell on the
@@ -214,6 +228,7 @@ compact-trial: compact-global-route $(COMPACT_DESIGN)
 	-@$(MAKE) --no-print-directory check-loop_slack $(COMPACT_CHECK_SETTINGS) CHECK_DB=$(COMPACT_TRIAL_DB) \
 	  CHECK_TREE_DB=$(COMPACT_TRIAL_DB) CHECK_SPEF= CHECK_DIR=$(COMPACT_TRIAL_DIR)
 	-@$(COMPACT_SPARE_CHECK) $(COMPACT_ROUTE)/8_global_route.def $(COMPACT_SPARE_ARGS) | grep -v '^SPARE spare_'
-	@$(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_DB=$(COMPACT_TRIAL_DB) COST_SPARES='$(COMPACT_COST_SPARES)' \
+	@$(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_DB=$(COMPACT_TRIAL_DB) COST_LIMIT_PS=60 \
+	  COST_SPARES='$(COMPACT_COST_SPARES)' \
 	  $(PNR_RUN) flow/spare_cost.tcl > $(COMPACT_TRIAL_DIR)/logs/spare_cost.log 2>&1; status=$$?; \
 	  grep -E '^COST (kind|splice|PASS|FAIL)|FLOW-FAIL' $(COMPACT_TRIAL_DIR)/logs/spare_cost.log; exit $$status

@@ -41,6 +41,8 @@ puts "HOLD ECO [llength $targets] endpoints below $hold_eco_margin_ps ps"
 # EDITS
 # Unchanged cells stay where they are while the new ones are legalized. With
 # no endpoint below the margin the routed layout passes through unchanged.
+# Inserting a cell unroutes the net that it splits, so the incremental route
+# takes both halves.
 if {[llength $targets] > 0} {
   remove_fillers
   global_route -start_incremental
@@ -50,41 +52,26 @@ if {[llength $targets] > 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-}
-set index 0
-foreach target $targets {
-  lassign $target name slack
-  set cells [expr {max(1, int(ceil(($hold_eco_margin_ps - $slack) / $hold_eco_cell_ps)))}]
-  for {set i 0} {$i < $cells} {incr i} {
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $hold_eco_cell -buffer_name hold_eco_$index \
-      -net_name hold_eco_net_$index
-    incr index
   }
-  puts [format "HOLD ECO %s: %.1f ps, %d delay cells" $name $slack $cells]
-}
-detailed_placement -max_displacement $dp_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# Every net on a delay cell lost or gained a pin.
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {![string match hold_eco_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  set index 0
+  foreach target $targets {
+    lassign $target name slack
+    set cells [expr {max(1, int(ceil(($hold_eco_margin_ps - $slack) / $hold_eco_cell_ps)))}]
+    for {set i 0} {$i < $cells} {incr i} {
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $hold_eco_cell -buffer_name hold_eco_$index \
+        -net_name hold_eco_net_$index
+      incr index
     }
+    puts [format "HOLD ECO %s: %.1f ps, %d delay cells" $name $slack $cells]
   }
-}
-puts "HOLD ECO $index delay cells, $rerouted nets unrouted"
-global_route -end_incremental
-detailed_route -output_drc $route_dir/10_hold_eco.drc.rpt -verbose 1
-filler_placement [fill_masters]
-global_connect
+  detailed_placement -max_displacement $dp_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $route_dir/10_hold_eco.drc.rpt -verbose 1
+  filler_placement [fill_masters]
+  global_connect
 }
 
 # STAGE CHECKS
@@ -125,3 +112,13 @@ write_spef $route_dir/$design.final.spef
 read_spef $route_dir/$design.final.spef
 report_setup route
 report_hold route
+foreach target $targets {
+  set name [lindex $target 0]
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0]
+  puts [format "HOLD ECO %s: %.1f ps after the change" $name [get_property $path slack]]
+}
+set worst [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+if {[get_property $worst slack] < 0} {
+  fail [format "hold %.1f ps at %s after the hold ECO" [get_property $worst slack] \
+    [get_full_name [get_property $worst endpoint]]]
+}

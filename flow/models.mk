@@ -8,6 +8,10 @@ COMPARE_THREADS ?= 4
 COMPARE_RUN = $(subst -threads $(PNR_THREADS),-threads $(COMPARE_THREADS),$(PNR_RUN))
 COMPARE_CORNERS = SS FF
 
+# The resets carry only a bound that ignores clock latency, which a Liberty
+# model cannot hold, and the test controls are held by case analysis.
+COMPARE_UNCONSTRAINED = core_rst_n l2_rst_n scan_en test_mode
+
 # Margins that the chip's top adds to the model, derived in the
 # integration notes. The models hold no derate. An input takes 5% of the
 # longest input path with the clock insertion behind it, rounded up, and
@@ -45,7 +49,7 @@ define model_compare
 	@grep -h '^COMPARE parasitics' $(5)/flat.log
 	@python3 scripts/model_compare.py compare --name $(1) --corner $(2) --model $(5)/model.slacks \
 	  --flat-off $(5)/flat_off.slacks --flat-on $(5)/flat_on.slacks $(COMPARE_MARGINS_$(2)) \
-	  --outside $(5)/outside.txt --summary $(5)/summary.json > $(5)/compare.log; status=$$?; \
+	  --unconstrained "$(COMPARE_UNCONSTRAINED)" --outside $(5)/outside.txt --summary $(5)/summary.json > $(5)/compare.log; status=$$?; \
 	  grep '^MODEL' $(5)/split.log; cat $(5)/compare.log; exit $$status
 endef
 

@@ -133,7 +133,6 @@ set worst_cost -1e9
 set worst_splice ""
 set splices 0
 set failed 0
-set untimed 0
 dict for {name reason} $chosen {
   set endpoint_iterm [dict get $endpoints $name]
   set endpoint_pin [sta_pin $endpoint_iterm]
@@ -192,8 +191,7 @@ dict for {name reason} $chosen {
     foreach load $loads before $loads_before {
       set after [worst_slack -through [sta_pin $load]]
       if {$before eq ""} {
-        incr untimed
-        continue
+        fail "[[$load getInst] getName]/[[$load getMTerm] getName] has no timed path before the splice"
       }
       if {$after eq ""} {
         fail "[[$load getInst] getName]/[[$load getMTerm] getName] lost its timed path in the splice"
@@ -231,7 +229,7 @@ dict for {name reason} $chosen {
   }
 }
 estimate_parasitics -placement
-puts [format "COST %s %d splices at %d endpoints, worst %.1f ps (%s), %d above the %s ps limit, %d loads without a timed path" \
+puts [format "COST %s %d splices at %d endpoints, worst %.1f ps (%s), %d above the %s ps limit" \
   [expr {$failed == 0 && $splices > 0 ? "PASS" : "FAIL"}] $splices [dict size $chosen] $worst_cost $worst_splice \
-  $failed $limit_ps $untimed]
+  $failed $limit_ps]
 exit [expr {$failed == 0 && $splices > 0 ? 0 : 1}]

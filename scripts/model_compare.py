@@ -218,6 +218,9 @@ def compare(args):
 
     if not differences:
         failures.append(f"{tag}: no port is timed on both sides")
+    unexpected = sorted(set(unconstrained) - set(args.unconstrained.split()))
+    if unexpected:
+        failures.append(f"{tag}: untimed ports not listed as unconstrained: {' '.join(unexpected)}")
     differences.sort(reverse=True)
     outside = [entry for entry in differences if entry[0] > TOLERANCE_PS]
     with open(args.outside, "w") as file:
@@ -240,7 +243,7 @@ def compare(args):
     summary = {"name": args.name, "corner": args.corner, "inputs": compared["input"],
                "outputs": compared["output"], "clocks": clocks, "unconstrained": unconstrained,
                "margins": margins, "outside": len(outside), "optimistic": len(optimistic)}
-    setup_failed = bool(only_model or only_flat or set(flat_on) != set(flat_off) or not differences)
+    setup_failed = bool(only_model or only_flat or set(flat_on) != set(flat_off) or not differences or unexpected)
     lines = [("FAIL" if setup_failed else "PASS", f"{tag}: {count}")]
     if differences:
         worst, signed, name, check = differences[0]
@@ -295,6 +298,8 @@ def main():
     check.add_argument("--output-setup", default="0")
     check.add_argument("--output-hold", default="0")
     check.add_argument("--outside", required=True)
+    check.add_argument("--unconstrained", default="",
+                       help="ports expected to have no timing on either side")
     check.add_argument("--summary", required=True)
 
     args = parser.parse_args()

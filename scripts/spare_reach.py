@@ -37,9 +37,12 @@ def kind_of(master):
     return match.group(1) if match and match.group(1) in LOOP_KINDS else None
 
 
-def loop_reach(endpoints, spare_cells, loop_clusters, reach_limit, endpoints_wanted):
+def loop_reach(endpoints, spare_cells, loop_clusters, reach_limit, endpoints_wanted, clusters_wanted):
     """Every loop endpoint to its nearest spare of each kind, in Manhattan distance."""
     ok = True
+    if clusters_wanted is not None and len(loop_clusters) != clusters_wanted:
+        print(f'SPARE FAIL {len(loop_clusters)} loop clusters found, {clusters_wanted} expected')
+        ok = False
     if endpoints_wanted is not None and len(endpoints) != endpoints_wanted:
         print(f'SPARE FAIL {len(endpoints)} loop endpoints found, {endpoints_wanted} expected')
         ok = False
@@ -89,7 +92,7 @@ def write_map(map_file, def_file, members_of):
 
 
 def main(def_file, reach_limit, loop_limit=None, lef_files=(), clusters_wanted=24, cells_wanted=22,
-         flops_wanted=48, map_file=None, endpoints_wanted=None):
+         flops_wanted=48, map_file=None, endpoints_wanted=None, loop_clusters_wanted=None):
     units = None
     spares = defaultdict(list)
     loop_clusters = defaultdict(list)
@@ -170,7 +173,8 @@ def main(def_file, reach_limit, loop_limit=None, lef_files=(), clusters_wanted=2
         placed = len(cells) + total
         print(f'SPARE loop clusters {len(loop_clusters)}, {loop_total} cells; all spares {total + loop_total} '
               f'of {placed} placed cells ({100.0 * (total + loop_total) / placed:.2f}%)')
-        looped = loop_reach(endpoints, spare_cells, loop_clusters, loop_limit, endpoints_wanted)
+        looped = loop_reach(endpoints, spare_cells, loop_clusters, loop_limit, endpoints_wanted,
+                            loop_clusters_wanted)
         if map_file:
             write_map(map_file, def_file, members_of)
     return 0 if verdict == 'PASS' and counted and looped else 1
@@ -184,10 +188,12 @@ if __name__ == '__main__':
     parser.add_argument('--lef', nargs='+', default=[])
     parser.add_argument('--map')
     parser.add_argument('--loop-endpoints', type=int)
+    parser.add_argument('--loop-clusters', type=int)
     arguments = parser.parse_args()
     if arguments.loop_reach is not None and not arguments.lef:
         parser.error('--loop-reach needs --lef')
     if arguments.map and arguments.loop_reach is None:
         parser.error('--map needs --loop-reach')
     sys.exit(main(arguments.def_file, arguments.limit_um, arguments.loop_reach, arguments.lef,
-                  map_file=arguments.map, endpoints_wanted=arguments.loop_endpoints))
+                  map_file=arguments.map, endpoints_wanted=arguments.loop_endpoints,
+                  loop_clusters_wanted=arguments.loop_clusters))
