@@ -100,18 +100,35 @@ Sign-off coverage and capacity
   43.8 GB of the machine's 48 GB in run 27, less than 4 GB short of it, so
   ``make signoff`` runs them two at a time. Run 34 peaked at 36.0 GB that
   way.
+* **Cost check outside the run's verdict.** ``make signoff`` runs the compact
+  build's cost check and prints its result, but a project check listed in
+  ``checks.pending`` does not fail the run while it stays listed. The cost
+  check is the only one listed.
 
 Spares and the ECO of revision C
 --------------------------------
 
-* **Cost of a spare gate in the compact build.** One spare gate spliced
-  before a loop endpoint costs 33 ps from a cluster 8 um away and 73 to
-  97 ps from one 22 um away (placement estimates, ``make
-  compact-spare-cost``). In the compact build a one-gate change therefore
-  fits the 60 ps reserve only within about 15 um of the endpoint. The loop
-  flops lie 10 to 19 um from their nearest cluster, and a far one needs the
-  25.9 ps above the reserve (CR-1). The grid keeps the count and reach that
-  the issue fixes. Shown by run 33.
+* **Cost of a spare cell in the compact build (open, ``compact:spare_cost``
+  in ``checks.pending``).** From release 1.5 the compact build carries 33 loop
+  clusters, and every loop endpoint has a spare of each loop kind within
+  11.9 um in Manhattan distance. The cost check, ranked 40 deep, still finds
+  119 of its 474 splices above 60 ps, the worst 83.8 ps (a grid NAND2x1
+  before ``mask_q[37][4]``). Ranked 10 deep it finds 18 of 120 (80.0 ps)
+  against 117 of 120 (138.5 ps) on release 1.4's layout. Most of the cost
+  sits in the endpoint's driver, the spare's input slope and the flop's setup
+  time, so even spares within 6 um cost up to 64 ps, and covering the 2,327
+  endpoints at that reach would take 116 to 158 clusters, about twice the
+  1.5% budget. The check stays in ``checks.pending`` with those figures as
+  its bounds.
+* **Endpoint drivers raised and resized back.** The loop spare stage raises
+  2,137 x1 drivers of loop endpoints to x2, and the repair at global route
+  resizes most of them back (1,349 of 2,327 drivers are x1 on the routed
+  layout). Shown by run 36. Every measured splice still left
+  at least 23.7 ps of slack, but it may take the slack above the reserve
+  (CR-1). Shown by runs 35 and 36.
+* **Two gates in series on the loop.** A two-gate change costs some 70 to
+  90 ps. The gather endpoints keep at least 103.0 ps, which covers it, but the
+  stcx cone keeps 69.4 ps at ``unsent_q[3]``, which does not. Shown by run 36.
 * **Unloaded inverters after revision C.** The two inverters that gave the
   compares their copies of ``inv_addr[0]`` drive no load after revision C
   but keep their wires (RC-9), because taking them out is not a metal-only

@@ -1802,8 +1802,9 @@ flop, not in the spare. The rebuilt layout, ranked 40 deep by both orders
      - 64, 71 ps
      - 36
 
-One cell stays inside 60 ps only within about 6 um of its endpoint, at every
-kind. The grid's x1 AO22 and NAND2 are the costliest at 9 to 12 um.
+Within 6 um the loop clusters' cells cost 40 to 57 ps and the grid's x1 cells
+up to 64 ps (a NAND2x1), so even 6 um does not hold every kind within 60 ps.
+The grid's x1 AO22 and NAND2 are the costliest at 9 to 12 um.
 
 Loop clusters
 ~~~~~~~~~~~~~
@@ -1819,21 +1820,33 @@ The stage ``7_loop_spares`` (``flow/loop_spares.tcl``) runs after the clock
 tree and before global route. It finds the loop endpoints by name, as the loop
 check does, marks each endpoint that has no grid spare of every kind within
 12 um in Manhattan distance, and covers those endpoints greedily with cluster
-centres at most 9 um away, ties going to the first endpoint in name order, so
-the stage repeats exactly. The 3 um between the cover radius and the reach is
+centres at most 9 um away, ties going to the first endpoint in the database's
+instance order, so the stage repeats exactly (two builds in different folders
+gave the same routed DEF, run 36). The 3 um between the cover radius and the reach is
 left for legalization and the moves of repair. The clusters are placed in two
 rows about each centre, legalized by detailed placement with everything else,
 and locked. In the same stage each x1 gate that drives a loop endpoint takes
 the x2 cell of its own function (2,137 gates), since the driver carries the
-detour wire. On the rebuilt layout this gives 33 clusters of 8, 264 cells,
-and with the grid's 528 a total of 792 spares, 1.51% of the 52,411 placed
-cells.
+detour wire. The larger inputs load the gather buffers ahead of them, so the
+stage reads -93.6 ps on ``l2_clk`` against +33.0 ps after the tree, and the
+repair at global route takes that back by resizing 1,908 cells down, among
+them most of the raised drivers: on the routed layout 1,349 of the 2,327
+endpoint drivers are x1 again, 1,189 of them NOR2x1. The raise therefore
+helps only where the repair left it. On the rebuilt layout the stage gives
+33 clusters of 8, 264 cells, and with the grid's 528 a total of 792 spares,
+1.51% of the 52,411 placed cells. The cover keeps 3 um of margin, so 12 of
+the 33 clusters could each be dropped alone without breaking the 12 um reach
+on the routed layout. The reach check counts the clusters, and its selftest
+drops one that the reach needs.
 
-We first inserted the clusters after global placement, as planned, but the
-tree stage moved the entry clock gates by up to 28 um (``g_entry[52]``'s gate
+We first inserted the clusters after global placement, as the task asks, but
+the tree stage moved the entry clock gates by up to 28 um (``g_entry[52]``'s gate
 from 106.7, 38.1 to 95.0, 54.8 um), which left ten to thirteen gate enables
 beyond the reach. After the tree the endpoints move by 0.54 um at most (37 of
-2,327 move at all between the stage and the routed DEF).
+2,327 move at all between the stage and the routed DEF), so the stage runs
+after the tree, which departs from the plan for that reason. Its legalization
+moves clock buffers by up to 1.13 um, and the clock check on the routed
+layout (port registers within 9.6 ps of their clock's mean) covers that.
 
 .. list-table:: Three attempts at global route (run 35) and the rebuilt layout (run 36)
    :header-rows: 1
@@ -1858,11 +1871,20 @@ beyond the reach. After the tree the endpoints move by 0.54 um at most (37 of
      - 11.9 um, none
      - 18 of 120, 80.0 ps
      - 76.4 ps, 69.2 ps
+   * - 3 routed, ranked 40 deep (run 36)
+     - 264 cells
+     - 11.9 um, none
+     - 119 of 474, 83.8 ps
+     - 103.0 ps, 69.4 ps after routing
 
-The cost check stays open under ``compact:spare_cost`` in ``checks.pending``.
-60 ps holds only within about 6 um, and covering the 2,327 endpoints at 6 um
-would take about 100 clusters, some 800 cells and about 3% of the placed
-cells with the grid, twice the budget. A higher synthesis margin on the store
+On the rebuilt layout the released check, ranked 40 deep, finds 119 of 474
+splices above 60 ps, the worst 83.8 ps (a grid NAND2x1 before
+``mask_q[37][4]``). The cost check stays open under ``compact:spare_cost`` in
+``checks.pending``, with those figures as its bounds. A greedy cover of the
+2,327 routed endpoints needs 50 clusters at 9 um without the grid's help
+(1.8% of the placed cells with the grid), and 116 to 158 clusters at 5 and
+4 um, which is what a 6 um reach would take, or 2.8% to 3.4%. Even that
+would not clear every grid x1 cell. A higher synthesis margin on the store
 queue would raise the drivers further, but the drivers already take x2 and the
 slope at the flop and the spare's own delay stay. The routed loop keeps
 69.4 ps at its worst endpoint (``unsent_q[3]``, in the stcx cone) and 103.0 ps
@@ -1877,10 +1899,10 @@ Two gates in series
 Revision C's inverter and NOR2x2 with their wire cost 58.6 ps. A second gate in
 series adds at least its own delay and slope, about 20 to 30 ps, to the 40 to
 60 ps of the first, so a two-gate change on a loop endpoint costs 70 to 90 ps
-and needs the slack above the reserve. The rebuilt layout has 43 ps above the
-reserve at the gather endpoints and 9.4 ps at the stcx cone, so a two-gate
-change fits at most gather endpoints and not in the stcx cone without another
-fix (a resized driver in the same metal change, for one).
+and needs the slack above the reserve. The rebuilt layout keeps at least
+103.0 ps at the gather endpoints, which covers such a change, and 69.4 ps at
+the worst endpoint of the stcx cone (``unsent_q[3]``), which does not without
+another fix in the same change, a resized driver for one.
 
 Hold after routing
 ~~~~~~~~~~~~~~~~~~
@@ -1890,8 +1912,13 @@ The rebuilt layout left one port register, ``u_request_fifo.input_q[15]``, at
 494 ps of setup. The scripted stage ``10_hold_eco`` reads the routed
 database, extracts it, puts delay cells (HB1) ahead of every endpoint under
 5 ps whose setup keeps 100 ps, legalizes them with every other cell locked,
-routes the changed nets again and writes the final database. One cell took the
-pin to 5.6 ps, with no router violation.
+routes the changed nets again and writes the final database, failing on any
+negative hold that remains. One cell took the pin to 13.5 ps in a session
+with FF alone, with no router violation. The worst hold of the layout is then
+4.9 ps at ``input_q[209]`` at FF alone and 5.6 ps in the stage's own session
+of both corners. The views' FF session, which drops ``set_driving_cell``,
+reads -0.7 ps at the same pin, because it drives the port with an ideal
+slope. Sign-off times the pin with the driving cell (run 36).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -1922,5 +1949,5 @@ reported as open while it stands in ``checks.pending``. Run 34 took 204
 minutes with a peak of 36.0 GB. The selftests and mutants took 32 minutes
 when timed one configuration at a time on the layouts in hand, and the twelve
 model comparisons about 3 minutes, so we expect about 240 minutes and the
-same peak, inside the six hours and 11 GB below the machine's 47 GB. The
+same peak, inside the six hours and 12 GB below the machine's 48 GB. The
 release run measures both and records each phase.
