@@ -848,3 +848,136 @@ written.
        FIFO raises the flag with room for two.
    * - Beats of one class go out lowest tag and beat first.
      - A fixed order keeps the reference model exact at the port.
+
+Review of the tapeout of the compact base
+-----------------------------------------
+
+The plan's section on the tapeout of the compact base was first read for
+faults against its budgets and the project's own measurements (TB-1 to TB-5).
+The section as written, the new stages, checks and make rules and the logs of
+the rebuilt layout then had one more reading, by a reader who had no part in
+them, once the compact layout was rebuilt (TR-1 to TR-10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TB-1 a cluster 10 um away leaves room for one spare gate, not two
+     - One gate at 10 um cost 39 to 45 ps on release 1.4's layout, and
+       revision C's two gates 58.6 ps, so a two-gate change 10 um away costs
+       64 to 75 ps.
+     - high
+     - The loop clusters serve a one-cell change, every kind is measured,
+       and the plan says that a two-gate change needs the slack above the
+       reserve.
+     - the cost check, runs 35 and 36
+   * - TB-2 about 528 spares cannot put a cluster within 10 um of every loop
+       endpoint
+     - The grid is at 20.3 um against 21, and the store entries need some
+       23 clusters at 10 um.
+     - high
+     - The endpoints' spread was measured first (2,327 pins over 132 by
+       62 um), and 33 loop clusters bring the spares to 1.51% of the placed
+       cells.
+     - the reach check, runs 35 and 36
+   * - TB-3 the cost check as written bounds nothing at most endpoints
+     - A routed SPEF has no parasitics for the new net, equal distances gave
+       82.4 and 97.1 ps, and only the spliced endpoint was timed.
+     - high
+     - Placement estimates on both sides, endpoints ranked by detour and by
+       slack less predicted cost, every kind spliced, every load timed.
+     - the cost check on release 1.4's layout and the rebuilt one, runs 35
+       and 36
+   * - TB-4 clusters placed from a first placement do not stay near the final
+       endpoints
+     - Seeds moved setup by 31 ps, and coordinates measured on one run change
+       the next layout.
+     - high
+     - The clusters are inserted in a stage of their own, from the endpoints
+       as placed, after the clock tree (the tree moved the entry gates by up
+       to 28 um), legalized and locked.
+     - the reach check on the routed DEF, two builds with the same DEF, run 36
+   * - TB-5 a Liberty model cannot agree with flat timing within 2 ps under
+       the block's own constraints
+     - The budgets count from the registers' mean clock arrival, the arcs
+       carry the insertion delay, and the derates are left out.
+     - high
+     - Budgets counted from the clock port on both sides. The models were
+       found to carry the derates at their input checks only, so the views
+       now write them without derates, and the top's margins restore them.
+     - the model comparisons, run 36
+   * - TR-1 the raised endpoint drivers do not survive the global-route repair
+     - The stage raises 2,137 drivers, the repair resizes 1,908 cells down,
+       and 1,349 of 2,327 drivers are x1 on the routed layout. The stage
+       reads -93.6 ps against +33.0 ps after the tree.
+     - high
+     - Stated in the plan and the known items with its cause (the raised
+       inputs load the gather buffers). The layout keeps the stage as it is,
+       because the cost figures were measured on it.
+     - run 36, open
+   * - TR-2 the loop-cluster selftest cannot fail
+     - Removing ``spare_loop_0`` passed the reach, as did 12 of the 33
+       clusters removed one at a time.
+     - high
+     - The check counts the 33 clusters, and the selftest drops
+       ``spare_loop_2``, which the reach needs.
+     - ``make compact-spares-selftest``, run 36
+   * - TR-3 the pending list hides every kind of cost check failure
+     - A listed check passed the run whatever its failure.
+     - high
+     - ``checks.pending`` gives bounds for the count and the worst cost, and
+       the verdict fails on a stop, a missing summary or a worse figure.
+     - ``make compact-spare-cost-selftest``
+   * - TR-4 the 6 um claim and the pending reason contradict the figures
+     - A grid NAND2x1 cost 64 ps within 6 um, the ranked-40 check found
+       83.8 ps, and the cluster estimate had no run.
+     - high
+     - The plan, the known items and ``checks.pending`` quote the ranked-40
+       figures and the cover counts (50 at 9 um, 116 to 158 at 5 and 4 um).
+     - run 36
+   * - TR-5 all three attempts keep the grid exemption
+     - 68 of 171 splices on grid x1 cells exceed 60 ps, against 51 of 303 on
+       loop cells.
+     - medium
+     - Not taken into this layout. Covering every endpoint with loop
+       clusters at 9 um takes 50 clusters (1.8% with the grid), and the loop
+       cells still exceed 60 ps at 6 to 9 um. Listed as the next attempt.
+     - open
+   * - TR-6 the cost check samples few endpoints and shows no passing case
+     - Ranked 10 deep it missed the worst splice, and no selftest passed.
+     - medium
+     - Ranked 40 deep (79 endpoints, 474 splices), a selftest that must pass
+       at a 200 ps limit, and a load without a timed path fails.
+     - ``make compact-spare-cost-selftest``
+   * - TR-7 figures and properties without a record
+     - Run 36 had no record, the cover's tie order was misstated, and no
+       repeat build was shown.
+     - medium
+     - Run 36 records the layout, its logs and the repeat build in a second
+       folder with the same DEF. The plan gives the database order.
+     - run 36
+   * - TR-8 the hold figure after the ECO is misattributed
+     - 5.6 ps was the design's worst hold, not the fixed pin's, and the stage
+       failed on no hold after the change.
+     - medium
+     - The stage reports each fixed pin after the change and fails on any
+       negative hold, and the plan gives the pin's and the design's figures.
+     - run 36
+   * - TR-9 the model comparison accepts unconstrained ports
+     - The four untimed ports were skipped silently, and 0.91 ps was quoted
+       where the compact build gave 1.23 ps.
+     - low
+     - The comparison fails on an untimed port that is not listed, and the
+       documents quote 1.23 ps.
+     - ``make compact-model-compare``
+   * - TR-10 the stage after the tree is not recorded as a departure
+     - The plan did not say that the stage departs from the aim, and gave
+       47 and 48 GB for the machine.
+     - low
+     - The plan states the departure and its evidence, and 48 GB throughout.
+     - run 36

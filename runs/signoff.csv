@@ -42,7 +42,7 @@ elder_l2if_compact,bench_cycles,13031
 elder_l2if_compact,bench_drain_rate_pct,100
 elder_l2if_compact,bench_request_rate_pct,100
 elder_l2if_compact,bench_return_rate_pct,100
-elder_l2if_compact,cell_area_um2,8908.61
+elder_l2if_compact,cell_area_um2,8976.16
 elder_l2if_compact,core_area_um2,17152.6
 elder_l2if_compact,die_area_um2,17758.6
 elder_l2if_compact,excepted_endpoints,2843
@@ -51,11 +51,11 @@ elder_l2if_compact,hold_slack_ns,0.007066
 elder_l2if_compact,max_delays_ns,1.8
 elder_l2if_compact,multicycles,7
 elder_l2if_compact,period_ns,1.111
-elder_l2if_compact,power_mw,49.9979
-elder_l2if_compact,setup_slack_ns,0.076498
+elder_l2if_compact,power_mw,49.9978
+elder_l2if_compact,setup_slack_ns,0.061159
 elder_l2if_compact,synth_cells,44378
 elder_l2if_compact,timed_endpoints,84380
-elder_l2if_compact,wire_length_um,409288
+elder_l2if_compact,wire_length_um,409659
 elder_l2if_eco,bench_crit_return_cycles,4
 elder_l2if_eco,bench_cycles,13031
 elder_l2if_eco,bench_drain_rate_pct,100

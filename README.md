@@ -59,6 +59,13 @@ SRAMs are estimates. Each run has its record in `runs/`, listed in
 
 Current release: **1.4 at `4a7b4f7`**, signed off by run 34 from an empty build folder.
 
+Release 1.5, the tapeout of the compact base, is in preparation: the compact
+build is laid out again with loop spare clusters and a hold ECO stage (run 36,
+signed off alone), the Liberty models are checked against the flat timing,
+and `make signoff` now runs every selftest, bench mutant and model
+comparison. Its release run, one uninterrupted `make signoff` of a clean
+checkout, has not been made yet, so 1.5 is not declared.
+
 Earlier releases, the sign-off configurations, the hand-off views and the
 folders are in [doc/releases.rst](doc/releases.rst).
 
