@@ -62,7 +62,7 @@ compact-views: compact-route
 	@$(MAKE) --no-print-directory views $(COMPACT_SETTINGS)
 compact-picture: compact-route
 	@$(MAKE) --no-print-directory routed-picture $(COMPACT_SETTINGS) ROUTED_PICTURE=$(COMPACT_PICTURE) \
-	  PICTURE_MARK="spare_?_?_* spare_loop_*"
+	  PICTURE_MARK="spare_?_?_*" PICTURE_MARK_OTHER="spare_loop_*"
 
 # EQUIVALENCE
 compact-lec: compact-route

@@ -14,6 +14,7 @@ IMAGE_CONVERT ?= convert
 PICTURE ?= doc/images/placed.png
 ROUTED_PICTURE ?= doc/images/routed.png
 PICTURE_MARK ?=
+PICTURE_MARK_OTHER ?=
 PICTURE_WIDTH ?= 800
 
 FLOW_OVERLAY ?=
@@ -176,7 +177,7 @@ $(ROUTED_PICTURE): $(call stamps_in,$(ROUTE_DIR),$(FINAL_DEF) flow/picture.tcl f
 	@mkdir -p $(@D) $(ROUTE_DIR)/logs
 	@rm -f $@ $(ROUTE_DIR)/routed_full.png
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE=$(ROUTE_DIR)/routed_full.png \
-	  PICTURE_HIDDEN="$(ROUTED_PICTURE_HIDDEN)" PICTURE_MARK="$(PICTURE_MARK)" \
+	  PICTURE_HIDDEN="$(ROUTED_PICTURE_HIDDEN)" PICTURE_MARK="$(PICTURE_MARK)" PICTURE_MARK_OTHER="$(PICTURE_MARK_OTHER)" \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 || \
 	  { tail -20 $(ROUTE_DIR)/logs/picture.log; exit 1; }
 	@test -s $(ROUTE_DIR)/routed_full.png || { echo "no picture written"; tail -5 $(ROUTE_DIR)/logs/picture.log; exit 1; }

@@ -4,12 +4,16 @@ foreach layer [expr {[info exists ::env(PICTURE_HIDDEN)] ? $::env(PICTURE_HIDDEN
   gui::set_display_controls "Layers/$layer" visible false
 }
 # Instances named by PICTURE_MARK (the spare clusters, say) are drawn
-# highlighted over the wiring, each pattern in a colour of its own.
+# highlighted over the wiring, and those of PICTURE_MARK_OTHER in a second
+# colour.
 if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
-  set group 0
   foreach pattern $::env(PICTURE_MARK) {
-    select -type Inst -name $pattern -highlight $group
-    incr group 2
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+if {[info exists ::env(PICTURE_MARK_OTHER)] && $::env(PICTURE_MARK_OTHER) ne ""} {
+  foreach pattern $::env(PICTURE_MARK_OTHER) {
+    select -type Inst -name $pattern -highlight 1
   }
 }
 if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
