@@ -310,6 +310,26 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.0%, 51.0%, 51.2%, 51.3%, 51.3%, 64.2%
      - 50,994, 51,097, 52,688, 51,588, 51,588, 52,117
      - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
+   * - :doc:`35 <35_loop_spare_trials>`
+     - the compact build with loop spares, three trials: global route each
+     - 23.9, 42.8, 24.9
+     - 0
+     - 9.8, 9.9, 9.9
+     - 0, 0, 0
+     -
+     - 64.1%, 64.6%, 64.6%
+     - 51,678, 53,184, 52,410
+     - revision C
+   * - :doc:`36 <36_compact_tapeout_layout>`
+     - the compact build with loop spares, detailed route, hold ECO, sign-off
+     - 54.8
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 64.6%
+     - 52,411
+     - revision C
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
@@ -325,7 +345,11 @@ from a clean checkout of ``19b0986`` and signed off all four; its row gives
 revision A's figure, then revision B's, the grade's and the low-power
 build's.
 
-Run 32 is the compact build's trial through global route, with three
+Runs 35 and 36 are the tapeout of the compact base: run 35 the three trials
+of the loop spares through global route (trials 1 and 2 on uncommitted
+states of the spare stage, trial 3 on the flow of ``72ce284``), run 36 the
+layout of trial 3 routed with the hold ECO stage and its sign-off
+(``--record``). Run 32 is the compact build's trial through global route, with three
 positions of the store row (its record also holds a second placement seed),
 and run 33 its routed layout with the flow of ``2c89690`` and its sign-off
 (``--record``). Run 34 rebuilt runs 31 and 33 from an empty folder with a
