@@ -64,7 +64,8 @@ Each column names its run and the commit of its layout:
 * The base and revision C: run 30, the sign-off of the layouts of runs 28 and
   29, with the project's checks on those layouts.
 * The compact build: run 33, its layout of ``2c89690`` with sign-off, checks
-  and benches at ``4a7b4f7``.
+  and benches at ``4a7b4f7``, as released in 1.4. The compact base laid out
+  again with loop spares for release 1.5 (run 36) has its own table below.
 
 The releases reproduced these columns. Run 23 reproduced the first three on
 ``b459633``, and run 27 the first four on ``19b0986``, apart from the
@@ -428,6 +429,87 @@ Notes on the figures
 * The die area over the 48 copies is the area of one copy times 48. The
   compact build saves 0.207 mm2 over the chip.
 
+The compact base with loop spares
+---------------------------------
+
+Run 36 laid the compact build out again with 33 loop spare clusters and a
+hold ECO stage, and signed it off alone at ``9abd90d``. Its die, slot,
+ports, pin order, utilization at the floorplan, scan chains, coverage and
+throughput figures are those of run 33. The rest changed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - compact build, run 33
+     - compact base, run 36
+   * - setup at SS, hold at FF
+     - no negative slack
+     - +76.5 ps, +7.1 ps
+     - +61.2 ps, +7.1 ps
+   * - gather loop: endpoints, from the term's registers and the compare,
+       stcx cone
+     - at least 60 ps
+     - 89.5, 85.9, 85.9 ps
+     - 103.0, 69.4, 69.4 ps
+   * - SRAM inputs, SRAM gate enables
+     - positive
+     - 66.6 ps, 74.2 ps
+     - 54.8 ps, 67.1 ps
+   * - worst crossing (FIFO storage)
+     - within 800 ps
+     - 738.5 ps
+     - 733.2 ps
+   * - SRAM clock ahead of registers at FF
+     - at least 45 ps
+     - 69.0 ps
+     - 67.9 ps
+   * - port registers from their clock's mean
+     - within 30 ps
+     - 8.8 ps
+     - 8.8 ps
+   * - SLVT share
+     - at most 28%
+     - 3.6%
+     - 3.7%
+   * - utilization routed
+     -
+     - 64.2%
+     - 64.6%
+   * - static IR drop, VDD and VSS
+     - at most 3% per rail
+     - 1.50%, 1.65%
+     - 1.49%, 1.96%
+   * - power at TT (workload)
+     - at most 55 mW
+     - 50.0 mW
+     - 50.0 mW
+   * - placed instances
+     - about 53,000
+     - 52,117 cells (528 spares)
+     - 52,411 cells (792 spares, 1.51%)
+   * - wire length
+     -
+     - 409,288 um
+     - 409,659 um
+   * - a spare of each loop kind near every loop endpoint
+     - within 12 um (Manhattan)
+     - 26.8 um
+     - 11.9 um
+   * - one spare cell spliced before a loop endpoint (ranked 40 deep)
+     - at most 60 ps
+     - not measured so
+     - up to 83.8 ps, 119 of 474 above (open)
+   * - timing models against flat timing, derates off
+     - within 2 ps at every port
+     - not compared
+     - 1.23 ps at SS, 0.50 ps at FF
+   * - timing models with derates and the top's margins
+     - never optimistic
+     - not compared
+     - at most 12.64 ps pessimistic, median 9.03 ps (SS)
+
 Pictures
 --------
 
@@ -465,7 +547,7 @@ store-queue region.
      - revision C, a close-up of the 11 used spares and the new nets
      - ``make revc-closeup``
    * - ``images/compact_routed.png``
-     - the compact build, routed, with its clusters marked (run 33)
+     - the compact base, routed, grid clusters in green and loop clusters in yellow (run 36)
      - ``make compact-picture``
    * - ``images/compact_congestion.png``
      - the compact build's congestion after global route

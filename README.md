@@ -17,38 +17,41 @@ figures.
 
 ![routed layout of the compact build](doc/images/compact_routed.png)
 
-The compact build's routed layout with its spare clusters marked (run 33,
-`make compact-picture`).
+The compact build's routed layout, with the grid's spare clusters in green and
+the loop clusters in yellow (run 36, `make compact-picture`).
 
 ## Targets
 
 The table gives the figures of the two tapeout bases. The base's come from run 30, the
-sign-off of run 28's layout, and the compact build's from run 33, its layout
-of `2c89690` signed off and checked at `4a7b4f7`. Run 34 rebuilt both byte for
-byte and its record check matched every figure. Figures that rest on the
+sign-off of run 28's layout, which run 34 rebuilt byte for byte with every
+recorded figure matching, and the compact build's from run 36, its layout of
+`72ce284` signed off alone and checked at `9abd90d`. Figures that rest on the
 SRAMs are estimates. Each run has its record in `runs/`, listed in
 [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base (run 30 on run 28, `1e0ea52`) | compact build (run 33, `4a7b4f7`) |
+| target | specification | base (run 30 on run 28, `1e0ea52`) | compact build (run 36, `9abd90d`) |
 |---|---|---|---|
 | L2 clock | 900 MHz | 1111 ps | 1111 ps |
 | request, return, drain rate | at least 99.5% | 100.0% each | 100.0% each |
 | critical beat to core port | at most 4 cycles | 4 | 4 |
 | FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) |
-| setup at SS, hold at FF | no negative slack | +63.7 ps, +4.9 ps | +76.5 ps, +7.1 ps |
+| setup at SS, hold at FF | no negative slack | +63.7 ps, +4.9 ps | +61.2 ps, +7.1 ps |
 | port registers from the mean clock arrival | within 30 ps | 10.4 ps | 8.8 ps |
-| gather loop after routing: endpoints, from the term's registers and the compare, stcx cone | at least 60 ps | 93.2 ps, 81.6 ps, 93.2 ps | 89.5 ps, 85.9 ps, 85.9 ps |
-| SRAM inputs, SRAM gate enables, setup at SS | positive | 43.9 ps, 66.5 ps | 66.6 ps, 74.2 ps |
-| worst crossing (FIFO storage) | within 800 ps | 713.3 ps | 738.5 ps |
-| SRAM clock ahead of registers at FF | at least 45 ps | 63.7 ps | 69.0 ps |
-| SLVT share | at most 28% | 2.3% | 3.6% |
+| gather loop after routing: endpoints, from the term's registers and the compare, stcx cone | at least 60 ps | 93.2 ps, 81.6 ps, 93.2 ps | 103.0 ps, 69.4 ps, 69.4 ps |
+| SRAM inputs, SRAM gate enables, setup at SS | positive | 43.9 ps, 66.5 ps | 54.8 ps, 67.1 ps |
+| worst crossing (FIFO storage) | within 800 ps | 713.3 ps | 733.2 ps |
+| SRAM clock ahead of registers at FF | at least 45 ps | 63.7 ps | 67.9 ps |
+| SLVT share | at most 28% | 2.3% | 3.7% |
 | every third M7 track free | none used | 0 shapes on 1,094 tracks | 0 shapes on 981 tracks |
-| static IR drop, VDD and VSS | at most 3% per rail | 1.25%, 1.58% | 1.50%, 1.65% |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.25%, 1.58% | 1.49%, 1.96% |
 | die | 210.06 x 105.03 um, 22,063 um2; compact slot 188.46 x 94.23 um, 17,759 um2 | 22,063 um2 | 17,759 um2 |
 | die area over the 48 copies | the compact slot 19.5% smaller | 1.059 mm2 | 0.852 mm2 (0.207 mm2 less) |
 | utilization at floorplan | 48% (requirements); 60% within 2 points (compact slot) | 48.2% | 60.2% |
 | power at TT (workload) | at most 55 mW | 49.7 mW | 50.0 mW |
-| placed instances | about 53,000 | 51,588 cells (528 spares), 8 SRAMs | 52,117 cells (528 spares), 8 SRAMs |
+| placed instances | about 53,000 | 51,588 cells (528 spares), 8 SRAMs | 52,411 cells (792 spares), 8 SRAMs |
+| a spare of each loop kind near every loop endpoint | within 12 um (compact base) | not required | 11.9 um |
+| one spare cell on a loop endpoint | at most 60 ps | not required | up to 83.8 ps, open |
+| timing models against flat timing, derates off | within 2 ps | 0.90 ps (run 36) | 1.23 ps |
 | ports and pin order | as revision A | unchanged | unchanged (pins and outline new) |
 | DRC, LVS, routing | clean | clean | clean |
 | scan shift through every chain | every stage | 13,381 stages | 13,382 stages |
@@ -80,9 +83,12 @@ revision C (`signoff/elder_l2if_revc.toml`) and the compact build
 (`signoff/elder_l2if_compact.toml`). What each closes is listed in
 [doc/releases.rst](doc/releases.rst).
 
-Open: nothing is pending in `signoff/pending`. These items are known and left
-as they are, each with its reason and run in
-[doc/known_items.rst](doc/known_items.rst):
+Open: nothing is pending in `signoff/pending`. The compact build's cost check
+(`compact:spare_cost`) is open in the project's own list, `checks.pending`:
+one spare cell on a loop endpoint costs up to 83.8 ps against 60 ps (119 of
+474 splices above, runs 35 and 36), after three attempts at the loop
+clusters. These items are known and left as they are, each with its reason
+and run in [doc/known_items.rst](doc/known_items.rst):
 
 * hold of +5.0 ps on revisions A and B and +2.3 ps on the grade
 * crossings of revisions A and B bounded at one core period (1000 ps)
@@ -92,6 +98,7 @@ as they are, each with its reason and run in
 * power of 75 mW (grade 81 mW) against the plan's 45 mW, through the SRAMs' fixed 3 mW each
 * the workload never ages an entry, so power omits the aged-entry rule
 * the compact build draws 50.0 mW against the base's 49.7 mW
+* the timing models leave out the test modes, the driving cell and the resets' bound
 * no aged entry before a core reset (RB-7)
 * mutant 13 survives on revisions A and B and the grade
 * the register-file pin check holds only for exact gate enables
@@ -100,7 +107,9 @@ as they are, each with its reason and run in
 * `revc_inv_stcx_after_packet` is outside sign-off (CR-10)
 * sign-off's RTL check samples the SEC-DED outputs, and its DRC deck covers part of the die a run
 * three sign-offs side by side come within 4 GB of the machine's memory
-* one spare gate fits the 60 ps reserve only within about 15 um (CR-1)
+* one spare cell fits 60 ps only a few microns from a loop endpoint (CR-1, `checks.pending`)
+* the loop spare stage's x2 drivers are mostly resized back at global route (TR-1)
+* a two-gate change does not fit in the stcx cone (69.4 ps)
 * two unloaded inverters after revision C (RC-9)
 * M1 to M4 of revision C's untouched nets are not compared (RC-14)
 * the ECO's plan step does not trace pin senses, and `make revc-lec` needs a renamed flop (RC-12)
@@ -116,7 +125,8 @@ as they are, each with its reason and run in
 | `make lp-bench revc-bench compact-bench compact-lp-bench` | the low-power build's own benches, revision C's directed runs, and both on the compact build's RTL |
 | `make compact-picture compact-congestion` | the compact build's routed picture, and its congestion picture after global route |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | the release run: all six configurations from a clean checkout, their sign-off two at a time, the project's checks, benches and equivalence |
+| `make signoff` | the release run: all six configurations from a clean checkout, their sign-off two at a time, the project's checks, benches, equivalence, selftests, mutants and model comparisons |
+| `make model-compare`, `compact-spares`, `compact-spare-cost` | a timing model against the flat timing, the compact build's spare reach and the cost of a spare cell |
 | `bash .ci/run` | the landing checks |
 
 Every target is listed in [doc/releases.rst](doc/releases.rst) (Building).
@@ -137,7 +147,11 @@ It leaves to `make signoff` the layouts of all six and their sign-off, the
 project's checks on the layouts, equivalence of the routed netlists, the
 released runs of revision C and the compact build (`make revc-test`,
 `make compact-test`), the compact build's benches and the bench groups of
-revision C and the compact build.
+revision C and the compact build, the selftests of every project check and
+the benches' mutants on each configuration's layout, the timing-model
+comparisons, and the compact build's spare reach and cost checks. A clean
+clone of `6a5971b` passed `.ci/run` with an empty HOME in 1,173 s, with a
+sign-off running beside it.
 
 ## Tools and sign-off
 
