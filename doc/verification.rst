@@ -583,6 +583,47 @@ on the RTL of ``6a711ee`` (run 33). Sign-off's bench group on
 four, revision C's six directed runs on the released top and the low-power
 build's directed and pin-check runs, and its mutants and coverage.
 
+Checks of the release run
+-------------------------
+
+From release 1.5 ``make signoff`` runs, after each configuration's checks,
+the selftests of every project check and the benches' mutants on that
+configuration's layout, netlist and RTL (``make selftests`` and the ``eco-``,
+``grade-``, ``lp-``, ``revc-`` and ``compact-`` targets), so each release run
+shows every check failing on its bad input. Each configuration's timing
+models are then compared with its flat timing (``make model-compare``), and
+the selftest of the comparison rejects a model with one arc 10 ps late and
+the wrong corner's model. The compact build adds three checks of its own, each
+with its selftests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+     - selftests, each of which must fail
+   * - ``make compact-spares``
+     - 24 grid clusters of 22 cells and 48 flops, every placed cell within
+       21 um of one, 33 loop clusters each with the six loop kinds and both
+       ties, and each of the 2,327 loop endpoints within 12 um (Manhattan)
+       of a spare of each kind
+     - a grid cluster dropped, a grid cell dropped, the loop cluster
+       ``spare_loop_2`` (which the reach needs) dropped, a loop cell dropped
+   * - ``make compact-spare-cost``
+     - no spare cell spliced before the 40 endpoints of longest detour and
+       the 40 of least slack after the predicted cost costs more than 60 ps
+       at any load of the spliced net
+     - only the grid's spares offered (must fail), and a 200 ps limit (must
+       pass)
+   * - the pending verdict of ``checks.pending``
+     - a listed check that fails stays within its listed bounds and ran to
+       its end
+     - a log with a worse figure than the bounds
+
+The cost check fails on the rebuilt layout and is listed in
+``checks.pending`` (run 36), so its failure is printed as open and does not
+fail the release run while its figures stay within the listed bounds.
+
 Not verified
 ------------
 
