@@ -747,9 +747,9 @@ The difference is the model's slack less the flat slack with the derates off.
 The pessimism is the flat slack with the derates on less the model's slack
 with the margins, over all 1,620 checks. No check was optimistic, and every
 row compared 435 inputs and 375 outputs with 4 ports unconstrained. Revision A
-to revision C were compared on their released layouts with views written
-again without derates (run 36), the compact build on its rebuilt layout
-(run 36).
+to revision C were compared on the layouts of the working build folder with
+views written again without derates, the compact build on its rebuilt layout
+(run 36). The release run repeats every comparison on the layouts it builds.
 
 .. list-table::
    :header-rows: 1
