@@ -330,6 +330,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 64.6%
      - 52,411
      - revision C
+   * - :doc:`37 <37_release_1_5>`
+     - all six configurations from an empty folder, sign-off, selftests, mutants, model comparisons
+     - 57.4, 47.5, 20.8, 43.9, 43.9, 54.8
+     - 0
+     - 2.6, 2.6, 4.0, 4.9, 4.9, 5.6
+     - 0
+     - 0
+     - 51.0%, 51.0%, 51.2%, 51.3%, 51.3%, 64.6%
+     - 50,994, 51,097, 52,688, 51,588, 51,588, 52,411
+     - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
@@ -352,7 +362,9 @@ layout of trial 3 routed with the hold ECO stage and its sign-off
 (``--record``). Run 32 is the compact build's trial through global route, with three
 positions of the store row (its record also holds a second placement seed),
 and run 33 its routed layout with the flow of ``2c89690`` and its sign-off
-(``--record``). Run 34 rebuilt runs 31 and 33 from an empty folder with a
+(``--record``). Run 37 rebuilt runs 34 and 36 from an empty folder with a
+clean checkout of ``f12e9cd`` in one run and signed off all six; its row
+is ordered as run 34's. Run 34 rebuilt runs 31 and 33 from an empty folder with a
 clean checkout of ``4a7b4f7`` in one run and signed off all six; its row
 gives revision A's figure, then revision B's, the grade's, the base's,
 revision C's and the compact build's. Runs 28 and 29 are the tapeout base and revision C, built with the flow of
