@@ -74,7 +74,9 @@ low-power build's mutants, which its benches of ``8582345`` bring to 30 of
 columns on the same layouts, and its record check matched every figure of
 run 30. Run 34 rebuilt every layout of the tables byte for byte from an empty
 folder, and its record checks matched the figures of runs 17, 19, 22, 30 and
-33.
+33. Run 37, release 1.5, rebuilt them again byte for byte, with the compact
+build as run 36, and its record checks matched the figures of runs 17, 19,
+22, 30 and 36.
 
 Revisions A and B and the 1000 MHz grade
 ----------------------------------------

@@ -749,7 +749,8 @@ with the margins, over all 1,620 checks. No check was optimistic, and every
 row compared 435 inputs and 375 outputs with 4 ports unconstrained. Revision A
 to revision C were compared on the layouts of the working build folder with
 views written again without derates, the compact build on its rebuilt layout
-(run 36). The release run repeats every comparison on the layouts it builds.
+(run 36). Release 1.5's run (run 37) repeated every comparison on the
+layouts that it built and gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Elder-L2IF known items
 ======================
 
-Release 1.4 signs off all six configurations of ``elder_l2if``, and nothing
+Release 1.5 signs off all six configurations of ``elder_l2if``, and nothing
 is pending in ``signoff/pending``. The items below are known and left as they
 are. Each gives its reason and the run that shows it. The figures are those
 of Elder-L2IF figures.
@@ -99,7 +99,7 @@ Sign-off coverage and capacity
 * **Memory of the sign-off runs.** Three sign-offs side by side peaked at
   43.8 GB of the machine's 48 GB in run 27, less than 4 GB short of it, so
   ``make signoff`` runs them two at a time. Run 34 peaked at 36.0 GB that
-  way.
+  way, and run 37 at 37.4 GB.
 * **Cost check outside the run's verdict.** ``make signoff`` runs the compact
   build's cost check and prints its result, but a project check listed in
   ``checks.pending`` does not fail the run while it stays listed. The cost
@@ -145,3 +145,16 @@ Spares and the ECO of revision C
   flop bears the RTL register's name, because the checker pairs registers by
   name and gave no answer without it. Sign-off's equivalence and RTL checks
   passed on the netlist as built. Shown by run 29.
+
+Flow code
+---------
+
+* **The checks after a routed change are written four times.** The routing
+  stage, revision B's and revision C's ECO stages and the compact build's
+  hold ECO stage each end with the same router check, antenna check and
+  wiring check (some 20 lines), and the loop spare stage builds its cluster
+  list as the grid's stage does. One procedure in the flow's shared file
+  would serve all of them, but it would change the inputs of every released
+  stage and so the stamps that decide a rebuild; it is left for a release
+  that rebuilds the layouts anyway. Found by a scan for repeated code at
+  release 1.5.

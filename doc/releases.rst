@@ -5,15 +5,21 @@ A release of ``elder_l2if`` is a commit at which ``make signoff``, run on a
 clean checkout, built every configuration of the release and gave SIGNOFF
 PASS on each.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is ``4a7b4f7``, the commit at which run 34 signed off all six
-configurations. One uninterrupted ``make signoff`` of a clean checkout of
-``4a7b4f7``, from an empty build folder, built revisions A and B, the grade,
-the base and revision C byte for byte as runs 31 and 27 to 29 had built them,
-and the compact build from synthesis to GDS byte for byte as run 33. It gave
-SIGNOFF PASS on all six sign-off configurations:
+Release 1.5 is ``f12e9cd``, the commit at which run 37 signed off all six
+configurations: the tapeout of the compact base. The compact build is laid
+out again with 33 loop spare clusters beside the 24 of the grid (792 spares,
+1.51% of the placed cells) and a hold ECO stage, its Liberty models and
+those of the other five are compared with their flat timing, and ``make
+signoff`` runs every selftest, bench mutant run and model comparison. One
+uninterrupted ``make signoff`` of a clean checkout of ``f12e9cd``, from an
+empty build folder, built revisions A and B, the grade, the base and
+revision C byte for byte as release 1.4's ``4a7b4f7`` builds them (its
+layouts built again beside the run; the GDS files equal with their dates
+cleared), and the compact build from synthesis to GDS with run 36's routed
+DEF and database. It gave SIGNOFF PASS on all six sign-off configurations:
 
 * ``signoff/elder_l2if.toml``
 * ``signoff/elder_l2if_eco.toml``
@@ -22,12 +28,17 @@ SIGNOFF PASS on all six sign-off configurations:
 * ``signoff/elder_l2if_revc.toml``
 * ``signoff/elder_l2if_compact.toml``
 
-Every project check passed on all six, the benches of the base, revision C
-and the compact build passed, and the routed netlists of the grade, the base,
-revision C and the compact build were proved equal to their RTL. The run took
-204 minutes, with a peak of 36.0 GB of the machine's 47 GB in use as make
-counts it. ``signoff/pending`` is empty. The commits after ``4a7b4f7`` add
-documents and run records.
+Every project check, selftest, bench mutant run and timing-model comparison
+passed on all six, the benches of the base, revision C and the compact build
+passed, and the routed netlists of the grade, the base, revision C and the
+compact build were proved equal to their RTL. The compact build's cost check
+(``compact:spare_cost``) failed within its bounds in ``checks.pending`` and
+stays open: one spare cell on a loop endpoint costs up to 83.8 ps against
+60 ps. The run took 200 minutes, with a peak of 37.4 GB of the machine's
+47 GB in use as make counts it. ``signoff/pending`` is empty. The commits
+after ``f12e9cd`` add documents, run records and ``scripts/gds_digest.py``,
+which the run record used. Release 1.4's layout of the compact build stays
+buildable from ``4a7b4f7``.
 
 History
 -------
@@ -67,6 +78,12 @@ History
      - the five configurations of 1.3, and the compact build, revision C's
        function built again at 60% in a 188.46 x 94.23 um slot as a new
        tapeout base with spares and the reserve
+   * - 1.5
+     - ``f12e9cd``
+     - run 37, one uninterrupted run from a clean checkout and an empty build
+       folder, with selftests, mutants and model comparisons
+     - the five configurations of 1.4, and the compact build laid out again
+       as the tapeout base with loop spare clusters and a hold ECO stage
 
 Revision A's RTL was frozen at ``f1b6c09``. Revision B's RTL is ``f1b6c09``
 with the patches of ``eco/``, the grade's RTL is revision B's with the patch

@@ -624,6 +624,12 @@ The cost check fails on the rebuilt layout and is listed in
 ``checks.pending`` (run 36), so its failure is printed as open and does not
 fail the release run while its figures stay within the listed bounds.
 
+Release 1.5's run (run 37) ran all of these on the six layouts that it
+built: every selftest passed (106 ``SELFTEST PASS`` lines), the low-power
+build's bench caught its 15 mutants and revision C's its 10 on each
+configuration that runs them, every model comparison and its selftest
+passed, and the cost check failed within its listed bounds.
+
 Not verified
 ------------
 

@@ -22,11 +22,11 @@ the loop clusters in yellow (run 36, `make compact-picture`).
 
 ## Targets
 
-The table gives the figures of the two tapeout bases. The base's come from run 30, the
-sign-off of run 28's layout, which run 34 rebuilt byte for byte with every
-recorded figure matching, and the compact build's from run 36, its layout of
-`72ce284` signed off alone and checked at `9abd90d`. Figures that rest on the
-SRAMs are estimates. Each run has its record in `runs/`, listed in
+The table gives the figures of the two tapeout bases. The base's come from
+run 30, the sign-off of run 28's layout, and the compact build's from run
+36, its layout of `72ce284` signed off alone and checked at `9abd90d`. Run
+37 rebuilt both layouts byte for byte, every recorded figure matching.
+Figures that rest on the SRAMs are estimates. Each run has its record in `runs/`, listed in
 [runs/runs.rst](runs/runs.rst).
 
 | target | specification | base (run 30 on run 28, `1e0ea52`) | compact build (run 36, `9abd90d`) |
@@ -51,7 +51,7 @@ SRAMs are estimates. Each run has its record in `runs/`, listed in
 | placed instances | about 53,000 | 51,588 cells (528 spares), 8 SRAMs | 52,411 cells (792 spares), 8 SRAMs |
 | a spare of each loop kind near every loop endpoint | within 12 um (compact base) | not required | 11.9 um |
 | one spare cell on a loop endpoint | at most 60 ps | not required | up to 83.8 ps, open |
-| timing models against flat timing, derates off | within 2 ps | 0.90 ps (run 36) | 1.23 ps |
+| timing models against flat timing, derates off | within 2 ps | 0.90 ps (run 37) | 1.23 ps |
 | ports and pin order | as revision A | unchanged | unchanged (pins and outline new) |
 | DRC, LVS, routing | clean | clean | clean |
 | scan shift through every chain | every stage | 13,381 stages | 13,382 stages |
@@ -60,21 +60,19 @@ SRAMs are estimates. Each run has its record in `runs/`, listed in
 
 ## Release
 
-Current release: **1.4 at `4a7b4f7`**, signed off by run 34 from an empty build folder.
-
-Release 1.5, the tapeout of the compact base, is in preparation: the compact
-build is laid out again with loop spare clusters and a hold ECO stage (run 36,
-signed off alone), the Liberty models are checked against the flat timing,
-and `make signoff` now runs every selftest, bench mutant and model
-comparison. Its release run, one uninterrupted `make signoff` of a clean
-checkout, has not been made yet, so 1.5 is not declared.
+Current release: **1.5 at `f12e9cd`**, signed off by run 37: one
+uninterrupted `make signoff` of a clean checkout, from an empty build
+folder, in 200 minutes (peak 37.4 GB). It rebuilt
+the five earlier configurations byte for byte as release 1.4 and the compact
+build as run 36, gave SIGNOFF PASS on all six and passed every project
+check, selftest, mutant run and model comparison; the cost check stays open.
 
 Earlier releases, the sign-off configurations, the hand-off views and the
 folders are in [doc/releases.rst](doc/releases.rst).
 
 ## Closed and open
 
-Closed: every configuration of the current release is signed off with
+Closed: every configuration of release 1.5 is signed off with
 SIGNOFF PASS, with its project checks, benches and equivalence proofs
 passing: revision A (`signoff/elder_l2if.toml`), revision B
 (`signoff/elder_l2if_eco.toml`), the 1000 MHz grade
@@ -97,12 +95,12 @@ and run in [doc/known_items.rst](doc/known_items.rst):
 * the low-power build's view session prints -3.0 ps hold at a core input
 * power of 75 mW (grade 81 mW) against the plan's 45 mW, through the SRAMs' fixed 3 mW each
 * the workload never ages an entry, so power omits the aged-entry rule
-* the compact build draws 50.0 mW against the base's 49.7 mW
+* the compact build draws 50.0 mW, the base 49.7 mW
 * the timing models leave out the test modes, the driving cell and the resets' bound
 * no aged entry before a core reset (RB-7)
 * mutant 13 survives on revisions A and B and the grade
 * the register-file pin check holds only for exact gate enables
-* the `scan_en` run of the low-power build runs under make only
+* the low-power build's `scan_en` run runs under make only
 * the low-power build's bench tops are edited copies of the locked top
 * `revc_inv_stcx_after_packet` is outside sign-off (CR-10)
 * sign-off's RTL check samples the SEC-DED outputs, and its DRC deck covers part of the die a run
@@ -113,6 +111,7 @@ and run in [doc/known_items.rst](doc/known_items.rst):
 * two unloaded inverters after revision C (RC-9)
 * M1 to M4 of revision C's untouched nets are not compared (RC-14)
 * the ECO's plan step does not trace pin senses, and `make revc-lec` needs a renamed flop (RC-12)
+* the post-route checks are repeated in four flow stages
 
 ## Build
 
