@@ -149,8 +149,8 @@ released runs of revision C and the compact build (`make revc-test`,
 revision C and the compact build, the selftests of every project check and
 the benches' mutants on each configuration's layout, the timing-model
 comparisons, and the compact build's spare reach and cost checks. A clean
-clone of `6a5971b` passed `.ci/run` with an empty HOME in 1,173 s, with a
-sign-off running beside it.
+clone of `917a841` passed `.ci/run`, HOME empty, in 737 s alone
+(`6a5971b` took 1,173 s beside a sign-off).
 
 ## Tools and sign-off
 
