@@ -172,7 +172,9 @@ if {$mode eq "func"} {
 
     # ASYNCHRONOUS RESETS
     # Both resets assert asynchronously at the synchronizers of both domains, and release is re-timed there.
-    # The bound keeps the assertion spread across the block within one core_clk period.
+    # The bound keeps the assertion spread across the block within one core_clk period, so a register that
+    # takes a synchronized state directly may see it one edge before or after another. Registers whose state
+    # must agree across an assertion take the late states, one flop on, and so see it at the same edge.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {l2_rst_n core_rst_n}]
 
     # Release is re-timed by the synchronizers, so the resets have no removal or hold check.

@@ -1,16 +1,8 @@
 diff --git a/rtl/elder_l2if.sv b/rtl/elder_l2if.sv
-index 794775b..a8e9b6a 100644
+index 89336bf..643b0de 100644
 --- a/rtl/elder_l2if.sv
 +++ b/rtl/elder_l2if.sv
-@@ -89,6 +89,7 @@ module elder_l2if #(
-   logic               l2_reset_late;
-   logic               core_reset_core;
-   logic               core_reset_l2;
-+  logic               core_reset_l2_late;
-   logic               read_enable;
- 
-   // REQUEST PATH
-@@ -133,6 +134,7 @@ module elder_l2if #(
+@@ -133,6 +133,7 @@ module elder_l2if #(
    logic [INDEX_W-1:0] retire_index;
    logic               store_ready;
    logic               store_grant;
@@ -18,15 +10,7 @@ index 794775b..a8e9b6a 100644
    logic [COUNT_W-1:0] unsent;
    logic [GRAN_W-1:0]  drain_granule;
    logic               drain_sync;
-@@ -200,6 +202,7 @@ module elder_l2if #(
-     .l2_reset_late   (l2_reset_late),
-     .core_reset_core (core_reset_core),
-     .core_reset_l2   (core_reset_l2),
-+    .core_reset_l2_late (core_reset_l2_late),
-     .read_enable     (read_enable)
-   );
- 
-@@ -308,6 +311,7 @@ module elder_l2if #(
+@@ -303,6 +304,7 @@ module elder_l2if #(
    ) u_store_queue (
      .clk              (l2_clk),
      .reset            (l2_reset),
@@ -34,7 +18,7 @@ index 794775b..a8e9b6a 100644
      .scan_en          (scan_en),
      .enter_load       (enter_load),
      .enter_store      (enter_store),
-@@ -334,6 +338,7 @@ module elder_l2if #(
+@@ -329,6 +331,7 @@ module elder_l2if #(
      .store_block      (store_block),
      .store_pop        (store_pop),
      .grant            (store_grant),
@@ -42,7 +26,7 @@ index 794775b..a8e9b6a 100644
      .ready            (store_ready),
      .unsent           (unsent),
      .drain_granule    (drain_granule),
-@@ -401,6 +406,7 @@ module elder_l2if #(
+@@ -396,6 +399,7 @@ module elder_l2if #(
      .unsent        (unsent),
      .watermark     (watermark),
      .store_grant   (store_grant),
@@ -71,22 +55,6 @@ index 39d5453..327b7f7 100644
    // SEND
    always_ff @(posedge clk) begin
      if (reset) begin
-diff --git a/rtl/l2if_reset_ctrl.sv b/rtl/l2if_reset_ctrl.sv
-index 1af677d..2b77c96 100644
---- a/rtl/l2if_reset_ctrl.sv
-+++ b/rtl/l2if_reset_ctrl.sv
-@@ -9,10 +9,10 @@ module l2if_reset_ctrl (
-   output logic l2_reset_late,    // one flop later
-   output logic core_reset_core,  // core reset, core clock
-   output logic core_reset_l2,    // core reset, L2 clock
-+  output logic core_reset_l2_late,
-   output logic read_enable       // FIFO reads allowed
- );
- 
--  logic core_reset_l2_late;
-   logic core_up;
- 
-   // SYNCHRONIZERS
 diff --git a/rtl/l2if_store_queue.sv b/rtl/l2if_store_queue.sv
 index 07d48ac..0506821 100644
 --- a/rtl/l2if_store_queue.sv

@@ -88,7 +88,7 @@ module elder_l2if #(
   logic               l2_reset;
   logic               l2_reset_late;
   logic               core_reset_core;
-  logic               core_reset_l2;
+  logic               core_reset_l2_late;
   logic               read_enable;
 
   // REQUEST PATH
@@ -183,11 +183,6 @@ module elder_l2if #(
   logic [4:0]         beat_tag;
   logic [1:0]         beat_index;
   logic               beat_crit;
-  logic               port_load;
-  logic [1:0]         port_kind;
-  logic [4:0]         port_tag;
-  logic [1:0]         port_beat;
-  logic [1:0]         port_thread;
 
   // RESET CONTROL
   l2if_reset_ctrl u_reset_ctrl (
@@ -199,7 +194,7 @@ module elder_l2if #(
     .l2_reset        (l2_reset),
     .l2_reset_late   (l2_reset_late),
     .core_reset_core (core_reset_core),
-    .core_reset_l2   (core_reset_l2),
+    .core_reset_l2_late (core_reset_l2_late),
     .read_enable     (read_enable)
   );
 
@@ -216,7 +211,7 @@ module elder_l2if #(
     .core_req_ready (core_req_ready),
     .core_req       (core_req),
     .l2_clk         (l2_clk),
-    .core_reset_l2  (core_reset_l2),
+    .core_reset_l2_late (core_reset_l2_late),
     .read           (read),
     .not_empty      (not_empty),
     .head           (head),
@@ -426,6 +421,7 @@ module elder_l2if #(
   l2if_status_input u_status_input (
     .clk               (l2_clk),
     .reset             (l2_reset),
+    .reset_late        (l2_reset_late),
     .l2_stat_ld_pop    (l2_stat_ld_pop),
     .l2_stat_st_pop    (l2_stat_st_pop),
     .l2_stat_stcx_done (l2_stat_stcx_done),
@@ -445,8 +441,7 @@ module elder_l2if #(
   // OWED RECORD
   l2if_owed_record u_owed_record (
     .clk              (l2_clk),
-    .core_reset       (core_reset_l2),
-    .l2_reset         (l2_reset),
+    .core_reset_late  (core_reset_l2_late),
     .l2_reset_late    (l2_reset_late),
     .read             (read),
     .head_load        (head_load),
@@ -460,11 +455,11 @@ module elder_l2if #(
     .stcx_result      (stcx_result),
     .sync_ack         (sync_ack),
     .completing       (completing),
-    .port_load        (port_load),
-    .port_kind        (port_kind),
-    .port_tag         (port_tag),
-    .port_beat        (port_beat),
-    .port_thread      (port_thread),
+    .port_valid       (core_ret_valid),
+    .port_kind        (core_ret_kind),
+    .port_tag         (core_ret_tag),
+    .port_beat        (core_ret_beat),
+    .port_thread      (core_ret_thread),
     .live             (live),
     .owner_thread     (owner_thread),
     .orphan           (orphan),
@@ -507,11 +502,6 @@ module elder_l2if #(
     .stcx_ready      (stcx_ready),
     .stcx_pass       (stcx_pass),
     .sync_ready      (sync_ready),
-    .port_load       (port_load),
-    .port_kind       (port_kind),
-    .port_tag        (port_tag),
-    .port_beat       (port_beat),
-    .port_thread     (port_thread),
     .core_ret_stall  (core_ret_stall),
     .core_ret_valid  (core_ret_valid),
     .core_ret_kind   (core_ret_kind),

@@ -3,8 +3,7 @@ module l2if_owed_record
   import l2if_pkg::*;
 (
   input  logic               clk,
-  input  logic               core_reset,      // core reset, L2 clock
-  input  logic               l2_reset,
+  input  logic               core_reset_late, // core reset, L2 clock, one flop later
   input  logic               l2_reset_late,
 
   // FIFO READ
@@ -23,8 +22,8 @@ module l2if_owed_record
   input  logic [THREADS-1:0] sync_ack,
   input  logic [TAGS-1:0]    completing,
 
-  // CORE PORT REGISTER LOADS
-  input  logic               port_load,
+  // CORE PORT REGISTERS
+  input  logic               port_valid,
   input  logic [1:0]         port_kind,
   input  logic [4:0]         port_tag,
   input  logic [1:0]         port_beat,
@@ -43,7 +42,6 @@ module l2if_owed_record
   output logic [THREADS-1:0] sync_ready
 );
 
-  logic               run;
   logic               both;
   logic [TAGS-1:0]    live_q;
   logic [TAGS-1:0]    orphan_q;
@@ -59,10 +57,10 @@ module l2if_owed_record
   logic [THREADS-1:0] sync_done_q;
   logic [THREADS-1:0] sync_orphan_q;
 
-  // A transfer counts as delivered only if the port register really loads it, which it
-  // does not while the L2 domain is in reset. Both resets at once clear the record.
-  assign run  = !l2_reset;
-  assign both = core_reset && l2_reset_late;
+  // A transfer counts as delivered in the cycle after the core port register holds it, so the
+  // count follows that register at whichever edge an L2 reset reaches it. Both resets take the
+  // record one flop late, so their assertion is synchronous, and both at once clear it.
+  assign both = core_reset_late && l2_reset_late;
 
   // TAGS
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
@@ -76,10 +74,10 @@ module l2if_owed_record
     logic       free;
 
     assign read_tag      = read && head_load && head_tag == 5'(tag);
-    assign sent_port     = run && port_load && port_kind == RET_BEAT && port_tag == 5'(tag);
+    assign sent_port     = port_valid && port_kind == RET_BEAT && port_tag == 5'(tag);
     assign sent_next     = read_tag ? 4'b0000 : (sent_q[tag] | ({4{sent_port}} & (4'b0001 << port_beat)));
     assign live_read     = read_tag || live_q[tag];
-    assign orphan_next   = (!read_tag && orphan_q[tag]) || (core_reset && live_read);
+    assign orphan_next   = (!read_tag && orphan_q[tag]) || (core_reset_late && live_read);
     assign lost_next     = (!read_tag && lost_q[tag]) || (l2_reset_late && live_read);
     assign complete_next = !read_tag && (complete_q[tag] || completing[tag]);
 
@@ -134,11 +132,11 @@ module l2if_owed_record
     assign read_stcx        = read && head_stcx && head_thread == 2'(thread);
     assign fail             = stcx_fail && stage_thread == 2'(thread);
     assign done             = stcx_done[thread] && stcx_out_q[thread] && !stcx_result_q[thread];
-    assign stcx_deliver     = run && port_load && port_kind == RET_STCX && port_thread == 2'(thread);
+    assign stcx_deliver     = port_valid && port_kind == RET_STCX && port_thread == 2'(thread);
     assign stcx_out_read    = read_stcx || stcx_out_q[thread];
     assign stcx_result_next = !read_stcx
                            && (stcx_result_q[thread] || fail || done || (l2_reset_late && stcx_out_q[thread]));
-    assign stcx_orphan_next = (!read_stcx && stcx_orphan_q[thread]) || (core_reset && stcx_out_read);
+    assign stcx_orphan_next = (!read_stcx && stcx_orphan_q[thread]) || (core_reset_late && stcx_out_read);
     assign stcx_out_next    = stcx_out_read && !stcx_deliver && !(stcx_orphan_next && stcx_result_next);
 
     always_ff @(posedge clk) begin
@@ -162,10 +160,10 @@ module l2if_owed_record
     // Sync done
     assign read_sync        = read && head_sync && head_thread == 2'(thread);
     assign ack              = sync_ack[thread] && sync_out_q[thread];
-    assign sync_deliver     = run && port_load && port_kind == RET_SYNC && port_thread == 2'(thread);
+    assign sync_deliver     = port_valid && port_kind == RET_SYNC && port_thread == 2'(thread);
     assign sync_out_read    = read_sync || sync_out_q[thread];
     assign sync_done_next   = !read_sync && (sync_done_q[thread] || ack || (l2_reset_late && sync_out_q[thread]));
-    assign sync_orphan_next = (!read_sync && sync_orphan_q[thread]) || (core_reset && sync_out_read);
+    assign sync_orphan_next = (!read_sync && sync_orphan_q[thread]) || (core_reset_late && sync_out_read);
     assign sync_out_next    = sync_out_read && !sync_deliver && !(sync_orphan_next && sync_done_next);
 
     always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module l2if_request_fifo
 
   // L2 SIDE
   input  logic     l2_clk,
-  input  logic     core_reset_l2,
+  input  logic     core_reset_l2_late,
   input  logic     read,
   output logic     not_empty,
   output request_t head,
@@ -105,11 +105,13 @@ module l2if_request_fifo
   assign core_req_ready = ready_allowed_q && !core_reset && fill_gray_q != (read_gray_core ^ 4'b1100);
 
   // READ POINTER
+  // The read pointer, the write-pointer synchronizer and the read enable take the core reset at
+  // the same edge, so a read never sees a reset pointer against a stale synchronized one.
   l2if_sync #(
     .WIDTH (4)
   ) u_write_sync (
     .clk      (l2_clk),
-    .reset    (core_reset_l2),
+    .reset    (core_reset_l2_late),
     .async_in (write_gray_q),
     .sync_out (write_gray_l2)
   );
@@ -117,7 +119,7 @@ module l2if_request_fifo
   assign read_bin_next = read_bin_q + 4'd1;
 
   always_ff @(posedge l2_clk) begin
-    if (core_reset_l2) begin
+    if (core_reset_l2_late) begin
       read_bin_q  <= '0;
       read_gray_q <= '0;
     end else if (read) begin

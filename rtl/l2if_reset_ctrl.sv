@@ -8,11 +8,11 @@ module l2if_reset_ctrl (
   output logic l2_reset,         // L2 domain, L2 clock
   output logic l2_reset_late,    // one flop later
   output logic core_reset_core,  // core reset, core clock
-  output logic core_reset_l2,    // core reset, L2 clock
+  output logic core_reset_l2_late,  // core reset, L2 clock, one flop later
   output logic read_enable       // FIFO reads allowed
 );
 
-  logic core_reset_l2_late;
+  logic core_reset_l2;
   logic core_up;
 
   // SYNCHRONIZERS
@@ -38,7 +38,9 @@ module l2if_reset_ctrl (
   );
 
   // LATE RESETS
-  // Logic that survives a reset sees it one edge later, so its assertion is synchronous.
+  // The raw states assert between edges, so two registers can see them at different edges. Logic
+  // that survives a reset, and logic whose state must agree with it, takes a late reset, whose
+  // assertion every register sees at the same edge.
   always_ff @(posedge l2_clk) begin
     l2_reset_late      <= l2_reset;
     core_reset_l2_late <= core_reset_l2;

@@ -36,11 +36,6 @@ module l2if_return_path
   input  logic [THREADS-1:0] stcx_ready,
   input  logic [THREADS-1:0] stcx_pass,
   input  logic [THREADS-1:0] sync_ready,
-  output logic               port_load,
-  output logic [1:0]         port_kind,
-  output logic [4:0]         port_tag,
-  output logic [1:0]         port_beat,
-  output logic [1:0]         port_thread,
 
   // CORE RETURN PORT
   input  logic               core_ret_stall,
@@ -71,12 +66,22 @@ module l2if_return_path
   logic [BEATS-1:0]   normal;
   logic [BEATS-1:0]   lost_beats;
   logic [7:0]         results;
+  logic [BEATS-1:0]   at_port;
+  logic [BEATS-1:0]   beats;
+  logic [BEATS-1:0]   beats_after;    // from the tag where the rotation stands
+  logic [7:0]         results_after;
   logic               critical_found;
   logic [6:0]         critical_index;
   logic               beat_found;
-  logic [6:0]         beat_found_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]         beat_found_index;  // bit 7 marks a wrapped search
+  logic [3:0]         result_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]         beat_start_q;
+  logic [TAGS-1:0]    line_last;      // one beat of the line not yet taken
+  logic [4:0]         rotation_tag;
   logic               result_found;
-  logic [2:0]         result_index;
+  logic [2:0]         result_last_q;
   logic [9:0]         result_wait_q;
   logic               result_urgent;
   logic               take_critical;
@@ -146,7 +151,8 @@ module l2if_return_path
 
   // LOAD LINE SRAMS
   // Row 4*tag+beat. The third SRAM keeps the check bits of both halves in its low 16 bits.
-  assign read_beat = take_critical || (take_beat && !select_lost);
+  // A lost beat reads a row too, and its data is dropped, to keep the lost flag off the read enable.
+  assign read_beat = take_critical || take_beat;
 
   l2if_sram_128x64 u_line_low (
     .write_clk    (clk),
@@ -185,10 +191,14 @@ module l2if_return_path
   );
 
   // CANDIDATES
+  // A transfer stays out of selection until the owed record has counted it from the core port register.
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
-      assign in_flight[4*tag+beat]  = select_valid_q && select_kind_q == RET_BEAT
-                                   && select_tag_q == 5'(tag) && select_beat_q == 2'(beat);
+      assign at_port[4*tag+beat]    = core_ret_valid && core_ret_kind == RET_BEAT
+                                   && core_ret_tag == 5'(tag) && core_ret_beat == 2'(beat);
+      assign in_flight[4*tag+beat]  = at_port[4*tag+beat]
+                                   || (select_valid_q && select_kind_q == RET_BEAT
+                                       && select_tag_q == 5'(tag) && select_beat_q == 2'(beat));
       assign normal[4*tag+beat]     = live[tag] && !orphan[tag] && !lost[tag] && received[4*tag+beat]
                                    && !sent[4*tag+beat] && !in_flight[4*tag+beat];
       assign lost_beats[4*tag+beat] = live[tag] && lost[tag] && !orphan[tag]
@@ -199,10 +209,18 @@ module l2if_return_path
   // Stcx results of threads 0 to 3, then sync-done returns of threads 0 to 3.
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_result
     assign results[thread] = stcx_ready[thread]
-                          && !(select_valid_q && select_kind_q == RET_STCX && select_thread_q == 2'(thread));
+                          && !(select_valid_q && select_kind_q == RET_STCX && select_thread_q == 2'(thread))
+                          && !(core_ret_valid && core_ret_kind == RET_STCX && core_ret_thread == 2'(thread));
     assign results[THREADS+thread] = sync_ready[thread]
-                                  && !(select_valid_q && select_kind_q == RET_SYNC && select_thread_q == 2'(thread));
+                                  && !(select_valid_q && select_kind_q == RET_SYNC && select_thread_q == 2'(thread))
+                                  && !(core_ret_valid && core_ret_kind == RET_SYNC && core_ret_thread == 2'(thread));
   end
+
+  // ROTATION
+  assign beats_after   = {BEATS{1'b1}} << {beat_start_q, 2'b00};
+  assign results_after = 8'hff << ({1'b0, result_last_q} + 4'd1);
+
+  assign beats = normal | lost_beats;
 
   // PRIORITY
   l2if_find_first #(
@@ -213,18 +231,20 @@ module l2if_return_path
     .index  (critical_index)
   );
 
+  // Other beats go in rotation by tag, and the results in rotation. The lower half of each doubled
+  // vector holds the candidates from where the rotation stands, so the search wraps to the upper half.
   l2if_find_first #(
-    .WIDTH (BEATS)
+    .WIDTH (2*BEATS)
   ) u_beat (
-    .vector (normal | lost_beats),
+    .vector ({beats, beats & beats_after}),
     .found  (beat_found),
     .index  (beat_found_index)
   );
 
   l2if_find_first #(
-    .WIDTH (8)
+    .WIDTH (16)
   ) u_result (
-    .vector (results),
+    .vector ({results, results & results_after}),
     .found  (result_found),
     .index  (result_index)
   );
@@ -234,7 +254,7 @@ module l2if_return_path
   assign take_critical = !stall_q && critical_found;
   assign take_result   = !stall_q && !critical_found && result_found && (result_urgent || !beat_found);
   assign take_beat     = !stall_q && !critical_found && beat_found && !(result_urgent && result_found);
-  assign select_index  = critical_found ? critical_index : beat_found_index;
+  assign select_index  = critical_found ? critical_index : beat_found_index[6:0];
   assign select_lost   = lost[beat_found_index[6:2]];
 
   always_ff @(posedge clk) begin
@@ -244,6 +264,31 @@ module l2if_return_path
       result_wait_q <= '0;
     end else if (result_found && !result_urgent) begin
       result_wait_q <= result_wait_q + 10'd1;
+    end
+  end
+
+  // The rotation stays on a tag until its line has been taken, so that the core gets whole lines,
+  // and then moves to the next tag. Whether a line has one beat left is known before the search,
+  // which keeps the rotation register off the end of the search.
+  for (genvar tag = 0; tag < TAGS; tag++) begin : g_line_last
+    logic [3:0] untaken;
+    assign untaken = ~(sent[4*tag +: 4] | in_flight[4*tag +: 4]);
+    assign line_last[tag] = untaken != '0 && (untaken & (untaken - 4'd1)) == '0;
+  end
+
+  assign rotation_tag = beat_found_index[6:2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_start_q  <= 5'd0;
+      result_last_q <= 3'd7;
+    end else begin
+      if (take_beat) begin
+        beat_start_q <= line_last[rotation_tag] ? rotation_tag + 5'd1 : rotation_tag;
+      end
+      if (take_result) begin
+        result_last_q <= result_index[2:0];
+      end
     end
   end
 
@@ -273,12 +318,6 @@ module l2if_return_path
   assign transfer_thread = (select_valid_q && select_kind_q == RET_BEAT) ? owner_thread[select_tag_q]
                                                                          : select_thread_q;
 
-  assign port_load   = select_valid_q;
-  assign port_kind   = select_kind_q;
-  assign port_tag    = select_tag_q;
-  assign port_beat   = select_beat_q;
-  assign port_thread = transfer_thread;
-
   // CORRECTION
   l2if_secded u_secded_low (
     .data            (line_low),
@@ -299,28 +338,26 @@ module l2if_return_path
   // CORE PORT REGISTERS
   assign select_data = select_valid_q && select_kind_q == RET_BEAT && !select_lost_q;
 
+  // Only the valid bit takes the L2 reset. The fields follow the selection register, which is
+  // zero when nothing is selected, so a field can never be cleared under a transfer that the
+  // valid bit still loads when the reset reaches the two at different edges.
   always_ff @(posedge clk) begin
     if (reset) begin
-      core_ret_valid  <= 1'b0;
-      core_ret_kind   <= '0;
-      core_ret_tag    <= '0;
-      core_ret_thread <= '0;
-      core_ret_beat   <= '0;
-      core_ret_crit   <= 1'b0;
-      core_ret_ce     <= 1'b0;
-      core_ret_ue     <= 1'b0;
-      core_ret_pass   <= 1'b0;
+      core_ret_valid <= 1'b0;
     end else begin
-      core_ret_valid  <= select_valid_q;
-      core_ret_kind   <= select_kind_q;
-      core_ret_tag    <= select_tag_q;
-      core_ret_thread <= transfer_thread;
-      core_ret_beat   <= select_beat_q;
-      core_ret_crit   <= select_crit_q;
-      core_ret_ce     <= select_data && (ce_low || ce_high);
-      core_ret_ue     <= select_data ? (ue_low || ue_high) : select_lost_q;
-      core_ret_pass   <= select_pass_q;
+      core_ret_valid <= select_valid_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    core_ret_kind   <= select_kind_q;
+    core_ret_tag    <= select_tag_q;
+    core_ret_thread <= transfer_thread;
+    core_ret_beat   <= select_beat_q;
+    core_ret_crit   <= select_crit_q;
+    core_ret_ce     <= select_data && (ce_low || ce_high);
+    core_ret_ue     <= select_data ? (ue_low || ue_high) : select_lost_q;
+    core_ret_pass   <= select_pass_q;
   end
 
   l2if_clock_gate u_port_data_gate (
@@ -331,7 +368,7 @@ module l2if_return_path
   );
 
   always_ff @(posedge port_data_clk) begin
-    if (reset || !select_data) begin
+    if (!select_data) begin
       core_ret_data <= '0;
     end else begin
       core_ret_data <= {fixed_high, fixed_low};

@@ -4,6 +4,7 @@ module l2if_status_input
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               reset_late,
 
   // PORTS
   input  logic               l2_stat_ld_pop,
@@ -28,15 +29,23 @@ module l2if_status_input
     if (reset) begin
       load_pop  <= 1'b0;
       store_pop <= 1'b0;
-      stcx_done <= '0;
-      sync_ack  <= '0;
       inv_valid <= 1'b0;
     end else begin
       load_pop  <= l2_stat_ld_pop;
       store_pop <= l2_stat_st_pop;
+      inv_valid <= l2_stat_inv_valid;
+    end
+  end
+
+  // Results and acknowledges take the reset's assertion at the late edge, with the owed record,
+  // so that one given before the reset always reaches the record. Release follows the reset.
+  always_ff @(posedge clk) begin
+    if (reset && reset_late) begin
+      stcx_done <= '0;
+      sync_ack  <= '0;
+    end else begin
       stcx_done <= l2_stat_stcx_done;
       sync_ack  <= l2_stat_sync_ack;
-      inv_valid <= l2_stat_inv_valid;
     end
   end
 

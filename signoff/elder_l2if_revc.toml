@@ -37,7 +37,7 @@ sdc = ["constraints/elder_l2if.sdc", "constraints/elder_l2if_lp.sdc"]
 [[coverage.exclude]]
 module = "l2if_find_first"
 text = ["end else if (position < WIDTH) begin"]
-reason = "every instance is 8, 64 or 128 wide, a power of two, so no leaf position lies past the vector"
+reason = "every instance is 16, 64, 128 or 256 wide, a power of two, so no leaf position lies past the vector"
 
 # SCAN
 [[inserted]]
