@@ -174,9 +174,11 @@ spread of an assertion across the block within one ``core_clk`` period.
    * - ``l2_rst_n``
      - Clears the store and load queues, the request stage, credits,
        reservations, configuration and both port registers. The FIFO and the
-       record of work owed to the core survive. After the release each live
-       load gets its missing beats as lost beats (``core_ret_ue`` set), each
-       stcx without a result fails and each sync completes.
+       record of work owed to the core survive, with the stcx results and sync
+       acknowledges given up to the edge at which the reset is first seen.
+       After the release each live load gets its missing beats as lost beats
+       (``core_ret_ue`` set), each stcx without a result fails and each sync
+       completes.
      - Released before ``l2_clk`` edge *k*, the L2 domain leaves reset at
        edge *k+2*. Inputs at the L2 ports are taken from that edge, the third
        after the release, and FIFO reads start in cycle *k+2*.
@@ -184,7 +186,9 @@ spread of an assertion across the block within one ``core_clk`` period.
      - Empties the FIFO and drops ``core_req_ready`` at once. Stores already
        read still drain. Loads, stcx and syncs read before the reset become
        orphans whose answers are absorbed, and a new load with an orphan's tag
-       waits until the orphan's last beat.
+       waits until the orphan's last beat. Transfers already selected still
+       reach the core port, so ``core_rst_n`` is held low for at least five
+       ``l2_clk`` cycles.
      - Released before ``core_clk`` edge *j*, ``core_req_ready`` can first
        be high after edge *j+2*, so the first request is taken at edge *j+3*.
        The L2 side reads the FIFO only after it has seen the core side leave
@@ -228,12 +232,20 @@ The L2's obligations
   pop must read that store, because the unit holds an overlapping load only
   until the store's pop.
 * The L2 returns each of the four beats of a sent load exactly once, in any
-  order.
+  order, and flags at most one beat of each line critical. Results pass only
+  non-critical beats, so an L2 that flagged every beat would keep stcx results
+  and sync-done returns from the core.
+* The L2 pops store, stcx and sync entries in the order in which it received
+  them, because a pop retires the entry at the unit's retire pointer.
 * The L2 decides every stcx that it receives with its own reservation, set by
   the LARX read and cleared by any other writer of the line. The unit's check
-  cannot see a back-invalidate still on its way, and only saves the trip for a
-  stcx that is sure to fail. A HWSYNC has the code of a stcx, and the L2 tells
-  them apart by ``l2_req_hwsync`` on the header beat.
+  cannot see a back-invalidate still on its way. It saves the trip for a stcx
+  that would fail, and can also fail one whose LARX had not reached the L2 when
+  a store of another thread or a back-invalidate of its line was applied. A
+  HWSYNC has the code of a stcx, and the L2 tells them apart by
+  ``l2_req_hwsync`` on the header beat.
+* The L2 does not perform a stcx whose result it has not sent when its reset is
+  asserted, because the unit fails every stcx without a result.
 * The L2 sends nothing before the third ``l2_clk`` edge after ``l2_rst_n``
   rises. Configuration packets (``l2_ret_valid`` with ``l2_ret_cfg``) act from
   the second cycle after they are at the port.

@@ -22,7 +22,8 @@ Conventions
 * Bit 0 of every bus is its least significant bit. Field names and codes follow
   the A2L2 request record and transaction types of the A2X package, with the
   package's ``0 to N`` bit numbering reversed (its bit 0 is our bit N).
-* When a ``valid`` output is low, every other output of its group is zero.
+* When a ``valid`` output is low, every other output of its group is zero,
+  except in the first cycle of an L2 reset (see Resets).
 
 Ports
 -----
@@ -299,7 +300,8 @@ Drain
   The entry at the drain pointer is a *store candidate* in cycle *m* when it is
   valid and not sent, its write-pending bit is clear, its load mask is clear,
   it did not gather in cycle *m*, its thread has no sync sent and waiting for
-  its acknowledge, and a store credit is free. Sending closes it. A lone store
+  its acknowledge (a sync whose acknowledge is applied in cycle *m* still counts
+  as waiting in *m*), and a store credit is free. Sending closes it. A lone store
   therefore leaves without waiting, and stores gather while they queue behind a
   busy channel.
 
@@ -319,15 +321,16 @@ order.
   that is not being retired in this cycle. A live store entry is one that is
   allocated and not retired, sent or not. The dependency is cleared in the cycle
   in which that entry is retired.
-* The hold bit is set when the load's thread has a sync in the store queue that
-  has not been acknowledged, unless the acknowledge is applied in this cycle.
-  It is cleared when that acknowledge is applied.
+* The hold bit is set when the load's thread has a sync that has entered and is
+  not yet acknowledged, even if its entry has retired, unless the acknowledge
+  is applied in this cycle. It is cleared when that acknowledge is applied.
 * The load at the head of the send order is a *load candidate* when it has not
   been sent, has no dependency, is not held, and a load credit is free.
 
 A load has *received its whole line* when all four beat indexes have been
-applied. Its tag stays live until its fourth beat is loaded into the core port
-register, or, for an orphan, until its fourth beat is applied.
+applied. Its tag stays live until its fourth beat is counted as sent, in the
+cycle after that beat is in the core port register, or, for an orphan, until its
+fourth beat is applied.
 
 Reservations
 ------------
@@ -373,8 +376,8 @@ cycles.
 2. Otherwise, when the entries allocated and not yet sent number at least the
    drain watermark (taken as ``SQ_DEPTH`` when it is larger), the store
    candidate wins.
-3. Otherwise, when both kinds are candidates, the kind that was not granted
-   last wins. After reset a load wins the first such tie.
+3. Otherwise, when both kinds are candidates, the kind other than that of the
+   last grant wins, a load when nothing has been granted since reset.
 4. A lone candidate wins.
 
 A grant takes one credit of its kind, and needs a count above zero at the start
@@ -431,22 +434,27 @@ L2 return and status
 A return beat (``l2_ret_valid`` with ``l2_ret_cfg`` clear) applied in cycle *t*
 is written into the load SRAMs at the end of cycle *t*, at row *4·tag + beat*,
 and marks that beat received. The L2 must return each of the four beats of a
-sent load exactly once and may return them in any order. When the beat
+sent load exactly once and may return them in any order. The L2 flags at most
+one beat of each line critical. When the beat
 completes the line, the load has received its whole line in cycle *t*.
 
 ``l2_stat_stcx_done[i]`` with ``l2_stat_stcx_pass[i]`` gives thread *i*'s stcx
 result, and ``l2_stat_sync_ack[i]`` ends thread *i*'s sync. The L2 returns one
 pop for every request sent: ``l2_stat_ld_pop`` for a load, ``l2_stat_st_pop``
-for a store, stcx or sync entry. Pops, results, acknowledges and back-invalidates
-may arrive in any cycle, several in one cycle.
+for a store, stcx or sync entry. The L2 pops store, stcx and sync entries in
+the order in which it received them. Pops, results, acknowledges and
+back-invalidates may arrive in any cycle, several in one cycle.
 
 A pop means that the L2 has ordered the request against every later one: a
 load that waits for a store is sent once that store's pop is applied. A pop and
 the answer to the same request (beats, a stcx result or a sync acknowledge) may
 arrive in either order. The L2 keeps its own reservation for
-each thread and decides every stcx that it receives: the unit's check cannot see
-a back-invalidate that is still on its way, and only saves the trip for a stcx
-that is sure to fail.
+each thread and decides every stcx that it receives. The unit's check cannot see
+a back-invalidate that is still on its way. It saves the trip for a stcx that
+would fail, and can also fail one whose LARX had not reached the L2 when a store
+of another thread or a back-invalidate of its line was applied. The L2 does not
+perform a stcx whose result it has not sent when its reset is asserted, because
+the unit fails every stcx without a result.
 
 Back-invalidates clear reservations only, and are not forwarded. The core takes
 them from its own connection to the status channel. A load line that the core
@@ -469,21 +477,43 @@ Core return port
 
 **Selection (cycle s).** One transfer is selected in each cycle in which the
 applied ``core_ret_stall`` is low (the value at the port in cycle *s−1*, taken
-as high while the L2 domain is in reset), from:
+as high when the L2 domain was in reset in cycle *s−1*), from:
 
-* beats that are received (applied in an earlier cycle), not yet sent and not
-  already selected, of tags that are live and not orphaned;
+* beats that are received (applied in an earlier cycle), not yet counted as
+  sent and in neither the selection register nor the core port register, of
+  tags that are live and not orphaned;
 * after an L2 reset, the missing beats of each tag that was live at the reset
   (lost beats);
 * a stcx result or sync-done return per thread.
 
-The order is: a critical beat first; then any beat, lost beats included; then
-results, stcx results of threads 0 to 3 before sync-done returns of threads 0
-to 3. Among beats of one class the lowest *4·tag + beat* goes first. When a
-result has been ready for 512 cycles without being selected, results go ahead
-of non-critical beats until one is selected. That count runs in every cycle in
-which a result is ready and none is selected, stalled cycles included, stops at
-512, and restarts when a result is selected.
+The order is: a critical beat first, the lowest *4·tag + beat* among them; then
+any other beat, lost beats included; then results. The other beats go in
+rotation by tag. The search starts at beat 0 of the tag where the rotation
+stands, takes the lowest *4·tag + beat* from there, and wraps from tag 31 to tag
+0. The rotation stays on the tag of the beat taken until all four beats of that
+line have been taken, and then moves to the next tag, so the core gets whole
+lines. Results go in rotation in the order stcx results of threads 0 to 3, then
+sync-done returns of threads 0 to 3, starting after the last result taken. After
+an L2 reset the beats' rotation stands at tag 0 and the results' starts at the
+stcx result of thread 0. When a result has been ready for 512 cycles without
+being selected, results go ahead of non-critical beats until one is selected.
+That count runs in every cycle in which a result is ready and none is selected,
+stalled cycles included, stops at 512, and restarts when a result is selected.
+
+**Bounds.** No ready transfer is passed over without bound. The bounds count
+only cycles in which the applied ``core_ret_stall`` is low and neither reset is
+asserted.
+
+* Critical beats: each live tag's line brings at most one, and a tag that its
+  critical beat frees brings at most one more before its line's other beats
+  must go, so at most 64 critical beats are selected in a row.
+* Other beats: the rotation leaves a tag after at most four selections, so a
+  ready beat is selected within 128 selections of its class. With at most 64
+  critical beats and one result between two of them, that is within 8,448
+  cycles.
+* Results: a ready result is selected within eight result selections, and
+  results are selected at least once in every 577 cycles while one is ready
+  (512 cycles of waiting and 64 critical beats), so within 4,616 cycles.
 
 **Timing.** A transfer selected in cycle *s* is at the core port in cycle *s+2*.
 A beat applied in cycle *t* can be selected in *t+1*, so a critical beat at the
@@ -618,9 +648,16 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in each domain. Logic that survives a reset sees that reset
-through one more flop, so its assertion is synchronous too. In test mode the
-synchronizers are bypassed and the reset ports act directly.
+synchronizer in each domain. The synchronized state asserts between edges, so
+two registers can see one assertion at different edges. Registers whose state
+must agree across an assertion therefore take the *late* reset, the
+synchronized state through one more flop, whose assertion every one of them sees
+at the same edge. These are the logic that survives a reset and the registers
+that feed it or gate it: the FIFO read side with the read enable, the owed
+record, and the stcx result and sync acknowledge input registers. Registers
+whose state nothing else depends on take the synchronized state itself, so that
+the ports are clear from the first edge. In test mode the synchronizers are
+bypassed and the reset ports act directly.
 
 **Reset signals.** These are the states that the rest of this section uses.
 
@@ -639,26 +676,36 @@ synchronizers are bypassed and the reset ports act directly.
    * - L2 reset
      - L2
      - ``l2_rst_n`` through a synchronizer
-     - everything in the L2 domain but the FIFO read side and the owed record
+     - everything in the L2 domain but the FIFO read side, the owed record and
+       the fields of the core port register; the release of the stcx result
+       and sync acknowledge input registers
    * - L2 reset, late
      - L2
      - the L2 reset through one more flop
-     - FIFO reads, and the lost marking of the owed record
+     - FIFO reads, the lost marking of the owed record, and the assertion at the
+       stcx result and sync acknowledge input registers
    * - core reset, L2 side
      - L2
      - ``core_rst_n`` through a synchronizer
-     - read pointer, write-pointer synchronizer, owed record (orphan marking)
+     - its late flop only
    * - core reset, L2 side, late
      - L2
      - the core reset, L2 side, through one more flop
-     - FIFO reads
+     - read pointer, write-pointer synchronizer, FIFO reads, and the orphan
+       marking of the owed record
    * - core side up
      - L2
      - the core reset, core side, inverted, through two flops
      - FIFO reads
 
 FIFO reads are enabled in a cycle when both late resets are low and the core
-side is seen up.
+side is seen up. Both late resets high at once clear the owed record.
+
+The core side keeps nothing through a core reset, and ``core_req_ready`` falls
+at once, so its registers may see the assertion at different edges. The L2
+side reads nothing from the first edge at which its late core reset is high
+until it has seen the core side up again, and by then the core side's pointers
+are reset.
 
 **First cycles after a reset.** With ``l2_rst_n`` rising before L2 edge *k*, the
 L2 domain leaves reset at edge *k+2*: inputs at the L2 ports are taken from that
@@ -671,7 +718,10 @@ reset.
 
 **L2 reset alone.** The store queue, load queue, stage R, credits, reservations,
 configuration and both port registers are cleared, and requests in them are
-dropped. The FIFO and the record of work owed to the core survive. That record
+dropped. The FIFO and the record of work owed to the core survive. Stcx results
+and sync acknowledges at the status port up to the edge at which the L2 reset
+is first seen are kept in the record, because the L2 has performed those
+requests. That record
 holds, per tag, whether it is live, its thread and the beats already sent to the
 core, and per thread, an outstanding stcx with its result if received, and an
 outstanding sync. After the release, each tag that was live gets its missing
@@ -685,7 +735,10 @@ before the reset become orphans: their beats, results and acknowledges are
 absorbed, and an orphan's tag is freed when its fourth beat is applied. Results
 received but not yet selected are dropped. A new load whose tag is still live,
 or a new stcx or sync of a thread whose orphan is still outstanding, waits at the
-FIFO head.
+FIFO head. Transfers selected before the orphans are marked still reach the core port, up
+to cycle *E+2*, where *E* is the edge at which the late core reset is first
+high. So that they find the core still in reset, ``core_rst_n`` is held low for
+at least five ``l2_clk`` cycles.
 
 An orphan whose line was already whole when the core reset was seen is freed at
 once, since no beat of it will be applied again.
@@ -694,9 +747,13 @@ once, since no beat of it will be applied again.
 record has no reset of its own, so both resets must be asserted together at
 power-up.
 
-**Edges of a reset.** A transfer that was selected but not yet loaded into the
-core port register when the L2 reset is seen is not counted as sent, and comes
-back as a lost beat or as a result selected again. A request read from the FIFO
+**Edges of a reset.** The owed record counts a transfer in the cycle after the
+core port register holds it, so the count follows that register at whichever
+edge the L2 reset reaches it. A transfer that the reset keeps out of the
+register is not counted, and comes back as a lost beat or as a result selected
+again. Only the valid bit of the core port register takes the L2 reset, and its
+fields follow the selection register, so in the first cycle of an L2 reset they
+may still show the transfer that the reset stopped. A request read from the FIFO
 at the edge where the L2 reset is first seen is dropped with the other queued
 work, and a load among them is answered with lost beats. A configuration packet
 applied in a cycle also closes an entry allocated or merged in that cycle.

@@ -254,7 +254,7 @@ with the patches of ``eco/``.
   branches 100% (188 of 188) by the 16 runs, and by the 12 runs of the
   design's own bench alone as well.
 * Both exclude the find-first tree's branch past the end of the vector. Every
-  instance of that tree is 8, 64 or 128 wide, so no input reaches it. The
+  instance of that tree is 16, 64, 128 or 256 wide, so no input reaches it. The
   reset synchronizer's test-mode bypass is plain logic and has no branch. No
   functional run sets ``test_mode``, so the scan-shift bench, on the routed
   netlist, is the only run with it set.
