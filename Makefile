@@ -8,6 +8,8 @@
 # make scan-sim  scan shift through every chain
 # make xprop-sim four-state run from an unknown start
 # make latency-sim FIFO read to L2 port latency
+# make returns-sim the core return port's bounds and the reset edges, on the RTL (CI);
+#                returns-sim-configs on every other configuration's RTL
 # make eco       revision B: the functional ECO on the routed revision A
 # make eco-test  testbench runs on the revision B RTL
 # make grade-route the 1000 MHz grade from synthesis to routing
@@ -216,7 +218,7 @@ signoff:
 	  tail -n 3 build/logs/signoff_revc.log build/logs/signoff_compact.log
 	@$(call signoff_phase,sign-off of revision C and the compact build side by side)
 	$(call checks_phase,project checks$(comma) revision A,build/checks.status,\
-	  checks check-floorplan scan-sim xprop-sim latency-sim crossings)
+	  checks check-floorplan scan-sim xprop-sim latency-sim crossings returns-sim returns-sim-configs)
 	$(call checks_phase,selftests$(comma) revision A,build/selftests.status,selftests)
 	$(call checks_phase,timing-model comparisons$(comma) revision A,build/model_compare.status,$(MODEL_COMPARE_TARGETS))
 	$(call checks_phase,project checks$(comma) revision B,build/checks_eco.status,\

@@ -101,3 +101,5 @@ latency-sim-selftest:
 	    { tail -n 5 $(LATENCY_BUILD)/selftest/latency.log; echo "SELFTEST FAIL latency-sim failed for another reason"; exit 1; }
 	@grep '^LATENCY FAIL' $(LATENCY_BUILD)/selftest/latency.log
 	@echo "SELFTEST PASS latency-sim fails against a limit of 3"
+
+include tests/returns/returns.mk

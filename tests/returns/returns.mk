@@ -1,0 +1,57 @@
+# CORE RETURN PORT AND RESET EDGES
+# make returns-sim          the four return and reset-edge benches on the current RTL
+# make returns-sim-premend  the same benches with the pre-repair skew map on the RTL of RETURNS_PREMEND_REV
+
+RETURNS_BUILD        := build/returns
+RETURNS_TESTS        := beat_starvation result_starvation l2_reset_edge core_reset_edge
+RETURNS_TIMEOUT      := 300
+RETURNS_PREMEND_REV  ?= 6253d30
+RETURNS_PREMEND_TREE := $(RETURNS_BUILD)/premend_tree
+
+# Forced ports that hang on an input port of the module above. Each is connected through an expression
+# in a copy of its file, because a force on it would otherwise reach every load of that input.
+RETURNS_SPLIT         :=
+RETURNS_PREMEND_SPLIT := rtl/l2if_request_fifo.sv:u_write_sync.reset
+
+.PHONY: returns-sim returns-sim-premend
+
+# $(1) run folder, $(2) RTL tree, $(3) ports to split, $(4) SRAM models, $(5) file list options
+define returns_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@python3 tests/returns/split_ports.py $(2) $(1)/rtl $(3) > $(1)/rtl.f
+	@printf '%s\n' $(5) $$(cat $(1)/rtl.f) $(4) $(TESTS_CELLS) tests/returns/returns_tb.sv > $(1)/files.f
+	@for test in $(RETURNS_TESTS); do \
+	  ( status=0; timeout $(RETURNS_TIMEOUT) $(call sim_bench,$(1)/files.f,returns_tb,+test=$$test) \
+	      > $(1)/$$test.log 2>&1 || status=$$?; echo $$status > $(1)/$$test.status ) & \
+	done; wait
+	@failed=0; for test in $(RETURNS_TESTS); do \
+	  grep '^RETURNS' $(1)/$$test.log; \
+	  $(call bench_verdict,RETURNS $$test,$(1)/$$test.log,$$(cat $(1)/$$test.status)) || { failed=1; \
+	    grep -q "^RETURNS $$test FAIL" $(1)/$$test.log || \
+	      echo "RETURNS $$test FAIL exit $$(cat $(1)/$$test.status) ($(1)/$$test.log)"; }; \
+	done; exit $$failed
+endef
+
+returns-sim:
+	$(call returns_run,$(RETURNS_BUILD)/main,.,$(RETURNS_SPLIT),$(TESTS_MACROS),)
+
+returns-sim-premend:
+	@rm -rf $(RETURNS_PREMEND_TREE)
+	@mkdir -p $(RETURNS_PREMEND_TREE)
+	@git archive $(RETURNS_PREMEND_REV) rtl | tar -x -C $(RETURNS_PREMEND_TREE)
+	$(call returns_run,$(RETURNS_BUILD)/premend,$(RETURNS_PREMEND_TREE),$(RETURNS_PREMEND_SPLIT),$(TESTS_MACROS),+define+RETURNS_PRE_MEND)
+
+# The same benches on the RTL of every other configuration, which all carry the repair.
+RETURNS_CONFIGS = eco:$(ECO_SRC) grade:$(GRADE_SRC) lp:$(LP_SRC) revc:$(REVC_SRC) compact:$(COMPACT_SRC)
+
+.PHONY: returns-sim-configs
+returns-sim-configs: eco-src grade-src lp-src revc-src compact-src
+	@failed=0; for config in $(RETURNS_CONFIGS); do \
+	  name=$${config%%:*}; tree=$${config#*:}; echo "== $$name ($$tree)"; \
+	  $(MAKE) --no-print-directory returns-sim-tree RETURNS_NAME=$$name RETURNS_TREE=$$tree || failed=1; \
+	done; exit $$failed
+
+.PHONY: returns-sim-tree
+returns-sim-tree:
+	$(call returns_run,$(RETURNS_BUILD)/$(RETURNS_NAME),$(RETURNS_TREE),$(RETURNS_SPLIT),$(TESTS_MACROS),)
