@@ -62,6 +62,15 @@ if {$violations > 0} {
   detailed_route -output_drc $route_dir/9_route.drc.rpt -verbose 1
   lassign [router_markers $route_dir/9_route.drc.rpt] violations marker_nets
 }
+
+# Where the wires over the SRAM stacks still crowd, the router goes on from
+# the wiring it has, which it can close when the count stopped falling only
+# for want of rounds.
+if {$violations > 0} {
+  puts "DRC $violations router violations after the second pass, routed on"
+  detailed_route -output_drc $route_dir/9_route.drc.rpt -verbose 1
+  lassign [router_markers $route_dir/9_route.drc.rpt] violations marker_nets
+}
 puts "DRC $violations router violations"
 if {$violations > 0} {
   fail "$violations router violations remain"
