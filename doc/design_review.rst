@@ -981,3 +981,56 @@ them, once the compact layout was rebuilt (TR-1 to TR-10).
      - low
      - The plan states the departure and its evidence, and 48 GB throughout.
      - run 36
+
+Faults in the core return port and at reset edges
+-------------------------------------------------
+
+Four faults were found in every configuration of release 1.5, each with
+legal input. RE-1 and RE-2 were starvation that SR-1 and SR-3 had not closed,
+and RE-3 and RE-4 were reset assertions that two register groups could see at
+different edges, which the reset ports' bound allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RE-1 a load's beats wait for ever behind lower tags
+     - After a 90-cycle stall, threads 0 to 2 stream loads on tags 0 to 23
+       with one beat arriving in every cycle. The lowest *4·tag + beat* always
+       wins, so tag 31's whole line never reaches the core.
+     - high
+     - Other beats go in rotation by tag, staying on a tag until its line has
+       been taken, with a bound of 128 selections (interface specification,
+       Core return port).
+     - ``make returns-sim`` (beat_starvation)
+   * - RE-2 a stcx result or sync-done return waits for ever behind a lower
+       thread's
+     - Thread 0 runs a stcx loop while loads fill the port. Each time the
+       512-cycle rule fires, thread 0's next result is ready too and wins, so
+       thread 1's result never leaves.
+     - high
+     - Results go in rotation, with a bound of eight result selections.
+     - ``make returns-sim`` (result_starvation)
+   * - RE-3 a transfer at the L2 reset's edge is lost or sent twice
+     - The L2 reset reaches the core port register at edge *E* and the owed
+       record at *E+1*, or the other way round. The record counts a beat
+       that the core never gets, or misses one that it got.
+     - high
+     - The record counts a delivery from the core port register a cycle
+       later. Only that register's valid bit takes the raw reset, and the
+       status registers that feed the record take the late one.
+     - ``make returns-sim`` (l2_reset_edge, both orders)
+   * - RE-4 a core reset replays a stale FIFO entry to the L2
+     - The core reset reaches the read pointer at edge *E* and the write
+       pointer's synchronizer and the late reset at *E+1*. Stage R reads a
+       request that was sent long before, and an old store reaches the L2
+       again.
+     - high
+     - The read pointer, the synchronizer, the read enable and the record's
+       orphan marking all take the late core reset.
+     - ``make returns-sim`` (core_reset_edge)
