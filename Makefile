@@ -86,7 +86,7 @@ ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_DB) CHECK_TREE_DB=$(ECO_CHECK_DB) CHEC
 RELEASED_SELFTESTS = checks-selftest crossings-selftest scan-sim-selftest latency-sim-selftest
 
 selftests:
-	@$(MAKE) --no-print-directory -k $(RELEASED_SELFTESTS) xprop-sim-selftest check-floorplan-selftest test-selftest \
+	@$(MAKE) --no-print-directory -k $(RELEASED_SELFTESTS) xprop-sim-selftest check-floorplan-selftest test-selftest returns-sim-selftest \
 	  -o $(PLACE_DIR)/6_place.odb
 
 eco-selftests:

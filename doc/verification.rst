@@ -307,6 +307,19 @@ Each bench has a selftest that gives it a bad input and must see it fail.
        against the specification's limit of 6 cycles
      - a limit of 3 cycles, which every request misses
      - load 4, store 5
+   * - core return port and reset edges (``make returns-sim``, and
+       ``make returns-sim-configs`` on the other five configurations' RTL)
+     - two streams that fill the core return port, checking every beat and
+       stcx result against the Selection bounds (8,448 and 4,616 cycles), and
+       two reset-edge runs that force one register group to see an assertion
+       an edge after another: the core port register against the owed record
+       in both orders, and the FIFO read pointer against its synchronizer and
+       the late core reset. Every beat must reach the core once, and no
+       request may reach the L2 twice.
+     - the pre-repair RTL of ``6253d30`` with its own force map (``make
+       returns-sim-selftest``), on which each bench must fail for its fault
+     - pass on all six configurations' RTL, largest waits 100 cycles for a
+       beat and 995 for a result; the selftest sees all four fail
    * - scan-port assertion (``make test-selftest``)
      - every testbench run asserts that ``scan_en`` and ``test_mode`` stay
        low, which the functional mode's multicycle paths on the scan ports

@@ -55,3 +55,25 @@ returns-sim-configs: eco-src grade-src lp-src revc-src compact-src
 .PHONY: returns-sim-tree
 returns-sim-tree:
 	$(call returns_run,$(RETURNS_BUILD)/$(RETURNS_NAME),$(RETURNS_TREE),$(RETURNS_SPLIT),$(TESTS_MACROS),)
+
+# SELFTEST
+# The pre-repair RTL is the bad input: every bench must fail on it, for its own fault.
+RETURNS_EXPECTED = beat_starvation:tag 31 beat 0 ready in cycle [0-9]* and not selected \
+  result_starvation:stcx result of thread 1 ready in cycle [0-9]* and not selected \
+  l2_reset_edge:tag 17 beat 1 never reached the core \
+  l2_reset_edge:tag 17 beat 1 at the core again \
+  core_reset_edge:at the L2 port again
+
+.PHONY: returns-sim-selftest
+returns-sim-selftest:
+	@$(MAKE) --no-print-directory returns-sim-premend > /dev/null 2>&1; status=$$?; \
+	  [ $$status -ne 0 ] || { echo "RETURNS SELFTEST FAIL the benches passed the pre-repair RTL"; exit 1; }
+	@failed=0; for test in $(RETURNS_TESTS); do \
+	  grep -q "^RETURNS $$test FAIL" $(RETURNS_BUILD)/premend/$$test.log \
+	    || { echo "RETURNS SELFTEST FAIL $$test did not fail"; failed=1; }; \
+	done; \
+	printf '%s\n' "$(RETURNS_EXPECTED)" | sed 's/ \([a-z0-9_]*:\)/\n\1/g' | while IFS=: read -r test pattern; do \
+	  grep -q "^RETURNS $$test: .*$$pattern" $(RETURNS_BUILD)/premend/$$test.log \
+	    && echo "RETURNS SELFTEST PASS $$test: $$pattern" \
+	    || { echo "RETURNS SELFTEST FAIL $$test: no line '$$pattern'"; exit 1; }; \
+	done || failed=1; exit $$failed
