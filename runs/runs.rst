@@ -340,6 +340,16 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.0%, 51.0%, 51.2%, 51.3%, 51.3%, 64.6%
      - 50,994, 51,097, 52,688, 51,588, 51,588, 52,411
      - ``f1b6c09``, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
+   * - :doc:`38 <38_return_repair_start>`
+     - revision A routed and revision B's ECO; stopped at the grade's global route
+     - 20.8, 20.9
+     - 0
+     - 6.7, 6.7
+     - 0, 0, 2 (grade)
+     - 0
+     - 50.8%, 50.8%
+     - 50,412, 50,513
+     - ``5c830c5``, with ``eco/``
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
