@@ -23,12 +23,15 @@ Revision A's project checks, run by hand on this layout (``make checks``),
 passed: loop slack 104.8 ps at SS with 73.5 ps through the gather term, 32.9
 ps at the SRAM inputs, SRAM clock pins 75.7 ps ahead at FF, port registers
 within 8.0 ps of their clock's mean. Against release 1.5 (run 37) the routed
-slack fell from 57.4 to 20.8 ps. Before the route, the worst paths were the
-new rotation register (``u_return_path.beat_start_q``, +10.7 ps at global
-route in a first trial, whose pointer update followed the beat search) and
-the return SRAM read address (+38 ps). The pointer's next value now takes
-a per-tag "one beat left" flag formed before the search, and the trial's
-+10.7 ps is gone from the list of worst paths.
+slack fell from 57.4 to 20.8 ps. In a first trial, before the route, the
+worst path was the new rotation register (``u_return_path.beat_start_q``,
++10.7 ps at global route), whose next value followed the beat search. It now
+takes a per-tag "one beat left" flag formed before the search. In this run's
+routed layout, read with its SPEF, the worst paths are the return SRAM read
+through the SEC-DED syndrome into ``core_ret_ue`` (+20.8 ps, revision A's
+worst family since run 16), the return SRAM read address (+32.9 ps) and the
+rotation register (+37.7 ps); the larger beat search sits beside the return
+SRAMs and pushes the correction logic further from them.
 
 In that first trial of revision A, detailed routing left 95 markers on M6,
 V5 and V6 over the left edges of ``u_line_high`` and ``u_line_check``. The
