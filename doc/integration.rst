@@ -352,19 +352,19 @@ of the top level. Against revision B it differs as follows.
   L2 ports keep 111 ps less inside the block than in revision B. The
   constraints bound both Gray pointers and the FIFO storage paths at 800 ps
   in place of 1000 ps. The mean ``l2_clk`` arrival at the registers is
-  255 ps at SS and 154 ps at FF (run 22), against 263 ps and 161 ps in
-  revisions A and B, so a top level balanced to the released latency sees
-  the grade 7 to 8 ps early.
-* Margins at sign-off (run 22): setup +27.2 ps at SS on the SEC-DED flags,
-  hold +2.3 ps at FF on the core request input ``core_req_user[3]``, and the
-  L2 request outputs +163.1 ps at SS.
+  260 ps at SS and 157 ps at FF, against 278 ps and 168 ps in revisions A
+  and B (run 39), so a top level balanced to the released latency sees the
+  grade 11 to 18 ps early.
+* Margins at sign-off (run 39): setup +82.6 ps at SS on the SEC-DED flags,
+  hold +3.6 ps at FF on the scan input ``scan_in[0]``, and the L2 request
+  outputs +137.5 ps at SS.
 * Test: placement and the chains are rebuilt, with the same 16 chains and
-  their clock domains (965 flops on each ``core_clk`` chain, 814 or 815 on
-  each ``l2_clk`` chain). Patterns must be generated from the grade's chain
-  file, ``build/grade/place/elder_l2if.scan_chains``.
-* Static IR drop from the block's pins is 2.28% on VDD and 1.96% on VSS
-  (run 22), so the top keeps its own drop to the grade's pins within 0.7% on
-  VDD. Power at TT on the workload is 81.0 mW.
+  their clock domains (13,341 stages in all in run 39). Patterns must be
+  generated from the grade's chain file,
+  ``build/grade/place/elder_l2if.scan_chains``.
+* Static IR drop from the block's pins is 2.07% on VDD and 1.96% on VSS
+  (run 39), so the top keeps its own drop to the grade's pins within 0.9% on
+  VDD. Power at TT on the workload is 80.9 mW.
 
 The low-power build of revision B
 ---------------------------------
@@ -384,9 +384,9 @@ the top level. Against revision B it differs as follows.
   SRAM, on its own row, fed by the row buffer that drove revision B's branch
   buffers. The gates are sinks of the ``l2_clk`` tree and are held open by
   ``scan_en`` in shift, so the SRAMs see every shift clock as before. The
-  SRAM pins stand 72.9 to 85.7 ps ahead of the register mean at FF (run 26).
-  The mean ``l2_clk`` arrival at the registers is 273.1 ps at SS and
-  162.6 ps at FF (run 26), against 263 ps and 161 ps in revisions A and B.
+  SRAM pins stand at least 64.8 ps ahead of the register mean at FF. The
+  mean ``l2_clk`` arrival at the registers is 270 ps at SS and 160 ps at FF,
+  against 278 ps and 168 ps in revisions A and B (run 39).
 * Timing: use the build's own Liberty, SPEF and constraints. The constraints
   are revision B's with both Gray pointers and the FIFO storage paths bounded
   at 800 ps in place of 1000 ps. The 16 gate enables are timed against the
@@ -394,16 +394,15 @@ the top level. Against revision B it differs as follows.
 * Test: placement and the chains are rebuilt, with the same 16 chains and
   their clock domains. Patterns must be generated from the build's chain
   file, ``build/lp/place/elder_l2if.scan_chains``.
-* Margins at sign-off (run 26): setup +73.5 ps at SS on the return SRAMs'
-  read address, the SRAM gate enables +69.5 ps at worst (return read), and
-  hold +6.1 ps at FF on a FIFO scan hop and on the core request input
-  ``core_req_ttype[1]``, with the specified ``BUFx4`` driving the port. The FF
-  view, timed with no driving cell on the ports, gives -3.0 ps on that input
-  register, so the top must time that input with its real driver.
-* Power at TT on the workload is 49.7 mW against revision B's 75.2 mW, of
-  which the SRAM clock pins take 13.3 mW instead of 38.8 mW. Static IR drop
-  from the block's pins is 1.14% on VDD and 1.57% on VSS (run 26), so the
-  top's share of the 3% is larger than for revision B.
+* Margins at sign-off (run 39): setup +50.7 ps at SS on a FIFO storage word
+  under the 800 ps crossing bound, the SRAM gate enables +91.4 ps at worst,
+  and hold +7.5 ps at FF on a scan input, with the specified ``BUFx4``
+  driving the ports. The FF view, timed with no driving cell on the ports,
+  gives +0.3 ps at a core request input register, so the top must time those
+  inputs with their real driver.
+* Power at TT on the workload is 50.3 mW against revision B's 75.2 mW (run
+  39). Static IR drop from the block's pins is 1.23% on VDD and 1.51% on VSS,
+  so the top's share of the 3% is larger than for revision B.
 
 Revision C
 ----------
@@ -625,47 +624,47 @@ The build carries the base's mix of spares (22 cells a cluster, 528 in all,
 core. Clusters are named ``spare_ROW_COLUMN``, rows 0 to 2 from south to
 north (y = 16.43, 47.12 and 77.81 um) and columns 0 to 7 from west to east (x
 = 12.72 to 175.74 um, 23.29 um apart). A cluster that meets an SRAM stands
-beside it. Every placed cell is within 20.3 um of a cluster (``make
+beside it. Every placed cell is within 20.1 um of a cluster (``make
 compact-spares``). Column 0 clocks its flops from ``core_clk`` and the others
 from ``l2_clk``, and every spare flop is in a scan chain. All 480 spare gates
 and flops are free for the next change.
 
-From release 1.5 the build also carries 33 loop clusters for a one-cell change
-on the compare-and-enter loop, named ``spare_loop_N``. Each holds a NAND2x2, a
-NOR2x2, an INVx3, an AOI22x1, an OAI22x1 and an AO22x2 with a TIEHI and a
-TIELO (264 cells), every input on the cluster's ties (nets
-``spare_loop_N_one`` and ``spare_loop_N_zero``) and every output open. They
-stand next to the loop endpoints that the grid does not reach, so that every
-loop endpoint has a spare of each of the six kinds within 12 um in Manhattan
-distance (farthest 11.9 um, ``make compact-spares``). Grid and loop spares
-together are 792 cells, 1.51% of the placed cells.
+From release 1.5 the build also carries loop clusters for a one-cell change
+on the compare-and-enter loop, named ``spare_loop_N``, 31 of them on release
+1.6's layout. Each holds a NAND2x2, a NOR2x2, an INVx3, an AOI22x1, an
+OAI22x1 and an AO22x2 with a TIEHI and a TIELO (248 cells), every input on
+the cluster's ties (nets ``spare_loop_N_one`` and ``spare_loop_N_zero``) and
+every output open. The stage puts them next to the loop endpoints that the
+grid does not reach, so that every loop endpoint has a spare of each of the
+six kinds within 12 um in Manhattan distance (farthest 11.1 um, ``make
+compact-spares``). Grid and loop spares together are 776 cells, 1.49% of the
+placed cells.
 
-.. list-table:: Loop cluster centres on the routed layout (um)
+.. list-table:: Loop clusters on the routed layout of release 1.6, the mean of each cluster's cell positions (um)
    :header-rows: 1
 
    * - clusters
      - centres
    * - 0 to 10
-     - (30.9, 31.9) (118.2, 26.3) (71.5, 25.3) (48.7, 25.9) (92.5, 27.0)
-       (70.0, 38.9) (26.1, 38.3) (26.4, 26.6) (116.6, 40.7) (46.3, 36.1)
-       (123.0, 28.0)
+     - (27.9, 28.8) (117.4, 27.7) (41.7, 32.5) (71.7, 25.4) (27.5, 35.9)
+       (48.3, 45.2) (94.1, 27.4) (48.1, 19.1) (65.8, 33.3) (25.5, 21.0)
+       (80.0, 32.8)
    * - 11 to 21
-     - (59.4, 31.6) (46.6, 14.5) (80.8, 33.9) (38.4, 28.4) (97.1, 36.6)
-       (113.2, 25.9) (73.0, 14.2) (52.4, 42.9) (94.5, 57.3) (113.1, 34.3)
-       (25.5, 52.4)
-   * - 22 to 32
-     - (113.2, 18.6) (100.8, 28.6) (75.7, 41.7) (141.5, 45.9) (94.4, 38.9)
-       (75.7, 27.2) (67.9, 55.7) (42.9, 55.3) (50.2, 22.9) (52.6, 60.5)
-       (82.7, 62.9)
+     - (99.0, 36.4) (73.9, 11.2) (122.2, 33.2) (47.7, 25.9) (50.3, 10.6)
+       (48.9, 54.8) (74.7, 41.4) (135.8, 41.0) (81.4, 58.0) (116.4, 21.3)
+       (87.8, 24.5)
+   * - 22 to 30
+     - (57.8, 32.2) (170.7, 30.1) (48.0, 38.7) (23.4, 26.1) (28.4, 12.2)
+       (98.3, 55.5) (90.3, 39.1) (67.8, 52.5) (113.2, 30.3)
 
 Every spare cell with its cluster, kind and centre is in
 ``doc/compact_spare_map.csv``, which ``make compact-spare-map`` writes from
 the routed DEF. For a change on a loop endpoint, take the nearest spare of the
 kind needed and measure it with ``make compact-spare-cost`` first. One cell
-within about 6 um costs at most 57 ps on placement estimates. Farther out,
-some endpoints cost up to 84 ps, which the routed loop's slack above the
-reserve covers at the gather endpoints (103.0 ps) but not everywhere in the
-stcx cone (69.4 ps at ``unsent_q[3]``). The plan's section on the tapeout of
+within about 6 um costs at most 57 ps on placement estimates (release 1.5's
+layout). Farther out, some endpoints cost up to 85 ps, which the routed
+loop's slack above the reserve covers at the gather endpoints (85.8 ps) but
+not everywhere in the stcx cone (62.6 ps). The plan's section on the tapeout of
 the compact base gives the measurements.
 
 Timing models
@@ -758,11 +757,8 @@ Results
 The difference is the model's slack less the flat slack with the derates off.
 The pessimism is the flat slack with the derates on less the model's slack
 with the margins, over all 1,620 checks. No check was optimistic, and every
-row compared 435 inputs and 375 outputs with 4 ports unconstrained. Revision A
-to revision C were compared on the layouts of the working build folder with
-views written again without derates, the compact build on its rebuilt layout
-(run 36). Release 1.5's run (run 37) repeated every comparison on the
-layouts that it built and gave the same figures.
+row compared 435 inputs and 375 outputs with 4 ports unconstrained. The
+figures are those of release 1.6's run (run 39) on the layouts that it built.
 
 .. list-table::
    :header-rows: 1
@@ -774,66 +770,66 @@ layouts that it built and gave the same figures.
      - median pessimism
    * - ``model-compare``
      - SS
-     - -0.78 ps (``core_ret_thread[0]`` setup)
-     - 13.06 ps
-     - 9.10 ps
+     - -1.17 ps (``core_ret_ce`` setup)
+     - 11.52 ps (``l2_stat_inv_addr[31]`` hold)
+     - 8.17 ps
    * - ``model-compare``
      - FF
-     - -0.51 ps (``core_ret_tag[4]`` setup)
-     - 7.01 ps
-     - 5.21 ps
+     - -0.63 ps (``core_ret_thread[1]`` setup)
+     - 6.06 ps (``core_req_wimg[2]`` setup)
+     - 4.66 ps
    * - ``eco-model-compare``
      - SS
-     - -0.79 ps
-     - 13.05 ps
-     - 9.10 ps
+     - -1.17 ps (``core_ret_ce`` setup)
+     - 11.51 ps (``l2_stat_inv_addr[31]`` hold)
+     - 8.17 ps
    * - ``eco-model-compare``
      - FF
-     - -0.51 ps
-     - 7.01 ps
-     - 5.21 ps
+     - -0.62 ps (``core_ret_thread[1]`` setup)
+     - 6.06 ps (``core_req_wimg[2]`` setup)
+     - 4.66 ps
    * - ``grade-model-compare``
      - SS
-     - -0.76 ps
-     - 13.46 ps
-     - 9.67 ps
+     - -0.91 ps (``core_ret_thread[0]`` setup)
+     - 12.85 ps (``l2_stat_st_pop`` setup)
+     - 8.67 ps
    * - ``grade-model-compare``
      - FF
-     - -0.53 ps
-     - 7.02 ps
-     - 5.64 ps
+     - -0.41 ps (``core_ret_kind[1]`` setup)
+     - 6.84 ps (``l2_stat_st_pop`` setup)
+     - 4.99 ps
    * - ``lp-model-compare``
      - SS
-     - -0.90 ps
-     - 12.72 ps
-     - 8.46 ps
+     - -1.22 ps (``core_ret_data[113]`` setup)
+     - 12.17 ps (``l2_stat_st_pop`` setup)
+     - 8.28 ps
    * - ``lp-model-compare``
      - FF
-     - -0.39 ps
-     - 6.93 ps
-     - 4.75 ps
+     - -0.56 ps (``core_ret_data[119]`` setup)
+     - 6.64 ps (``l2_stat_stcx_pass[2]`` setup)
+     - 4.53 ps
    * - ``revc-model-compare``
      - SS
-     - -0.91 ps
-     - 12.72 ps
-     - 8.46 ps
+     - -1.22 ps (``core_ret_data[113]`` setup)
+     - 12.16 ps (``l2_stat_st_pop`` setup)
+     - 8.28 ps
    * - ``revc-model-compare``
      - FF
-     - -0.39 ps
-     - 6.93 ps
-     - 4.75 ps
+     - -0.56 ps (``core_ret_data[119]`` setup)
+     - 6.64 ps (``l2_stat_stcx_pass[2]`` setup)
+     - 4.53 ps
    * - ``compact-model-compare``
      - SS
-     - -1.23 ps (``core_ret_data[86]`` setup)
-     - 12.64 ps (``l2_stat_inv_addr[20]`` setup)
-     - 9.03 ps
+     - -1.20 ps (``core_ret_thread[0]`` setup)
+     - 13.04 ps (``core_req_ra[36]`` setup)
+     - 9.74 ps
    * - ``compact-model-compare``
      - FF
-     - -0.50 ps (``core_ret_data[96]`` setup)
-     - 7.26 ps (``l2_stat_inv_addr[20]`` setup)
-     - 5.18 ps
+     - -0.51 ps (``core_ret_thread[0]`` setup)
+     - 7.01 ps (``l2_stat_inv_addr[19]`` setup)
+     - 5.37 ps
 
 The pessimism lies almost entirely at the inputs. ``make
 model-compare-selftest`` compares revision A at SS with two faulty models, its
 own with the clock arcs of ``l2_req_valid`` 10 ps late (rejected at that port,
--10.36 ps) and the FF model (rejected at 1,583 checks).
+-10.42 ps) and the FF model (rejected at 1,608 checks), in run 39.

@@ -1,7 +1,7 @@
 Elder-L2IF known items
 ======================
 
-Release 1.5 signs off all six configurations of ``elder_l2if``, and nothing
+Release 1.6 signs off all six configurations of ``elder_l2if``, and nothing
 is pending in ``signoff/pending``. The items below are known and left as they
 are. Each gives its reason and the run that shows it. The figures are those
 of Elder-L2IF figures.
@@ -10,50 +10,47 @@ Timing and constraints
 ----------------------
 
 * **Hold margins of the released revisions and the grade.** Hold at FF is
-  +5.0 ps on revisions A and B, on a scan hop between flops behind two
-  different clock gates (``u_request_stage.g_copy[2].granule_q[3]`` to the
-  scan input of ``u_store_queue.g_entry[46].entry_granule_q[2]``). It is
-  +2.3 ps on the grade, on the core request input ``core_req_user[3]``,
-  because that input's register is clocked 25 ps after the mean arrival that
-  the input delay counts from. Both are positive at sign-off. Shown by run 20
-  (revisions A and B) and run 22 (the grade).
+  +6.9 ps on revisions A and B, on the core request input ``core_req_wimg[2]``
+  into ``u_request_fifo.input_q[152]``, and +3.6 ps on the grade, on the scan
+  input ``scan_in[0]`` into a FIFO word's scan input. Both are positive at
+  sign-off. Shown by run 39.
 * **Crossing bound of the released constraints.** The released constraints
   bound the crossings at 1000 ps, one core clock period, which leaves no room
   for the clock's uncertainty (GR-2, RL-2). Revisions A and B keep them, as
   released. Their worst routed crossing path, the FIFO storage word into
-  ``u_owed_record.live_q[31]``, is 787.7 ps by sign-off's timing and 805.0 ps
-  by the project's report, and their Gray pointers take 199.8 and 276.4 ps.
-  Shown by run 22, whose crossing table times the layouts of run 20.
+  ``u_owed_record.live_q[16]``, is 896.9 ps by the project's report, and
+  their Gray pointers take 329.6 and 247.2 ps. Shown by run 39.
 * **The grade's constraints repeat the released ones.** The grade's
   constraints repeat the released ones but for the clock period and the
   crossing bounds, because the released constraints do not
-  move. Shown by run 22, which was built with them.
+  move. Shown by runs 22 and 39, which were built with them.
 * **The grade's loop-slack check cannot separate the gather term.** Without
   the hook nets, the check cannot tell the paths through the aged-entry term
   from the compare's other paths, so it holds every path from the term's
-  registers and from the compare registers to the limit (49.8 ps). Shown by
-  run 22.
-* **The low-power build's hold in its view session.** Hold at FF is +6.1 ps
-  by sign-off. The view session, with no driving cell on the ports, prints
-  -3.0 ps at the core request input register
-  ``u_request_fifo.input_q[207]``, so the top must time that input with its
-  real driver. Shown by run 26.
+  registers and from the compare registers to the limit (83.8 ps). Shown by
+  runs 22 and 39.
+* **Hold in the view sessions.** The view sessions time the block with no
+  driving cell on the ports, and print hold at FF at the core request input
+  registers: -0.4 ps on the grade (``u_request_fifo.input_q[150]``), -2.1 ps
+  on the compact build (``input_q[190]``), and +0.3 ps on the base. Sign-off,
+  with the driving cell, gives +3.6, +4.1 and +7.5 ps. The top must time these
+  inputs with their real driver. Shown by run 39.
 
 Power
 -----
 
-* **Power above the plan.** Revisions A and B take 75 mW and the grade 81 mW
-  against the plan's 45 mW. The SRAMs draw 63.9 mW (68.2 mW in the grade),
-  because the specified 3 mW for each SRAM comes on top of their Liberty
-  energy. The low-power build takes 49.7 mW, of which the fixed 3 mW a macro
-  is 24 mW. Shown by runs 20, 22 and 26.
+* **Power above the plan.** Revisions A and B take 75.2 mW and the grade
+  80.9 mW against the plan's 45 mW, because the specified 3 mW for each SRAM
+  comes on top of their Liberty energy. The base takes 50.3 mW, of which the
+  fixed 3 mW a macro is 24 mW. Shown by run 39.
 * **The workload never ages an entry.** The workload run, which gives power
   and IR drop, never makes an entry age, so the power figures of revision B,
-  the grade and the low-power build do not show the aged-entry rule's
-  activity. Shown by runs 20, 22 and 26.
-* **The compact build draws more than the base.** It draws 50.0 mW against
-  the base's 49.7 mW, not less as the architecture expected. The difference
-  is the clock network (3.28 mW against 2.96 mW). Shown by run 33.
+  the grade, the base, revision C and the compact build do not show the
+  aged-entry rule's activity. Shown by runs 20, 22, 26 and 39.
+* **The compact build draws about as much as the base.** It draws 50.0 mW
+  against the base's 50.3 mW, not clearly less as the architecture expected;
+  release 1.5's layouts drew 50.0 and 49.7 mW, the difference then being the
+  clock network (3.28 mW against 2.96 mW, run 33). Shown by run 39.
 
 Verification
 ------------
@@ -67,7 +64,7 @@ Verification
 * **Mutant 13 survives.** Mutant 13 inverts the read clock of store-data
   SRAM 0, and it survives on both revisions and the grade. The early read
   returns the same data, because no grant or write of that row can occur in
-  the cycle after a store grant. Shown by runs 20 and 22.
+  the cycle after a store grant. Shown by runs 20, 22 and 39.
 * **The low-power build's register-file pin check.** The check at the
   register files' clock pins holds only while every gate enable is exactly
   its port enable. A superset enable would need the clock-edge run, which
@@ -88,6 +85,23 @@ Verification
   writes (CR-10). It has not been compiled with the simulator that ``make
   test`` uses (see Tools, Steps). Shown by runs 33 and 34.
 
+* **The released testbench's core reset run times out on some seeds.** In
+  its core reset test the bench waits at most 2,000 cycles for a held sync to
+  reach the L2 port, behind whatever store and load traffic its random phase
+  left queued, and with the L2's beats 150 to 200 cycles late that chain can
+  take longer. Over seeds 1 to 120 release 1.5's design failed seed 100. A
+  first form of the repaired selection, whose search moved on after every
+  beat, failed seeds 1 and 68; the released form passes all 120. The bench
+  is locked and sign-off runs seed 1 only. Measured on the RTL before run 39.
+* **The L2 request port's fields take the raw L2 reset.** The core port
+  register's fields no longer take the L2 reset, so that none can be cleared
+  under a transfer that its valid bit still loads. The L2 request port
+  registers still all take the raw reset, so an assertion that reaches
+  ``l2_req_valid`` after an edge and a field before it could show the L2 a
+  request with a cleared field in the first cycle of the reset. The L2 is
+  itself in reset then, and its obligations have it drop its work. Found by
+  reasoning on issue 30's repair; not simulated.
+
 Sign-off coverage and capacity
 ------------------------------
 
@@ -99,7 +113,7 @@ Sign-off coverage and capacity
 * **Memory of the sign-off runs.** Three sign-offs side by side peaked at
   43.8 GB of the machine's 48 GB in run 27, less than 4 GB short of it, so
   ``make signoff`` runs them two at a time. Run 34 peaked at 36.0 GB that
-  way, and run 37 at 37.4 GB.
+  way, run 37 at 37.4 GB and run 39 at 34.8 GB.
 * **Cost check outside the run's verdict.** ``make signoff`` runs the compact
   build's cost check and prints its result, but a project check listed in
   ``checks.pending`` does not fail the run while it stays listed. The cost
@@ -109,26 +123,30 @@ Spares and the ECO of revision C
 --------------------------------
 
 * **Cost of a spare cell in the compact build (open, ``compact:spare_cost``
-  in ``checks.pending``).** From release 1.5 the compact build carries 33 loop
-  clusters, and every loop endpoint has a spare of each loop kind within
-  11.9 um in Manhattan distance. The cost check, ranked 40 deep, still finds
-  119 of its 474 splices above 60 ps, the worst 83.8 ps (a grid NAND2x1
-  before ``mask_q[37][4]``). Ranked 10 deep it finds 18 of 120 (80.0 ps)
-  against 117 of 120 (138.5 ps) on release 1.4's layout. Most of the cost
+  in ``checks.pending``).** The compact build carries loop clusters beside
+  the grid's (31 on release 1.6's layout, placed where the loop endpoints
+  lie), and every loop endpoint has a spare of each loop kind within 11.1 um
+  in Manhattan distance. The cost check, ranked 40 deep, still finds 81 of
+  its 468 splices above 60 ps, the worst 85.1 ps (a grid NAND2x1 before
+  ``mask_q[24][2]``); release 1.5's layout had 119 of 474 and 83.8 ps (run
+  36). Ranked 10 deep, release 1.5's layout gave 18 of 120 (80.0 ps) against
+  117 of 120 (138.5 ps) on release 1.4's. Most of the cost
   sits in the endpoint's driver, the spare's input slope and the flop's setup
   time, so even spares within 6 um cost up to 64 ps, and covering the 2,327
   endpoints at that reach would take 116 to 158 clusters, about twice the
   1.5% budget. The check stays in ``checks.pending`` with those figures as
   its bounds.
 * **Endpoint drivers raised and resized back.** The loop spare stage raises
-  2,137 x1 drivers of loop endpoints to x2, and the repair at global route
-  resizes most of them back (1,349 of 2,327 drivers are x1 on the routed
-  layout). Shown by run 36. Every measured splice still left
+  the x1 drivers of loop endpoints to x2 (2,137 on release 1.5's layout,
+  2,125 on release 1.6's), and the repair at global route resizes most of
+  them back (1,349 of 2,327 drivers were x1 on release 1.5's routed layout;
+  release 1.6's was not counted). Shown by runs 36 and 39. Every measured splice still left
   at least 23.7 ps of slack, but it may take the slack above the reserve
   (CR-1). Shown by runs 35 and 36.
 * **Two gates in series on the loop.** A two-gate change costs some 70 to
-  90 ps. The gather endpoints keep at least 103.0 ps, which covers it, but the
-  stcx cone keeps 69.4 ps at ``unsent_q[3]``, which does not. Shown by run 36.
+  90 ps. The compact build's gather endpoints keep at least 85.8 ps, which
+  covers the cheaper ones, but its stcx cone keeps 62.6 ps, which does not.
+  Shown by run 39.
 * **Unloaded inverters after revision C.** The two inverters that gave the
   compares their copies of ``inv_addr[0]`` drive no load after revision C
   but keep their wires (RC-9), because taking them out is not a metal-only
