@@ -350,6 +350,21 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 50.8%, 50.8%
      - 50,412, 50,513
      - ``5c830c5``, with ``eco/``
+   * - :doc:`39 <39_release_1_6>`
+     - all six configurations from an empty folder, sign-off (``--record``), checks, selftests, mutants, model comparisons
+     - 20.8, 20.9, 78.5, 40.8, 40.8, 30.4
+     - 0
+     - 6.7, 6.7, 4.7, 6.2, 6.2, 6.3
+     - 0
+     - 0
+     - 50.8%, 50.9%, 51.1%, 51.7%, 51.7%, 64.7%
+     - 50,412, 50,513, 51,807, 52,429, 52,429, 52,158
+     - ``2397a58``'s, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
+
+Run 38 stopped at the grade's global route, and run 39, release 1.6, laid
+out all six configurations again with the return-port and reset-edge repair
+from a clean checkout of ``dd350f8``; its row is ordered as run 34's, with
+the flow's own figures, and its record gives sign-off's.
 
 Runs 21 and 22 are the 1000 MHz grade, whose slack is against its 1000 ps
 ``l2_clk``. Its RTL is revision B's with the grade's patch, and its flow that
