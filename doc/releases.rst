@@ -5,6 +5,33 @@ A release of ``elder_l2if`` is a commit at which ``make signoff``, run on a
 clean checkout, built every configuration of the release and gave SIGNOFF
 PASS on each.
 
+Release 1.6
+-----------
+
+Release 1.6 is ``1812ca0``. It mends four faults that every configuration
+of release 1.5 carried (design review, RE-1 to RE-4): the core return port
+now takes other beats in rotation by tag and results in rotation, so no
+ready beat or result waits without bound, and the registers whose state must
+agree across a reset assertion take it at the same edge. The interface
+specification states the rule and its bounds (Core return port) and the
+reset edges (Resets), with eleven clarifications besides. Every layout was
+built again, and run 39, one ``make signoff`` of a clean checkout of
+``dd350f8`` from an empty build folder, gave SIGNOFF PASS on all six
+sign-off configurations in 108 minutes (peak 34.8 GB of 47 GB).
+
+Three project checks failed in run 39. Two were settled on its layouts,
+and with the change make rebuilt no stage of the compact build: the spare
+reach check still expected release 1.5's 33 loop clusters where the stage
+placed 31, and the cost check's pending bounds held release 1.5's figures
+(both ``1812ca0``, the released commit). The third, revision C's own equivalence job
+(``make revc-lec``), gave no answer and stays open, so ``make signoff`` on
+this release ends with status 2; sign-off's equivalence group passed on the
+same netlist. Run 38, the first attempt, stopped at the grade's global route
+and led to the grade's lower placement density (``dd350f8``). The compact
+build's cost check stays open: one spare cell on a loop endpoint costs up to
+85.1 ps against 60 ps. ``signoff/pending`` is empty. Release 1.5's layouts
+stay buildable from ``f12e9cd``.
+
 Release 1.5
 -----------
 
@@ -84,6 +111,12 @@ History
        folder, with selftests, mutants and model comparisons
      - the five configurations of 1.4, and the compact build laid out again
        as the tapeout base with loop spare clusters and a hold ECO stage
+   * - 1.6
+     - ``1812ca0``
+     - run 39, from a clean checkout of ``dd350f8`` and an empty build
+       folder; three project checks settled on its layouts
+     - the six configurations of 1.5 laid out again with the core return
+       port's rotation and the reset-edge repair
 
 Revision A's RTL was frozen at ``f1b6c09``. Revision B's RTL is ``f1b6c09``
 with the patches of ``eco/``, the grade's RTL is revision B's with the patch

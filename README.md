@@ -18,106 +18,103 @@ figures.
 ![routed layout of the compact build](doc/images/compact_routed.png)
 
 The compact build's routed layout, with the grid's spare clusters in green and
-the loop clusters in yellow (run 36, `make compact-picture`).
+the loop clusters in yellow (run 39, `make compact-picture`).
 
 ## Targets
 
-The table gives the figures of the two tapeout bases. The base's come from
-run 30, the sign-off of run 28's layout, and the compact build's from run
-36, its layout of `72ce284` signed off alone and checked at `9abd90d`. Run
-37 rebuilt both layouts byte for byte, every recorded figure matching.
-Figures that rest on the SRAMs are estimates. Each run has its record in `runs/`, listed in
+The table gives the figures of the two tapeout bases from run 39, release
+1.6's run of `dd350f8` from an empty folder. Figures that rest on the SRAMs
+are estimates. Each run has its record in `runs/`, listed in
 [runs/runs.rst](runs/runs.rst).
 
-| target | specification | base (run 30 on run 28, `1e0ea52`) | compact build (run 36, `9abd90d`) |
+| target | specification | base (run 39) | compact build (run 39) |
 |---|---|---|---|
 | L2 clock | 900 MHz | 1111 ps | 1111 ps |
 | request, return, drain rate | at least 99.5% | 100.0% each | 100.0% each |
 | critical beat to core port | at most 4 cycles | 4 | 4 |
+| ready beat, result to core port, stall low | within 8,448, 4,616 cycles | 100, 995 cycles | 100, 995 cycles |
 | FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) |
-| setup at SS, hold at FF | no negative slack | +63.7 ps, +4.9 ps | +61.2 ps, +7.1 ps |
-| port registers from the mean clock arrival | within 30 ps | 10.4 ps | 8.8 ps |
-| gather loop after routing: endpoints, from the term's registers and the compare, stcx cone | at least 60 ps | 93.2 ps, 81.6 ps, 93.2 ps | 103.0 ps, 69.4 ps, 69.4 ps |
-| SRAM inputs, SRAM gate enables, setup at SS | positive | 43.9 ps, 66.5 ps | 54.8 ps, 67.1 ps |
-| worst crossing (FIFO storage) | within 800 ps | 713.3 ps | 733.2 ps |
-| SRAM clock ahead of registers at FF | at least 45 ps | 63.7 ps | 67.9 ps |
-| SLVT share | at most 28% | 2.3% | 3.7% |
+| setup at SS, hold at FF | no negative slack | +50.7 ps, +7.5 ps | +44.2 ps, +4.1 ps |
+| port registers from the mean clock arrival | within 30 ps | 8.4 ps | 7.9 ps |
+| gather loop after routing: endpoints, from the term's registers and the compare, stcx cone | at least 60 ps | 71.9 ps, 68.6 ps, 68.6 ps | 85.8 ps, 72.6 ps, 62.6 ps |
+| SRAM inputs, SRAM gate enables, setup at SS | positive | 43.3 ps, 91.4 ps | 54.5 ps, 66.5 ps |
+| worst crossing (FIFO storage) | within 800 ps | 756.5 ps | 739.5 ps |
+| SRAM clock ahead of registers at FF | at least 45 ps | 64.8 ps | 56.4 ps |
+| SLVT share | at most 28% | 2.7% | 2.2% |
 | every third M7 track free | none used | 0 shapes on 1,094 tracks | 0 shapes on 981 tracks |
-| static IR drop, VDD and VSS | at most 3% per rail | 1.25%, 1.58% | 1.49%, 1.96% |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.23%, 1.51% | 1.27%, 1.71% |
 | die | 210.06 x 105.03 um, 22,063 um2; compact slot 188.46 x 94.23 um, 17,759 um2 | 22,063 um2 | 17,759 um2 |
 | die area over the 48 copies | the compact slot 19.5% smaller | 1.059 mm2 | 0.852 mm2 (0.207 mm2 less) |
-| utilization at floorplan | 48% (requirements); 60% within 2 points (compact slot) | 48.2% | 60.2% |
-| power at TT (workload) | at most 55 mW | 49.7 mW | 50.0 mW |
-| placed instances | about 53,000 | 51,588 cells (528 spares), 8 SRAMs | 52,411 cells (792 spares), 8 SRAMs |
-| a spare of each loop kind near every loop endpoint | within 12 um (compact base) | not required | 11.9 um |
-| one spare cell on a loop endpoint | at most 60 ps | not required | up to 83.8 ps, open |
-| timing models against flat timing, derates off | within 2 ps | 0.90 ps (run 37) | 1.23 ps |
+| utilization at floorplan | 48% (requirements); 60% within 2 points (compact slot) | 48.5% | 60.4% |
+| power at TT (workload) | at most 55 mW | 50.3 mW | 50.0 mW |
+| placed instances | about 53,000 | 52,429 cells (528 spares), 8 SRAMs | 52,158 cells (776 spares), 8 SRAMs |
+| a spare of each loop kind near every loop endpoint | within 12 um (compact base) | not required | 11.1 um |
+| one spare cell on a loop endpoint | at most 60 ps | not required | up to 85.1 ps, open |
+| timing models against flat timing, derates off | within 2 ps | 1.22 ps | 1.20 ps |
 | ports and pin order | as revision A | unchanged | unchanged (pins and outline new) |
 | DRC, LVS, routing | clean | clean | clean |
-| scan shift through every chain | every stage | 13,381 stages | 13,382 stages |
+| scan shift through every chain | every stage | 13,389 stages | 13,390 stages |
 | mutants (all, control) | at least 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | lines, branches covered | at least 90% | 100%, 100% | 100%, 100% |
 
 ## Release
 
-Current release: **1.5 at `f12e9cd`**, signed off by run 37: one
-uninterrupted `make signoff` of a clean checkout, from an empty build
-folder, in 200 minutes (peak 37.4 GB). It rebuilt
-the five earlier configurations byte for byte as release 1.4 and the compact
-build as run 36, gave SIGNOFF PASS on all six and passed every project
-check, selftest, mutant run and model comparison; the cost check stays open.
-
-Earlier releases, the sign-off configurations, the hand-off views and the
-folders are in [doc/releases.rst](doc/releases.rst).
+Current release: **1.6 at `1812ca0`**, signed off by run 39: one `make
+signoff` of a clean checkout of `dd350f8`, from an empty build folder, in
+108 minutes (peak 34.8 GB). It laid out all six configurations again with
+the repair of the core return port and the reset edges, and gave SIGNOFF
+PASS on all six. Of the three project checks that failed in it, two were
+settled on its layouts by `1812ca0`, and revision C's own equivalence job
+stays open (run 39's record). Release 1.5's layouts stay buildable from
+`f12e9cd`. Earlier releases, the sign-off configurations, the hand-off views
+and the folders are in [doc/releases.rst](doc/releases.rst).
 
 ## Closed and open
 
-Closed: every configuration of release 1.5 is signed off with
-SIGNOFF PASS, with its project checks, benches and equivalence proofs
-passing: revision A (`signoff/elder_l2if.toml`), revision B
+Closed: every configuration of release 1.6 is signed off with
+SIGNOFF PASS: revision A (`signoff/elder_l2if.toml`), revision B
 (`signoff/elder_l2if_eco.toml`), the 1000 MHz grade
 (`signoff/elder_l2if_1000.toml`), the base (`signoff/elder_l2if_lp.toml`),
 revision C (`signoff/elder_l2if_revc.toml`) and the compact build
-(`signoff/elder_l2if_compact.toml`). What each closes is listed in
-[doc/releases.rst](doc/releases.rst).
+(`signoff/elder_l2if_compact.toml`), with its project checks and benches
+passing but for one on revision C (below). `make returns-sim` shows on all six RTLs that every beat and result
+reaches the core within the bounds of the interface specification (Core
+return port), and that no transfer is lost or repeated at a reset edge.
 
-Open: nothing is pending in `signoff/pending`. The compact build's cost check
-(`compact:spare_cost`) is open in the project's own list, `checks.pending`:
-one spare cell on a loop endpoint costs up to 83.8 ps against 60 ps (119 of
-474 splices above, runs 35 and 36), after three attempts at the loop
-clusters. These items are known and left as they are, each with its reason
-and run in [doc/known_items.rst](doc/known_items.rst):
+Open: nothing is pending in `signoff/pending`. Revision C's own equivalence
+job (`make revc-lec`) gave no answer on release 1.6's layout, where sign-
+off's equivalence group passed; it fails `make signoff`. The compact build's
+cost check (`compact:spare_cost`) is open in `checks.pending`: one spare
+cell on a loop endpoint costs up to 85.1 ps against 60 ps (81 of 468 splices
+above). These items are known and left as they are, each with its reason and
+run in [doc/known_items.rst](doc/known_items.rst):
 
-* hold of +5.0 ps on revisions A and B and +2.3 ps on the grade
+* hold of +6.9 ps on revisions A and B and +3.6 ps on the grade
 * crossings of revisions A and B bounded at one core period (1000 ps)
-* the grade's constraints repeat the released ones
-* the grade's loop-slack check cannot separate the gather term
-* the low-power build's view session prints -3.0 ps hold at a core input
-* power of 75 mW (grade 81 mW) against the plan's 45 mW, through the SRAMs' fixed 3 mW each
+* the grade's constraints repeat the released ones; its loop check cannot separate the gather term
+* the grade's and compact build's view sessions print -0.4, -2.1 ps hold at a core input
+* power of 75 mW (grade 81 mW) against the plan's 45 mW; compact build 50.0 mW, base 50.3 mW
 * the workload never ages an entry, so power omits the aged-entry rule
-* the compact build draws 50.0 mW, the base 49.7 mW
 * the timing models leave out the test modes, the driving cell and the resets' bound
-* no aged entry before a core reset (RB-7)
-* mutant 13 survives on revisions A and B and the grade
+* no aged entry before a core reset (RB-7); mutant 13 survives on revisions A and B and the grade
 * the register-file pin check holds only for exact gate enables
-* the low-power build's `scan_en` run runs under make only
-* the low-power build's bench tops are edited copies of the locked top
+* three sign-offs side by side would come within 4 GB of memory
+* the low-power build's `scan_en` run is under make only; its bench tops are edited copies
 * `revc_inv_stcx_after_packet` is outside sign-off (CR-10)
-* sign-off's RTL check samples the SEC-DED outputs, and its DRC deck covers part of the die a run
-* three sign-offs side by side come within 4 GB of the machine's memory
-* one spare cell fits 60 ps only a few microns from a loop endpoint (CR-1, `checks.pending`)
-* the loop spare stage's x2 drivers are mostly resized back at global route (TR-1)
-* a two-gate change does not fit in the stcx cone (69.4 ps)
-* two unloaded inverters after revision C (RC-9)
-* M1 to M4 of revision C's untouched nets are not compared (RC-14)
-* the ECO's plan step does not trace pin senses, and `make revc-lec` needs a renamed flop (RC-12)
+* sign-off's RTL check samples the SEC-DED outputs; its DRC deck covers part of the die a run
+* one spare cell fits 60 ps only a few microns from a loop endpoint (CR-1); x2 drivers resized back (TR-1)
+* a two-gate change does not fit in the stcx cone (62.6 ps)
+* revision C: unloaded inverters (RC-9), M1 to M4 not compared (RC-14), the plan step (RC-12)
 * the post-route checks are repeated in four flow stages
+* the released testbench's core reset run times out on some seeds
+* the L2 request port's fields take the raw L2 reset with its valid bit
 
 ## Build
 
 | command | what it does |
 |---|---|
 | `make test` | the 12 testbench runs on the RTL, the test command CI calls |
+| `make returns-sim` | the core return port's bounds and the reset edges on the RTL (`returns-sim-configs` on all six) |
 | `make synth place gds views` | revision A's synthesis, placement, routing with GDS, and hand-off views |
 | `make checks lec check-floorplan` | the project's checks on the routed layout, equivalence of the placed netlist, floorplan and scan targets |
 | `make eco-test`, `grade-route`, `lp-checks`, `revc-eco`, `compact-lec` and so on | the same steps for revision B (`eco-`), the grade (`grade-`), the base (`lp-`), revision C (`revc-`) and the compact build (`compact-`) |
@@ -134,23 +131,20 @@ the checkout.
 
 ## CI
 
-[.ci/run](.ci/run) builds into a new empty folder each run. It runs
-`make test`, sign-off's lock and design groups on all six configurations,
-the bench group on revisions A and B and the low-power build, mutants and
-coverage on revision A, the low-power build's own benches (`make lp-bench`),
-revision C's directed runs (`make revc-bench`), the flow through global
-placement, equivalence of the placed netlist, early sign-off on the placed
-DEF, and `make check-floorplan`.
+[.ci/run](.ci/run) builds into a new empty folder each run. It runs `make
+test`, `make returns-sim`, sign-off's lock and design groups on all six
+configurations, the bench group on revisions A and B and the low-power
+build, mutants and coverage on revision A, the low-power build's own benches
+(`make lp-bench`), revision C's directed runs (`make revc-bench`), the flow
+through global placement, equivalence of the placed netlist, early sign-off
+on the placed DEF, and `make check-floorplan`.
 
 It leaves to `make signoff` the layouts of all six and their sign-off, the
-project's checks on the layouts, equivalence of the routed netlists, the
-released runs of revision C and the compact build (`make revc-test`,
-`make compact-test`), the compact build's benches and the bench groups of
-revision C and the compact build, the selftests of every project check and
-the benches' mutants on each configuration's layout, the timing-model
-comparisons, and the compact build's spare reach and cost checks. A clean
-clone of `917a841` passed `.ci/run`, HOME empty, in 737 s alone
-(`6a5971b` took 1,173 s beside a sign-off).
+project's checks, the routed netlists' equivalence, the runs and bench
+groups of revision C and the compact build, the selftests and bench mutants
+on each layout, the timing-model comparisons, and the compact build's spare
+reach and cost checks. A clean clone of `3fc3c21` passed `.ci/run`, HOME
+empty, in 457 s beside an equivalence run.
 
 ## Tools and sign-off
 
