@@ -166,11 +166,12 @@ Spares and the ECO of revision C
 * **Revision C's own equivalence job gives no answer (open).** On release
   1.6's layout ``make revc-lec`` ends ``INCONCLUSIVE (exit 2): no-proof no
   relation between the registers was found`` after 660 s of its 3,600, so it
-  fails and ``make signoff`` ends with status 2. Three further jobs on the
+  fails and ``make signoff`` ends with status 2. Four further jobs on the
   same netlist gave no answer either: the base's synthesis stages as hints in
   place of revision C's (inconclusive at 660 s), both resets named and held
-  for four cycles (budget used up at 2,398 s), and registers allowed to
-  complement their partners (refused with free registers). Sign-off's
+  for four cycles (budget used up at 2,398 s, and at 2,328 s with registers
+  that no reset sets chosen after it), and registers allowed to complement
+  their partners (refused with free registers). Sign-off's
   equivalence group, its RTL check and its simulation of the netlist passed
   on revision C, the base's and the compact build's own jobs proved their
   netlists equal, and release 1.5's job proved revision C's. The netlist is
