@@ -727,7 +727,7 @@ The compact build has no RTL change of its own, so none was read.
        within about 15 um of a loop endpoint, and the loop flops lie 10 to
        19 um from their nearest cluster (median 14.5 um). A change on a far
        endpoint needs the slack above the reserve (25.9 ps routed) or a
-       NOR2x2. Left open, because the issue fixes the grid's count and reach.
+       NOR2x2. Left open, because the plan fixes the grid's count and reach.
      - make compact-spare-cost (run 33)
    * - CR-2 the floorplan check's targets came from the settings it checks
      - With the targets read from ``die_width``, ``die_height`` and
@@ -766,7 +766,7 @@ The compact build has no RTL change of its own, so none was read.
      - It fails on anything but 24 clusters of 22 cells with 48 flops, and
        reports the Manhattan distance beside the straight one (28.7 um). A
        second selftest drops one cell of a cluster. The 21 um limit is the
-       issue's "about 20 um".
+       plan's reach of about 20 um.
      - make compact-spares, compact-spares-selftest
    * - CR-6 IR drop and power were not read
      - The plan gave no figure for the smaller mesh.

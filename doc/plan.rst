@@ -1664,8 +1664,8 @@ A change there needs the slack above the reserve (25.9 ps on the routed
 layout) or a gate in the nearest cluster with the longer leg on the spare's
 output. The estimates read the endpoint 19 ps worse than the routed SPEF
 does, so the routed cost is likely lower. Keeping every loop endpoint within
-15 um would take about 40 clusters, which the issue's count and reach do not
-ask for, so we leave the grid as derived and list the cost as open.
+15 um would take about 40 clusters, which the grid's count and reach above do
+not ask for, so we leave the grid as derived and list the cost as open.
 
 Sign-off schedule
 ~~~~~~~~~~~~~~~~~
