@@ -11,11 +11,14 @@ set fault [expr {[info exists ::env(FAULT)] && $::env(FAULT) ne "" ? $::env(FAUL
 
 switch $fault {
   sram_clock {
-    # The read clock pins of the load-return SRAMs move onto the l2_clk port
-    # net, ahead of the whole tree, so that their read address and enable are
-    # captured some 100 ps earlier. No path to them runs through the gather
-    # term, so only the SRAM inputs fall short. Only the read clocks move, as
-    # each pin loads the port and so slows the whole tree a little.
+    # The read clock pins of the load-return SRAMs leave the tree for a
+    # clock buffer each on the l2_clk port net, ahead of the whole tree, so
+    # that their read address and enable are captured some 80 ps earlier. No
+    # path to them runs through the gather term, so only the SRAM inputs fall
+    # short. The buffers keep the SRAM pins' load, some 25 fF each, off the
+    # port: on the port net itself the pins would slow the root of the whole
+    # tree, and the derated clock paths would take that delay unequally into
+    # the registers' branches and the other SRAMs' branches.
     # FAULT_MASTERS=fakeregfile_64x64 moves those of the store SRAMs instead,
     # whose read enable the gather term reaches, and FAULT_PINS="rclk wclk"
     # both clocks.
@@ -26,14 +29,26 @@ switch $fault {
 
     set root [[$block findBTerm $sram_clock] getNet]
     $root setDoNotTouch 0
+    set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    if {$buffer_master eq "NULL"} {
+      puts "FAULT-FAIL: no clock buffer master BUFx12f_ASAP7_75t_SL"
+      exit 1
+    }
     set moved 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] in $masters} {
+        lassign [$inst getLocation] x y
         foreach pin_name $pin_names {
           set iterm [$inst findITerm $pin_name]
           [$iterm getNet] setDoNotTouch 0
           $iterm disconnect
-          $iterm connect $root
+          set buffer [odb::dbInst_create $block $buffer_master fault_sram_clock_$moved]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          [$buffer findITerm A] connect $root
+          set net [odb::dbNet_create $block fault_sram_clock_${moved}_net]
+          [$buffer findITerm Y] connect $net
+          $iterm connect $net
           incr moved
         }
       }
@@ -42,7 +57,7 @@ switch $fault {
       puts "FAULT-FAIL: no SRAM of $masters found"
       exit 1
     }
-    puts "FAULT $moved SRAM clock pins ($pin_names of $masters) moved to the $sram_clock port net"
+    puts "FAULT $moved SRAM clock pins ($pin_names of $masters) moved to a [$buffer_master getName] each on the $sram_clock port net"
   }
   gate_enable {
     # A chain of hold buffers goes in front of the enable of one SRAM clock
