@@ -79,11 +79,12 @@ revision C and the compact build passed. Three items did not:
       CHECK loop_slack FAIL 105.0 ps worst gather slack at SS (reserve 60 ps), ... 54.5 ps through the gather term to any endpoint; ... -99.4 ps worst at SRAM inputs
       selftest sram_clock_early: the check failed on more than the SRAM inputs
 
-  Why the fault moved the gather term on this layout was not analysed. The
-  selftest's expectation was not changed in this run, and the item is open.
-  The selftest list stops at its first miss, so ``sram_clock_late``,
-  ``sram_input_false``, ``port_register_early``, ``bound_cut`` and
-  ``bound_removed`` did not run on revisions A and B.
+  Why the fault moved the gather term was not analysed in this run (run 45
+  found the cause in the fault). The layout checks' selftests stop at their
+  first miss, so ``sram_clock_late``, ``sram_input_false`` and
+  ``port_register_early`` did not run on revisions A and B. The crossing
+  report's selftests are a target of their own, and ``bound_cut`` and
+  ``bound_removed`` ran and rejected their faults on all six.
 
-The figures of ``doc/figures.rst`` beyond those above were not carried
-over from this run, so that note still gives run 39's (open).
+The other figures of ``doc/figures.rst`` were not carried over from this
+run. Run 46 rebuilt the same layouts, and the documents give its figures.
