@@ -9,6 +9,17 @@ if {[file extension $::env(CHECK_DB)] eq ".def"} {
 set block [ord::get_db_block]
 set fault [expr {[info exists ::env(FAULT)] && $::env(FAULT) ne "" ? $::env(FAULT) : "sram_clock"}]
 
+# A buffer NAME at (x, y) on NET, whose output net it returns
+proc add_buffer {block master name x y net} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 switch $fault {
   sram_clock {
     # The read clock pins of the load-return SRAMs leave the tree for a
@@ -42,13 +53,7 @@ switch $fault {
           set iterm [$inst findITerm $pin_name]
           [$iterm getNet] setDoNotTouch 0
           $iterm disconnect
-          set buffer [odb::dbInst_create $block $buffer_master fault_sram_clock_$moved]
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          [$buffer findITerm A] connect $root
-          set net [odb::dbNet_create $block fault_sram_clock_${moved}_net]
-          [$buffer findITerm Y] connect $net
-          $iterm connect $net
+          $iterm connect [add_buffer $block $buffer_master fault_sram_clock_$moved $x $y $root]
           incr moved
         }
       }
@@ -83,12 +88,7 @@ switch $fault {
     $net setDoNotTouch 0
     $enable disconnect
     for {set index 0} {$index < $chain_length} {incr index} {
-      set buffer [odb::dbInst_create $block $chain_master fault_enable_$index]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block fault_enable_${index}_net]
-      [$buffer findITerm Y] connect $net
+      set net [add_buffer $block $chain_master fault_enable_$index $x $y $net]
     }
     $enable connect $net
     puts "FAULT $chain_length [$chain_master getName] in front of $gate_name/ENA"
