@@ -11,9 +11,9 @@ Configurations
 --------------
 
 * **Revision A** is the RTL of ``rtl/``, built by the flow from synthesis
-  to GDS. Its RTL was frozen at ``f1b6c09`` and last changed in release 1.6
-  (``2397a58``), by the repair of the core return port and the reset edges
-  that every configuration carries.
+  to GDS. Its RTL was frozen at ``f1b6c09`` and last changed in release 1.7
+  (``19cca7f``), by the mend of the core return port's rotation (design
+  review RE-5) that every configuration carries.
 * **Revision B** is the functional ECO on revision A's routed database. An
   entry that has waited at the store queue's drain pointer for 16 counted
   cycles takes no more gathers, so a stream of merging stores cannot hold
@@ -58,12 +58,9 @@ build's is the grade's with the patch of ``lp/``.
 Where the figures come from
 ---------------------------
 
-The pictures, and the rows for the waits at the core port, setup, hold and
-power, come from run 44, release 1.7's run of ``c3483ca``. The other rows
-were not carried over from run 44 and still give run 39's figures, on
-release 1.6's layouts before the return-port mend. They come from run 39,
-release 1.6's run of ``dd350f8`` from an empty folder, which laid out all six configurations with the repair of the
-core return port and the reset edges and signed each off. Setup, hold, power,
+Every figure below comes from run 46, release 1.7's run of ``a2e73a7`` from
+an empty folder, which laid out all six configurations with the mended
+rotation of the core return port and signed each off. Setup, hold, power,
 IR drop, coverage and mutants are sign-off's; the loop, SRAM, crossing, clock,
 SLVT, M7, utilization, spare and scan figures are the project's checks on
 the same layouts, and the timing-model figure is the worst difference of
@@ -143,52 +140,52 @@ The six configurations
      - +6.2 ps
    * - port registers from their clock's mean
      - within 30 ps
-     - 8.0 ps
-     - 8.0 ps
-     - 7.3 ps
-     - 8.4 ps
-     - 8.4 ps
-     - 7.9 ps
+     - 7.8 ps
+     - 7.8 ps
+     - 9.4 ps
+     - 6.5 ps
+     - 6.5 ps
+     - 10.6 ps
    * - gather loop after routing: endpoints; from the term's registers and the compare; stcx cone
      - at least 60 ps (A, base, C, compact), 16 ps (B), positive (grade)
-     - 104.8 ps; 73.5 ps through the term
-     - 52.6 ps; 33.1 ps through the term
-     - 135.5 ps; 83.8 ps
-     - 71.9 ps; 68.6 ps; 68.6 ps
-     - 71.9 ps; 68.6 ps; 68.6 ps
-     - 85.8 ps; 72.6 ps; 62.6 ps
+     - 105.0 ps; 77.6 ps through the term
+     - 65.7 ps; 38.4 ps through the term
+     - 52.3 ps; 44.7 ps
+     - 82.5 ps; 73.8 ps; 76.4 ps
+     - 82.5 ps; 73.8 ps; 76.4 ps
+     - 73.6 ps; 73.6 ps; 73.6 ps
    * - SRAM inputs; SRAM gate enables, setup at SS
      - positive
-     - 32.9 ps
-     - 32.8 ps
-     - 83.8 ps
-     - 43.3 ps; 91.4 ps
-     - 43.3 ps; 91.3 ps
-     - 54.5 ps; 66.5 ps
+     - 65.6 ps
+     - 38.4 ps
+     - 42.5 ps
+     - 60.1 ps; 83.3 ps
+     - 60.1 ps; 83.3 ps
+     - 66.5 ps; 72.5 ps
    * - worst crossing (FIFO storage)
      - within the bound: 1000 ps (A, B), 800 ps (others)
-     - 896.9 ps
-     - 897.0 ps
-     - 683.7 ps
-     - 756.5 ps
-     - 756.5 ps
-     - 739.5 ps
+     - 868.6 ps
+     - 868.6 ps
+     - 758.3 ps
+     - 725.8 ps
+     - 725.8 ps
+     - 746.3 ps
    * - SRAM clock ahead of registers at FF
      - at least 45 ps
-     - 75.7 ps
-     - 75.8 ps
-     - 69.2 ps
-     - 64.8 ps
-     - 64.8 ps
-     - 56.4 ps
+     - 80.6 ps
+     - 80.7 ps
+     - 73.2 ps
+     - 64.7 ps
+     - 64.7 ps
+     - 59.9 ps
    * - SLVT share
      - at most 28%
-     - 2.5%
-     - 2.5%
-     - 6.7%
-     - 2.7%
-     - 2.7%
+     - 2.1%
      - 2.2%
+     - 4.3%
+     - 2.2%
+     - 2.2%
+     - 3.1%
    * - every third M7 track free
      - none used
      - 0 shapes on 1,094 tracks
@@ -202,9 +199,9 @@ The six configurations
      - 1.94%, 1.84%
      - 1.94%, 1.84%
      - 2.07%, 1.96%
-     - 1.23%, 1.51%
-     - 1.23%, 1.51%
-     - 1.27%, 1.71%
+     - 1.15%, 1.70%
+     - 1.15%, 1.70%
+     - 1.39%, 1.66%
    * - die
      - 210.06 x 105.03 um; compact slot 188.46 x 94.23 um
      - 22,063 um2
@@ -215,12 +212,12 @@ The six configurations
      - 17,759 um2
    * - utilization at floorplan; routed
      - 48% within 2 points (compact: 60%)
-     - 47.9%; 50.8%
-     - 47.9%; 50.9%
-     - 48.1%; 51.1%
+     - 48.0%; 51.0%
+     - 48.0%; 51.1%
+     - 48.0%; 51.3%
      - 48.5%; 51.7%
      - 48.5%; 51.7%
-     - 60.4%; 64.7%
+     - 60.5%; 65.3%
    * - power at TT (workload)
      - at most 55 mW (A, B and grade: the released figure)
      - 75.2 mW
@@ -231,16 +228,16 @@ The six configurations
      - 50.2 mW
    * - placed instances
      - about 53,000
-     - 50,412
-     - 50,513
-     - 51,807
-     - 52,429 (528 spares)
-     - 52,429 (528 spares, 11 used)
-     - 52,158 (776 spares, 1.49%)
+     - 50,806
+     - 50,908
+     - 53,008
+     - 52,201 (528 spares)
+     - 52,201 (528 spares, 11 used)
+     - 53,360 (816 spares, 1.53%)
    * - ECO instances added or moved
      - at most 400 (B), metal only (C)
      -
-     - 101 added, 0 moved
+     - 102 added, 0 moved
      -
      -
      - 11 spares, 28 pins moved, 10 new nets
@@ -252,7 +249,7 @@ The six configurations
      -
      -
      -
-     - 11.1 um, 31 loop clusters
+     - 11.5 um, 36 loop clusters
    * - one spare cell spliced before a loop endpoint (ranked 40 deep)
      - at most 60 ps (compact)
      -
@@ -260,15 +257,15 @@ The six configurations
      -
      -
      -
-     - up to 85.1 ps, 81 of 468 above (open)
+     - up to 81.1 ps, 61 of 480 above (open)
    * - timing models against flat timing, derates off
      - within 2 ps at every port
-     - 1.17 ps
-     - 1.17 ps
-     - 0.91 ps
-     - 1.22 ps
-     - 1.22 ps
-     - 1.20 ps
+     - 0.68 ps
+     - 0.68 ps
+     - 0.67 ps
+     - 0.93 ps
+     - 0.93 ps
+     - 0.92 ps
    * - DRC, LVS, routing
      - clean
      - clean
@@ -311,11 +308,12 @@ Notes on the figures
   grade's loop check cannot separate the gather term, so it holds every path
   from the term's registers and the compare registers.
 * The crossing figure is the project's own timing of the FIFO storage word.
-* The worst setup path of revisions A and B and the grade is the return SRAM
-  read through SEC-DED into ``core_ret_ue``; of the base and revision C a FIFO
-  storage word into ``u_owed_record.live_q[18]`` under the 800 ps bound; of
-  the compact build ``core_ret_beat[0]`` into the rotation register
-  ``u_return_path.beat_start_q[4]``.
+* The worst setup path of revision A runs from ``core_ret_kind[1]`` into the
+  rotation register ``u_return_path.beat_start_q[3]``, and that of revision B
+  from the request stage's granule copy through the gather term into the read
+  enable of store-data SRAM 0. The grade, the base, revision C and the compact
+  build have theirs on the return SRAM read through SEC-DED into
+  ``core_ret_ue``.
 * The die area over the 48 copies is 1.059 mm2 for the full slot and
   0.852 mm2 for the compact one, which saves 0.207 mm2 over the chip.
 * The compact build's cost check stays open in ``checks.pending``: one spare
@@ -324,7 +322,8 @@ Notes on the figures
 Pictures
 --------
 
-The routed layout of revision A (run 44) has the store SRAMs along the north
+The pictures were drawn from run 44's layouts, which run 46 built again with
+the same figures. The routed layout of revision A (run 44) has the store SRAMs along the north
 edge, the load-return SRAMs in the south-east, the core pins on the west edge
 and the L2 pins on the east edge. Revision B differs by 102 cells in the
 store-queue region.

@@ -322,11 +322,11 @@ follows.
   store stream to one granule sends one entry every 18 cycles instead of
   holding the drain. Every other request, answer and status is the same, as the
   Revision B section of the interface specification gives it.
-* Timing: 103 cells are added, none moved, and the clock tree is that of
-  revision A with five more sinks on four of its ``l2_clk`` leaves. The port
-  budgets and clock arrivals at the port registers are unchanged, so the
-  timing models of the two revisions differ only inside the store queue. Use
-  each revision's own Liberty and SPEF.
+* Timing: 102 cells are added, none moved, and the clock tree is that of
+  revision A with five more sinks on three of its ``l2_clk`` leaves (run
+  46). The port budgets and clock arrivals at the port registers are
+  unchanged, so the timing models of the two revisions differ only inside
+  the store queue. Use each revision's own Liberty and SPEF.
 * Test: one ``l2_clk`` chain is five flops longer (819 instead of 814), so its
   patterns must be generated again for revision B. The chain files are
   ``build/place/elder_l2if.scan_chains`` and ``build/eco/elder_l2if.scan_chains``.
@@ -352,19 +352,19 @@ of the top level. Against revision B it differs as follows.
   L2 ports keep 111 ps less inside the block than in revision B. The
   constraints bound both Gray pointers and the FIFO storage paths at 800 ps
   in place of 1000 ps. The mean ``l2_clk`` arrival at the registers is
-  260 ps at SS and 157 ps at FF, against 278 ps and 168 ps in revisions A
-  and B (run 39), so a top level balanced to the released latency sees the
-  grade 11 to 18 ps early.
-* Margins at sign-off (run 39): setup +82.6 ps at SS on the SEC-DED flags,
-  hold +3.6 ps at FF on the scan input ``scan_in[0]``, and the L2 request
-  outputs +137.5 ps at SS.
+  266 ps at SS and 159 ps at FF, against 277 ps and 169 ps in revisions A
+  and B (run 46), so a top level balanced to the released latency sees the
+  grade 10 to 11 ps early.
+* Margins at sign-off (run 46): setup +25.2 ps at SS on the SEC-DED flags,
+  hold +6.3 ps at FF on the core request input ``core_req_ttype[2]``, and
+  the L2 request outputs +140.1 ps at SS.
 * Test: placement and the chains are rebuilt, with the same 16 chains and
-  their clock domains (13,341 stages in all in run 39). Patterns must be
+  their clock domains (13,341 stages in all in run 46). Patterns must be
   generated from the grade's chain file,
   ``build/grade/place/elder_l2if.scan_chains``.
 * Static IR drop from the block's pins is 2.07% on VDD and 1.96% on VSS
-  (run 39), so the top keeps its own drop to the grade's pins within 0.9% on
-  VDD. Power at TT on the workload is 80.9 mW.
+  (run 46), so the top keeps its own drop to the grade's pins within 0.9% on
+  VDD. Power at TT on the workload is 81.0 mW.
 
 The low-power build of revision B
 ---------------------------------
@@ -384,9 +384,9 @@ the top level. Against revision B it differs as follows.
   SRAM, on its own row, fed by the row buffer that drove revision B's branch
   buffers. The gates are sinks of the ``l2_clk`` tree and are held open by
   ``scan_en`` in shift, so the SRAMs see every shift clock as before. The
-  SRAM pins stand at least 64.8 ps ahead of the register mean at FF. The
-  mean ``l2_clk`` arrival at the registers is 270 ps at SS and 160 ps at FF,
-  against 278 ps and 168 ps in revisions A and B (run 39).
+  SRAM pins stand at least 64.7 ps ahead of the register mean at FF. The
+  mean ``l2_clk`` arrival at the registers is 263 ps at SS and 158 ps at FF,
+  against 277 ps and 169 ps in revisions A and B (run 46).
 * Timing: use the build's own Liberty, SPEF and constraints. The constraints
   are revision B's with both Gray pointers and the FIFO storage paths bounded
   at 800 ps in place of 1000 ps. The 16 gate enables are timed against the
@@ -394,14 +394,14 @@ the top level. Against revision B it differs as follows.
 * Test: placement and the chains are rebuilt, with the same 16 chains and
   their clock domains. Patterns must be generated from the build's chain
   file, ``build/lp/place/elder_l2if.scan_chains``.
-* Margins at sign-off (run 39): setup +50.7 ps at SS on a FIFO storage word
-  under the 800 ps crossing bound, the SRAM gate enables +91.4 ps at worst,
-  and hold +7.5 ps at FF on a scan input, with the specified ``BUFx4``
+* Margins at sign-off (run 46): setup +56.6 ps at SS on the SEC-DED flags,
+  the SRAM gate enables +83.3 ps at worst, and hold +6.4 ps at FF on the
+  core request input ``core_req_user[2]``, with the specified ``BUFx4``
   driving the ports. The FF view, timed with no driving cell on the ports,
-  gives +0.3 ps at a core request input register, so the top must time those
+  gives -6.5 ps at a core request input register, so the top must time those
   inputs with their real driver.
-* Power at TT on the workload is 50.3 mW against revision B's 75.2 mW (run
-  39). Static IR drop from the block's pins is 1.23% on VDD and 1.51% on VSS,
+* Power at TT on the workload is 50.1 mW against revision B's 75.2 mW (run
+  46). Static IR drop from the block's pins is 1.15% on VDD and 1.70% on VSS,
   so the top's share of the 3% is larger than for revision B.
 
 Revision C
@@ -455,7 +455,8 @@ clusters, and left 469 of them beside the 48 tie cells. The NOR2 column counts
 both drives (two NOR2x1 and one NOR2x2 in a full cluster). Clusters are named
 ``spare_ROW_COLUMN``, rows 0 to 2 from south to north (y = 16, 52 and 88 um)
 and columns 0 to 7 from west to east (x = 10 to 199 um, 27 um apart). The
-table comes from the ECO stage's record of run 29.
+table comes from the ECO stage's record of run 29, and the ECO of run 46
+used the same 11 spares.
 
 .. list-table::
    :header-rows: 1
@@ -619,52 +620,53 @@ block's own share.
 Spare cells
 ~~~~~~~~~~~
 
-The build carries the base's mix of spares (22 cells a cluster, 528 in all,
-48 of them flops) on a grid of eight columns and three rows derived from the
-core. Clusters are named ``spare_ROW_COLUMN``, rows 0 to 2 from south to
-north (y = 16.43, 47.12 and 77.81 um) and columns 0 to 7 from west to east (x
-= 12.72 to 175.74 um, 23.29 um apart). A cluster that meets an SRAM stands
-beside it. Every placed cell is within 20.1 um of a cluster (``make
-compact-spares``). Column 0 clocks its flops from ``core_clk`` and the others
-from ``l2_clk``, and every spare flop is in a scan chain. All 480 spare gates
-and flops are free for the next change.
+The build carries the base's mix of spares (22 cells a cluster, 528 in all, 48
+of them flops) on a grid of eight columns and three rows derived from the
+core. Clusters are named ``spare_ROW_COLUMN``, rows 0 to 2 from south to north
+(y = 16.43, 47.12 and 77.81 um) and columns 0 to 7 from west to east (x =
+12.72 to 175.74 um, 23.29 um apart). A cluster that meets an SRAM stands
+beside it. Every placed cell is within 20.7 um of a cluster (``make
+compact-spares``, run 46). Column 0 clocks its flops from ``core_clk`` and the
+others from ``l2_clk``, and every spare flop is in a scan chain. All 480 spare
+gates and flops are free for the next change.
 
-From release 1.5 the build also carries loop clusters for a one-cell change
-on the compare-and-enter loop, named ``spare_loop_N``, 31 of them on release
-1.6's layout. Each holds a NAND2x2, a NOR2x2, an INVx3, an AOI22x1, an
-OAI22x1 and an AO22x2 with a TIEHI and a TIELO (248 cells), every input on
+From release 1.5 the build also carries loop clusters for a one-cell change on
+the compare-and-enter loop, named ``spare_loop_N``, 36 of them on release
+1.7's layout (run 46). Each holds a NAND2x2, a NOR2x2, an INVx3, an AOI22x1,
+an OAI22x1 and an AO22x2 with a TIEHI and a TIELO (288 cells), every input on
 the cluster's ties (nets ``spare_loop_N_one`` and ``spare_loop_N_zero``) and
 every output open. The stage puts them next to the loop endpoints that the
 grid does not reach, so that every loop endpoint has a spare of each of the
-six kinds within 12 um in Manhattan distance (farthest 11.1 um, ``make
-compact-spares``). Grid and loop spares together are 776 cells, 1.49% of the
+six kinds within 12 um in Manhattan distance (farthest 11.5 um, ``make
+compact-spares``). Grid and loop spares together are 816 cells, 1.53% of the
 placed cells.
 
-.. list-table:: Loop clusters on the routed layout of release 1.6, the mean of each cluster's cell positions (um)
+.. list-table:: Loop clusters on the routed layout of release 1.7 (run 46), the mean of each cluster's cell positions (um)
    :header-rows: 1
 
    * - clusters
      - centres
-   * - 0 to 10
-     - (27.9, 28.8) (117.4, 27.7) (41.7, 32.5) (71.7, 25.4) (27.5, 35.9)
-       (48.3, 45.2) (94.1, 27.4) (48.1, 19.1) (65.8, 33.3) (25.5, 21.0)
-       (80.0, 32.8)
-   * - 11 to 21
-     - (99.0, 36.4) (73.9, 11.2) (122.2, 33.2) (47.7, 25.9) (50.3, 10.6)
-       (48.9, 54.8) (74.7, 41.4) (135.8, 41.0) (81.4, 58.0) (116.4, 21.3)
-       (87.8, 24.5)
-   * - 22 to 30
-     - (57.8, 32.2) (170.7, 30.1) (48.0, 38.7) (23.4, 26.1) (28.4, 12.2)
-       (98.3, 55.5) (90.3, 39.1) (67.8, 52.5) (113.2, 30.3)
+   * - 0 to 11
+     - (19.1, 33.4) (32.1, 32.4) (92.5, 28.8) (72.1, 25.5) (118.9, 29.6)
+       (48.1, 25.2) (9.0, 31.1) (25.5, 38.0) (46.8, 38.7) (62.0, 33.6)
+       (23.0, 23.5) (97.0, 35.9)
+   * - 12 to 23
+     - (80.6, 33.8) (70.2, 12.9) (39.1, 30.1) (124.5, 32.4) (95.2, 10.2)
+       (8.8, 37.9) (50.3, 13.6) (69.3, 37.3) (46.7, 59.2) (57.6, 32.9)
+       (172.3, 29.9) (9.7, 24.9)
+   * - 24 to 35
+     - (90.8, 34.7) (66.9, 25.7) (90.0, 28.8) (116.8, 30.1) (139.7, 42.3)
+       (49.1, 37.7) (55.9, 61.5) (67.3, 56.4) (92.5, 54.9) (128.1, 31.8)
+       (164.8, 40.7) (134.2, 87.4)
 
 Every spare cell with its cluster, kind and centre is in
 ``doc/compact_spare_map.csv``, which ``make compact-spare-map`` writes from
 the routed DEF. For a change on a loop endpoint, take the nearest spare of the
 kind needed and measure it with ``make compact-spare-cost`` first. One cell
 within about 6 um costs at most 57 ps on placement estimates (release 1.5's
-layout). Farther out, some endpoints cost up to 85 ps, which the routed
-loop's slack above the reserve covers at the gather endpoints (85.8 ps) but
-not everywhere in the stcx cone (62.6 ps). The plan's section on the tapeout of
+layout). Farther out, some endpoints cost up to 81 ps (run 46), which the
+routed loop's least slack, 73.6 ps at the gather endpoints and in the stcx
+cone, does not cover everywhere. The plan's section on the tapeout of
 the compact base gives the measurements.
 
 Timing models
@@ -758,7 +760,7 @@ The difference is the model's slack less the flat slack with the derates off.
 The pessimism is the flat slack with the derates on less the model's slack
 with the margins, over all 1,620 checks. No check was optimistic, and every
 row compared 435 inputs and 375 outputs with 4 ports unconstrained. The
-figures are those of release 1.6's run (run 39) on the layouts that it built.
+figures are those of release 1.7's run (run 46) on the layouts that it built.
 
 .. list-table::
    :header-rows: 1
@@ -770,66 +772,66 @@ figures are those of release 1.6's run (run 39) on the layouts that it built.
      - median pessimism
    * - ``model-compare``
      - SS
-     - -1.17 ps (``core_ret_ce`` setup)
-     - 11.52 ps (``l2_stat_inv_addr[31]`` hold)
-     - 8.17 ps
+     - -0.68 ps (``core_ret_data[82]`` setup)
+     - 12.12 ps (``core_req_len[2]`` setup)
+     - 8.75 ps
    * - ``model-compare``
      - FF
-     - -0.63 ps (``core_ret_thread[1]`` setup)
-     - 6.06 ps (``core_req_wimg[2]`` setup)
-     - 4.66 ps
+     - -0.43 ps (``core_ret_tag[1]`` setup)
+     - 6.84 ps (``core_req_ra[3]`` setup)
+     - 4.77 ps
    * - ``eco-model-compare``
      - SS
-     - -1.17 ps (``core_ret_ce`` setup)
-     - 11.51 ps (``l2_stat_inv_addr[31]`` hold)
-     - 8.17 ps
+     - -0.68 ps (``core_ret_data[82]`` setup)
+     - 12.12 ps (``core_req_len[2]`` setup)
+     - 8.75 ps
    * - ``eco-model-compare``
      - FF
-     - -0.62 ps (``core_ret_thread[1]`` setup)
-     - 6.06 ps (``core_req_wimg[2]`` setup)
-     - 4.66 ps
+     - -0.44 ps (``l2_req_data[18]`` setup)
+     - 6.84 ps (``core_req_ra[3]`` setup)
+     - 4.77 ps
    * - ``grade-model-compare``
      - SS
-     - -0.91 ps (``core_ret_thread[0]`` setup)
-     - 12.85 ps (``l2_stat_st_pop`` setup)
-     - 8.67 ps
+     - -0.67 ps (``core_ret_data[102]`` setup)
+     - 12.06 ps (``l2_stat_inv_addr[22]`` hold)
+     - 8.52 ps
    * - ``grade-model-compare``
      - FF
-     - -0.41 ps (``core_ret_kind[1]`` setup)
-     - 6.84 ps (``l2_stat_st_pop`` setup)
-     - 4.99 ps
+     - -0.56 ps (``core_ret_data[116]`` setup)
+     - 6.45 ps (``l2_ret_data[126]`` setup)
+     - 4.65 ps
    * - ``lp-model-compare``
      - SS
-     - -1.22 ps (``core_ret_data[113]`` setup)
-     - 12.17 ps (``l2_stat_st_pop`` setup)
-     - 8.28 ps
+     - -0.93 ps (``core_ret_data[112]`` setup)
+     - 12.91 ps (``core_req_user[2]`` setup)
+     - 9.03 ps
    * - ``lp-model-compare``
      - FF
-     - -0.56 ps (``core_ret_data[119]`` setup)
-     - 6.64 ps (``l2_stat_stcx_pass[2]`` setup)
-     - 4.53 ps
+     - -0.41 ps (``core_ret_data[26]`` setup)
+     - 6.67 ps (``l2_ret_data[109]`` setup)
+     - 4.91 ps
    * - ``revc-model-compare``
      - SS
-     - -1.22 ps (``core_ret_data[113]`` setup)
-     - 12.16 ps (``l2_stat_st_pop`` setup)
-     - 8.28 ps
+     - -0.93 ps (``core_ret_data[112]`` setup)
+     - 12.91 ps (``core_req_user[2]`` setup)
+     - 9.03 ps
    * - ``revc-model-compare``
      - FF
-     - -0.56 ps (``core_ret_data[119]`` setup)
-     - 6.64 ps (``l2_stat_stcx_pass[2]`` setup)
-     - 4.53 ps
+     - -0.41 ps (``core_ret_data[127]`` setup)
+     - 6.66 ps (``l2_ret_data[109]`` setup)
+     - 4.91 ps
    * - ``compact-model-compare``
      - SS
-     - -1.20 ps (``core_ret_thread[0]`` setup)
-     - 13.04 ps (``core_req_ra[36]`` setup)
-     - 9.74 ps
+     - -0.92 ps (``core_ret_data[90]`` setup)
+     - 12.47 ps (``l2_stat_inv_addr[26]`` hold)
+     - 7.95 ps
    * - ``compact-model-compare``
      - FF
-     - -0.51 ps (``core_ret_thread[0]`` setup)
-     - 7.01 ps (``l2_stat_inv_addr[19]`` setup)
-     - 5.37 ps
+     - -0.41 ps (``core_ret_beat[0]`` setup)
+     - 6.53 ps (``scan_in[6]`` setup)
+     - 4.32 ps
 
 The pessimism lies almost entirely at the inputs. ``make
 model-compare-selftest`` compares revision A at SS with two faulty models, its
 own with the clock arcs of ``l2_req_valid`` 10 ps late (rejected at that port,
--10.42 ps) and the FF model (rejected at 1,608 checks), in run 39.
+-10.33 ps) and the FF model (rejected at 1,600 checks), in run 46.

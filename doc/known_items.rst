@@ -1,40 +1,43 @@
 Elder-L2IF known items
 ======================
 
-Release 1.6 signs off all six configurations of ``elder_l2if``, and nothing
-is pending in ``signoff/pending``. The items below are known and left as they
-are. Each gives its reason and the run that shows it. The figures are those
-of Elder-L2IF figures.
+Release 1.7's run (run 46) gives SIGNOFF PASS on all six configurations of
+``elder_l2if``, and ``signoff/pending`` is empty. Two of the project's
+scripts fail in it and are open: revision C's own equivalence job and the
+compact build's cost check. The items below are known and left as they are,
+the open ones included. Each gives its reason and the run that shows it. The
+figures are those of Elder-L2IF figures.
 
 Timing and constraints
 ----------------------
 
 * **Hold margins of the released revisions and the grade.** Hold at FF is
-  +5.6 ps on revision A, +5.5 ps on revision B and +6.3 ps on the grade. All
-  are positive at sign-off. Shown by run 44, whose endpoints were not carried
-  into this note (run 39 had +6.9 ps on the core request input
-  ``core_req_wimg[2]`` into ``u_request_fifo.input_q[152]``).
+  +5.6 ps on revision A and +5.5 ps on revision B, on the core request input
+  ``core_req_data[124]`` into ``u_request_fifo.input_q[140]``, and +6.3 ps on
+  the grade, on ``core_req_ttype[2]`` into ``u_request_fifo.input_q[208]``.
+  All are positive at sign-off. Shown by run 46.
 * **Crossing bound of the released constraints.** The released constraints
   bound the crossings at 1000 ps, one core clock period, which leaves no room
   for the clock's uncertainty (GR-2, RL-2). Revisions A and B keep them, as
-  released. Their worst routed crossing path, the FIFO storage word into
-  ``u_owed_record.live_q[16]``, is 896.9 ps by the project's report, and
-  their Gray pointers take 329.6 and 247.2 ps. Shown by run 39.
+  released. Their worst routed crossing path, a FIFO storage word into
+  ``u_owed_record.sync_done_q[3]``, is 868.6 ps by the project's report, and
+  their Gray pointers take 290.4 and 257.3 ps. Shown by run 46.
 * **The grade's constraints repeat the released ones.** The grade's
   constraints repeat the released ones but for the clock period and the
   crossing bounds, because the released constraints do not
-  move. Shown by runs 22 and 39, which were built with them.
+  move. Shown by runs 22 and 46, which were built with them.
 * **The grade's loop-slack check cannot separate the gather term.** Without
   the hook nets, the check cannot tell the paths through the aged-entry term
   from the compare's other paths, so it holds every path from the term's
-  registers and from the compare registers to the limit (83.8 ps). Shown by
-  runs 22 and 39.
+  registers and from the compare registers to the limit (44.7 ps). Shown by
+  runs 22 and 46.
 * **Hold in the view sessions.** The view sessions time the block with no
   driving cell on the ports, and print hold at FF at the core request input
-  registers: -0.4 ps on the grade (``u_request_fifo.input_q[150]``), -2.1 ps
-  on the compact build (``input_q[190]``), and +0.3 ps on the base. Sign-off,
-  with the driving cell, gives +3.6, +4.1 and +7.5 ps. The top must time these
-  inputs with their real driver. Shown by run 39.
+  registers: -2.4 ps on the grade (``u_request_fifo.input_q[206]``), -6.5 ps
+  on the base and revision C (``input_q[148]``), +0.1 ps on revisions A and B
+  and +0.8 ps on the compact build. Sign-off, with the driving cell, gives
+  +6.3 ps on the grade and +6.4 ps on the base. The top must time these
+  inputs with their real driver. Shown by run 46.
 
 Power
 -----
@@ -42,15 +45,15 @@ Power
 * **Power above the plan.** Revisions A and B take 75.2 mW and the grade
   81.0 mW against the plan's 45 mW, because the specified 3 mW for each SRAM
   comes on top of their Liberty energy. The base takes 50.1 mW, of which the
-  fixed 3 mW a macro is 24 mW. Shown by run 44.
+  fixed 3 mW a macro is 24 mW. Shown by run 46.
 * **The workload never ages an entry.** The workload run, which gives power
   and IR drop, never makes an entry age, so the power figures of revision B,
   the grade, the base, revision C and the compact build do not show the
-  aged-entry rule's activity. Shown by runs 20, 22, 26 and 39.
-* **The compact build draws about as much as the base.** It draws 50.0 mW
-  against the base's 50.3 mW, not clearly less as the architecture expected;
-  release 1.5's layouts drew 50.0 and 49.7 mW, the difference then being the
-  clock network (3.28 mW against 2.96 mW, run 33). Shown by run 39.
+  aged-entry rule's activity. Shown by runs 20, 22, 26 and 46.
+* **The compact build draws about as much as the base.** It draws 50.2 mW
+  against the base's 50.1 mW, not less as the architecture expected.
+  Release 1.5's layouts drew 50.0 and 49.7 mW, the difference then being the
+  clock network (3.28 mW against 2.96 mW, run 33). Shown by run 46.
 
 Verification
 ------------
@@ -64,7 +67,7 @@ Verification
 * **Mutant 13 survives.** Mutant 13 inverts the read clock of store-data
   SRAM 0, and it survives on both revisions and the grade. The early read
   returns the same data, because no grant or write of that row can occur in
-  the cycle after a store grant. Shown by runs 20, 22 and 39.
+  the cycle after a store grant. Shown by runs 20, 22 and 46.
 * **The low-power build's register-file pin check.** The check at the
   register files' clock pins holds only while every gate enable is exactly
   its port enable. A superset enable would need the clock-edge run, which
@@ -85,14 +88,14 @@ Verification
   writes (CR-10). It has not been compiled with the simulator that ``make
   test`` uses (see Tools, Steps). Shown by runs 33 and 34.
 
-* **The released testbench's core reset run times out on some seeds.** In
-  its core reset test the bench waits at most 2,000 cycles for a held sync to
-  reach the L2 port, behind whatever store and load traffic its random phase
-  left queued, and with the L2's beats 150 to 200 cycles late that chain can
-  take longer. Over seeds 1 to 120 release 1.5's design failed seed 100. A
-  first form of the repaired selection, whose search moved on after every
-  beat, failed seeds 1 and 68; the released form passes all 120. The bench
-  is locked and sign-off runs seed 1 only. Measured on the RTL before run 39.
+* **The released testbench's core reset run can time out.** In its core
+  reset test the bench waits at most 2,000 cycles for a held sync to reach
+  the L2 port, behind whatever store and load traffic its random phase left
+  queued, and with the L2's beats 150 to 200 cycles late that chain can take
+  longer. Over seeds 1 to 120 release 1.5's design failed seed 100, and a
+  first form of release 1.6's repaired selection failed seeds 1 and 68.
+  Release 1.7's RTL passes all 120 (run 45's record). The bench is locked and
+  sign-off runs seed 1 only.
 * **The L2 request port's fields take the raw L2 reset.** The core port
   register's fields no longer take the L2 reset, so that none can be cleared
   under a transfer that its valid bit still loads. The L2 request port
@@ -114,7 +117,7 @@ Sign-off coverage and capacity
 * **Memory of the sign-off runs.** Three sign-offs side by side peaked at
   43.8 GB of the machine's 48 GB in run 27, less than 4 GB short of it, so
   ``make signoff`` runs them two at a time. Run 34 peaked at 36.0 GB that
-  way, run 37 at 37.4 GB and run 39 at 34.8 GB.
+  way, run 37 at 37.4 GB, run 39 at 34.8 GB, run 44 at 37.4 GB and run 46 at 38.7 GB.
 * **Cost check outside the run's verdict.** ``make signoff`` runs the compact
   build's cost check and prints its result, but a project check listed in
   ``checks.pending`` does not fail the run while it stays listed. The cost
@@ -126,28 +129,27 @@ Spares and the ECO of revision C
 * **Cost of a spare cell in the compact build (open, ``compact:spare_cost``
   in ``checks.pending``).** The compact build carries loop clusters beside
   the grid's (36 on release 1.7's layout, placed where the loop endpoints
-  lie), and the spare reach check passed on it (run 44). The cost check,
-  ranked 40 deep, still finds 61 of its 480 splices above 60 ps, the worst
-  81.1 ps (run 44). Release 1.6's layout had 81 of 468 and 85.1 ps, every
-  loop endpoint with a spare of each loop kind within 11.1 um (run 39), and
-  release 1.5's had 119 of 474 and 83.8 ps (run 36). Ranked 10 deep, release 1.5's layout gave 18 of 120 (80.0 ps) against
-  117 of 120 (138.5 ps) on release 1.4's. Most of the cost
+  lie), and every loop endpoint has a spare of each loop kind within 11.5 um
+  in Manhattan distance. The cost check, ranked 40 deep, still finds 61 of
+  its 480 splices above 60 ps, the worst 81.1 ps (a grid NAND2x1 before
+  ``mask_q[1][25]``, run 46). Ranked 10 deep, release 1.5's layout gave 18 of 120 (80.0 ps) against 117 of 120
+  (138.5 ps) on release 1.4's. Most of the cost
   sits in the endpoint's driver, the spare's input slope and the flop's setup
   time, so even spares within 6 um cost up to 64 ps, and covering the 2,327
   endpoints at that reach would take 116 to 158 clusters, about twice the
-  1.5% budget. The check stays in ``checks.pending`` with those figures as
+  1.5% budget. The check stays in ``checks.pending`` with these figures as
   its bounds.
 * **Endpoint drivers raised and resized back.** The loop spare stage raises
   the x1 drivers of loop endpoints to x2 (2,137 on release 1.5's layout,
-  2,125 on release 1.6's), and the repair at global route resizes most of
-  them back (1,349 of 2,327 drivers were x1 on release 1.5's routed layout;
-  release 1.6's was not counted). Shown by runs 36 and 39. Every measured splice still left
+  2,125 on release 1.6's and 2,102 on release 1.7's), and the repair at
+  global route resizes most of them back (1,349 of 2,327 drivers were x1 on
+  release 1.5's routed layout; later layouts were not counted). Shown by
+  runs 36, 39 and 46. Every measured splice still left
   at least 23.7 ps of slack, but it may take the slack above the reserve
   (CR-1). Shown by runs 35 and 36.
 * **Two gates in series on the loop.** A two-gate change costs some 70 to
-  90 ps. The compact build's gather endpoints keep at least 85.8 ps, which
-  covers the cheaper ones, but its stcx cone keeps 62.6 ps, which does not.
-  Shown by run 39.
+  90 ps. The compact build's gather endpoints and its stcx cone keep at
+  least 73.6 ps, which covers only the cheapest of them. Shown by run 46.
 * **Unloaded inverters after revision C.** The two inverters that gave the
   compares their copies of ``inv_addr[0]`` drive no load after revision C
   but keep their wires (RC-9), because taking them out is not a metal-only
@@ -165,11 +167,12 @@ Spares and the ECO of revision C
   name and gave no answer without it. Sign-off's equivalence and RTL checks
   passed on the netlist as built. Shown by run 29.
 * **Revision C's own equivalence job gives no answer (open).** On release
-  1.6's layout ``make revc-lec`` ends ``INCONCLUSIVE (exit 2): no-proof no
-  relation between the registers was found`` after 660 s of its 3,600, so it
-  fails and ``make signoff`` ends with status 2. Four further jobs on the
-  same netlist gave no answer either: the base's synthesis stages as hints in
-  place of revision C's (inconclusive at 660 s), both resets named and held
+  1.7's layout ``make revc-lec`` ends ``INCONCLUSIVE (exit 2): no-proof no
+  relation between the registers was found`` after about 840 s of its 3,600
+  (run 46), as it did on release 1.6's layout after 660 s (run 39), so it
+  fails and ``make signoff`` ends with status 2. On release 1.6's netlist
+  four further jobs gave no answer either: the base's synthesis stages as
+  hints in place of revision C's (inconclusive at 660 s), both resets named and held
   for four cycles (budget used up at 2,398 s, and at 2,328 s with registers
   that no reset sets chosen after it), and registers allowed to complement
   their partners (refused with free registers). Sign-off's
@@ -177,8 +180,8 @@ Spares and the ECO of revision C
   on revision C, the base's and the compact build's own jobs proved their
   netlists equal, and release 1.5's job proved revision C's. The netlist is
   the base's with the ECO's spares, while the hints come from a synthesis of
-  revision C's RTL, and on this layout the checker pairs none of the
-  registers. Shown by run 39.
+  revision C's RTL, and on these layouts the checker pairs none of the
+  registers. Shown by runs 39 and 46.
 
 Flow code
 ---------

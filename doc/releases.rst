@@ -8,25 +8,29 @@ PASS on each.
 Release 1.7
 -----------
 
-Release 1.7 is ``c3483ca``. It mends a fault that every configuration of
+Release 1.7 is ``a2e73a7``. It mends a fault that every configuration of
 release 1.6 carried (design review, RE-5): a line ended by its critical
 beat left the beats' rotation on its tag, so a ready beat of another tag
 could wait without bound. The RTL and the reference model move the rotation
 on in that case, and the return-port benches ``critical_line_end`` and
 ``random_returns`` were added. The flow took five changes before every
-layout closed (runs 40 to 42). Run 43 was cut off by a machine shutdown
-after revisions A and B had passed. Run 44, one ``make signoff`` of a clean
-checkout of ``c3483ca`` from an empty build folder, gave SIGNOFF PASS on all
-six sign-off configurations in 212 minutes (peak 37.4 GB of 47 GB).
+layout closed (runs 40 to 42), and run 44 of ``c3483ca`` gave SIGNOFF PASS
+on all six. In it the loop check's selftest ``sram_clock_early`` failed on
+revisions A and B, because its fault loaded the clock port and slowed the
+whole tree (run 45). ``370e20f`` mends the fault, and ``a2e73a7`` gives the
+cost check's pending bounds this layout's figures. Run 46, one ``make
+signoff`` of a clean checkout of ``a2e73a7`` from an empty build folder,
+built run 44's layouts again, gave SIGNOFF PASS on all six sign-off
+configurations and ran every selftest on all six, in 212 minutes (peak
+38.7 GB of 47 GB).
 
-Three project items failed in run 44 and stay open. Revision C's own
-equivalence job (``make revc-lec``) gave no answer, so ``make signoff`` on
-this release ends with status 2; sign-off's equivalence group passed on the
-same netlist. The compact build's cost check stays open within its listed
-bounds (up to 81.1 ps against 60 ps). The loop check's selftest
-``sram_clock_early`` fails on revisions A and B, because the fault also takes
-the gather term below its reserve. ``signoff/pending`` is empty. Release
-1.6's layouts stay buildable from ``1812ca0``.
+The release is not signed off in the requirements' sense, because two
+project scripts fail in run 46 and ``make signoff`` ends with status 2.
+Revision C's own equivalence job (``make revc-lec``) gives no answer, while
+sign-off's equivalence group passed on the same netlist, and the compact
+build's cost check stays open within its listed bounds (up to 81.1 ps
+against 60 ps). ``signoff/pending`` is empty. Release 1.6's layouts stay
+buildable from ``1812ca0``.
 
 Release 1.6
 -----------
@@ -141,9 +145,9 @@ History
      - the six configurations of 1.5 laid out again with the core return
        port's rotation and the reset-edge repair
    * - 1.7
-     - ``c3483ca``
-     - run 44, from a clean checkout of ``c3483ca`` and an empty build
-       folder; three project items open
+     - ``a2e73a7``
+     - run 46, from a clean checkout of ``a2e73a7`` and an empty build
+       folder; two project scripts open
      - the six configurations of 1.6 laid out again with the rotation mend
        of the core return port
 

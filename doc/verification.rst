@@ -244,15 +244,14 @@ Mutants and coverage
 --------------------
 
 These are the figures of the sign-off coverage and mutant checks of release
-1.6's run (run 39), on the RTL of ``rtl/`` and, for revision B, that RTL with
+1.7's run (run 46), on the RTL of ``rtl/`` and, for revision B, that RTL with
 the patches of ``eco/``.
 
 * Revision A: mutants 29 of 30 caught over all modules and 20 of 20 in control
-  logic; lines 100% (486 of 486) and branches 100% (194 of 194) by the 12
+  logic; lines 100% (488 of 488) and branches 100% (195 of 195) by the 12
   runs.
-* Revision B: mutants 29 of 30 and 20 of 20; lines 100% (493 of 493) and
-  branches 100% (198 of 198) by the 16 runs, and by the 12 runs of the
-  design's own bench alone as well.
+* Revision B: mutants 29 of 30 and 20 of 20; lines 100% (495 of 495) and
+  branches 100% (199 of 199) by the 16 runs.
 * Both exclude the find-first tree's branch past the end of the vector. Every
   instance of that tree is 16, 64, 128 or 256 wide, so no input reaches it. The
   reset synchronizer's test-mode bypass is plain logic and has no branch. No
@@ -291,7 +290,7 @@ Each bench has a selftest that gives it a bad input and must see it fail.
        length is measured at its ``scan_out``.
      - two neighbouring stages of chain 5 swapped (found only by the stage
        check), and one stage bypassed (length 813 at ``scan_out``)
-     - pass, 13,336 stages on revision A and 13,341 on revision B (run 39)
+     - pass, 13,336 stages on revision A and 13,341 on revision B (run 46)
    * - four-state (``make xprop-sim``)
      - the RTL from an unknown state, both resets released together, 600
        cycles of loads, stores and syncs. No ``valid`` or ``core_req_ready``,
@@ -328,8 +327,9 @@ Each bench has a selftest that gives it a bad input and must see it fail.
        each bench must fail for its fault, and the RTL of ``1812ca0``, on
        which the fifth must fail both bounds (``make
        returns-sim-selftest``)
-     - pass on all six configurations' RTL, largest waits 100 cycles for a
-       beat and 995 for a result; the selftest sees all four fail
+     - pass on all six configurations' RTL, largest waits 132 cycles for a
+       beat and 1,999 for a result (run 46); the selftest sees each bench
+       fail
    * - scan-port assertion (``make test-selftest``)
      - every testbench run asserts that ``scan_en`` and ``test_mode`` stay
        low, which the functional mode's multicycle paths on the scan ports
@@ -627,7 +627,7 @@ with its selftests:
      - selftests, each of which must fail
    * - ``make compact-spares``
      - 24 grid clusters of 22 cells and 48 flops, every placed cell within
-       21 um of one, 31 loop clusters each with the six loop kinds and both
+       21 um of one, 36 loop clusters each with the six loop kinds and both
        ties, and each of the 2,327 loop endpoints within 12 um (Manhattan)
        of a spare of each kind
      - a grid cluster dropped, a grid cell dropped, the loop cluster
@@ -644,27 +644,17 @@ with its selftests:
      - a log with a worse figure than the bounds
 
 The cost check fails on the compact layout and is listed in
-``checks.pending`` (runs 36 and 39), so its failure is printed as open and
+``checks.pending`` (runs 36, 39, 44 and 46), so its failure is printed as open and
 does not fail the release run while its figures stay within the listed
 bounds.
 
-Release 1.6's run (run 39) ran all of these on the six layouts that it
-built: every selftest passed (106 ``SELFTEST PASS`` lines), the low-power
-build's bench caught its 15 mutants and revision C's its 10 on each
-configuration that runs them, and every model comparison and its selftest
-passed. The spare reach check failed on release 1.5's cluster count and the
-cost check beyond release 1.5's bounds; both now hold that layout's figures,
-and pass or stay open on it (run 39's record).
-
-Release 1.7's run (run 44) ran them on its six layouts and printed 117
-``SELFTEST PASS`` lines. The layout checks' selftest ``sram_clock_early``
-failed on revisions A and B: the loop check rejected the fault, but on the
-gather term (54.5 ps against the 60 ps reserve) as well as the SRAM inputs,
-and the selftest expects the SRAM inputs alone. The selftest list stops at
-its first miss, so ``sram_clock_late``, ``sram_input_false``,
-``port_register_early``, ``bound_cut`` and ``bound_removed`` did not run on
-revisions A and B in run 44. They ran and passed on the grade, and every
-other selftest passed (run 44's record). The item is open.
+Release 1.7's run (run 46) ran all of these on the six layouts that it
+built and printed 117 ``SELFTEST PASS`` lines. Every selftest of the
+layout checks rejected its fault on all six. The low-power build's bench
+caught its 15 mutants and revision C's its 10 on each configuration that
+runs them, the spare reach check passed on the compact build's 36 loop
+clusters, the cost check stayed open within its bounds, and every model
+comparison and its selftest passed.
 
 Not verified
 ------------

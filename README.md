@@ -18,14 +18,13 @@ figures.
 ![routed layout of the compact build](doc/images/compact_routed.png)
 
 The compact build's routed layout, with the grid's spare clusters in green and
-the loop clusters in yellow (run 44, `make compact-picture`).
+the loop clusters in yellow (run 44, `make compact-picture`, whose layout run
+46 built again).
 
 ## Targets
 
-The table gives the figures of the two tapeout bases. Rows that name run 44
-come from release 1.7's run of `c3483ca`; the others are still run 39's,
-release 1.6's run of `dd350f8`, on the layouts before the return-port mend. Figures that rest on the SRAMs
-are estimates. Each run has its record in `runs/`, listed in
+The table gives the figures of the two tapeout bases from run 46, release
+1.7's run of `a2e73a7`. Figures that rest on the SRAMs are estimates. Each run has its record in `runs/`, listed in
 [runs/runs.rst](runs/runs.rst).
 
 | target | specification | base | compact build |
@@ -33,25 +32,25 @@ are estimates. Each run has its record in `runs/`, listed in
 | L2 clock | 900 MHz | 1111 ps | 1111 ps |
 | request, return, drain rate | at least 99.5% | 100.0% each | 100.0% each |
 | critical beat to core port | at most 4 cycles | 4 | 4 |
-| ready beat, result to core port, stall low (run 44) | within 8,448, 4,616 cycles | 132, 1,999 cycles | 132, 1,999 cycles |
+| ready beat, result to core port, stall low | within 8,448, 4,616 cycles | 132, 1,999 cycles | 132, 1,999 cycles |
 | FIFO read to L2 port | at most 6 cycles | 4 (load), 5 (store) | 4 (load), 5 (store) |
-| setup at SS, hold at FF (run 44) | no negative slack | +56.6 ps, +6.4 ps | +48.7 ps, +6.2 ps |
-| port registers from the mean clock arrival | within 30 ps | 8.4 ps | 7.9 ps |
-| gather loop after routing: endpoints, from the term's registers and the compare, stcx cone | at least 60 ps | 71.9 ps, 68.6 ps, 68.6 ps | 85.8 ps, 72.6 ps, 62.6 ps |
-| SRAM inputs, SRAM gate enables, setup at SS | positive | 43.3 ps, 91.4 ps | 54.5 ps, 66.5 ps |
-| worst crossing (FIFO storage) | within 800 ps | 756.5 ps | 739.5 ps |
-| SRAM clock ahead of registers at FF | at least 45 ps | 64.8 ps | 56.4 ps |
-| SLVT share | at most 28% | 2.7% | 2.2% |
+| setup at SS, hold at FF | no negative slack | +56.6 ps, +6.4 ps | +48.7 ps, +6.2 ps |
+| port registers from the mean clock arrival | within 30 ps | 6.5 ps | 10.6 ps |
+| gather loop after routing: endpoints, from the term's registers and the compare, stcx cone | at least 60 ps | 82.5 ps, 73.8 ps, 76.4 ps | 73.6 ps, 73.6 ps, 73.6 ps |
+| SRAM inputs, SRAM gate enables, setup at SS | positive | 60.1 ps, 83.3 ps | 66.5 ps, 72.5 ps |
+| worst crossing (FIFO storage) | within 800 ps | 725.8 ps | 746.3 ps |
+| SRAM clock ahead of registers at FF | at least 45 ps | 64.7 ps | 59.9 ps |
+| SLVT share | at most 28% | 2.2% | 3.1% |
 | every third M7 track free | none used | 0 shapes on 1,094 tracks | 0 shapes on 981 tracks |
-| static IR drop, VDD and VSS | at most 3% per rail | 1.23%, 1.51% | 1.27%, 1.71% |
+| static IR drop, VDD and VSS | at most 3% per rail | 1.15%, 1.70% | 1.39%, 1.66% |
 | die | 210.06 x 105.03 um, 22,063 um2; compact slot 188.46 x 94.23 um, 17,759 um2 | 22,063 um2 | 17,759 um2 |
 | die area over the 48 copies | the compact slot 19.5% smaller | 1.059 mm2 | 0.852 mm2 (0.207 mm2 less) |
-| utilization at floorplan | 48% (requirements); 60% within 2 points (compact slot) | 48.5% | 60.4% |
-| power at TT, workload (run 44) | at most 55 mW | 50.1 mW | 50.2 mW |
-| placed instances | about 53,000 | 52,429 cells (528 spares), 8 SRAMs | 52,158 cells (776 spares), 8 SRAMs |
-| a spare of each loop kind near every loop endpoint | within 12 um (compact base) | not required | 11.1 um |
-| one spare cell on a loop endpoint (run 44) | at most 60 ps | not required | up to 81.1 ps, open |
-| timing models against flat timing, derates off | within 2 ps | 1.22 ps | 1.20 ps |
+| utilization at floorplan | 48% (requirements); 60% within 2 points (compact slot) | 48.5% | 60.5% |
+| power at TT, workload | at most 55 mW | 50.1 mW | 50.2 mW |
+| placed instances | about 53,000 | 52,201 cells (528 spares), 8 SRAMs | 53,360 cells (816 spares), 8 SRAMs |
+| a spare of each loop kind near every loop endpoint | within 12 um (compact base) | not required | 11.5 um |
+| one spare cell on a loop endpoint | at most 60 ps | not required | up to 81.1 ps, open |
+| timing models against flat timing, derates off | within 2 ps | 0.93 ps | 0.92 ps |
 | ports and pin order | as revision A | unchanged | unchanged (pins and outline new) |
 | DRC, LVS, routing | clean | clean | clean |
 | scan shift through every chain | every stage | 13,389 stages | 13,390 stages |
@@ -60,50 +59,56 @@ are estimates. Each run has its record in `runs/`, listed in
 
 ## Release
 
-Current release: **1.7 at `c3483ca`**, signed off by run 44: one `make
-signoff` of a clean checkout of `c3483ca`, from an empty build folder, in
-212 minutes (peak 37.4 GB). It carries the mend of the core return port
-(design review RE-5): a critical beat that completes the line of the tag
-where the beats' rotation stands now moves the rotation on, in the RTL and
-the reference model of every configuration, shown by the return-port
-benches `critical_line_end` and `random_returns`. Run 44 laid out all six
-configurations and gave SIGNOFF PASS on all six. Three project items failed
-in it and stay open (below and run 44's record). Release 1.6's layouts stay
-buildable from `1812ca0`. Earlier releases, the sign-off configurations,
-the hand-off views and the folders are in
-[doc/releases.rst](doc/releases.rst).
+Current release: **1.7 at `a2e73a7`**, from run 46: one `make signoff` of a
+clean checkout of `a2e73a7`, from an empty build folder, in 212 minutes
+(peak 38.7 GB). It carries the mend of the core return port (design review
+RE-5): a critical beat that completes the line of the tag where the beats'
+rotation stands now moves the rotation on, in the RTL and the reference
+model of every configuration, shown by the return-port benches
+`critical_line_end` and `random_returns`. Run 46 built the layouts of
+`c3483ca` (run 44) again, gave SIGNOFF PASS on all six configurations, and
+ran every selftest on all six. Release 1.6's layouts stay buildable from
+`1812ca0`. Earlier releases, the sign-off configurations, the hand-off views
+and the folders are in [doc/releases.rst](doc/releases.rst).
 
 ## Closed and open
 
-Closed: every configuration of release 1.7 is signed off with
-SIGNOFF PASS (run 44): revision A (`signoff/elder_l2if.toml`), revision B
-(`signoff/elder_l2if_eco.toml`), the 1000 MHz grade
-(`signoff/elder_l2if_1000.toml`), the base (`signoff/elder_l2if_lp.toml`),
-revision C (`signoff/elder_l2if_revc.toml`) and the compact build
-(`signoff/elder_l2if_compact.toml`). `make returns-sim` shows on all six
-RTLs that every beat and result reaches the core within the bounds of the
-interface specification (Core return port), the critical-line case
-included, and that no transfer is lost or repeated at a reset edge.
+Release 1.7 is not signed off in the requirements' sense. Sign-off passed on
+every configuration, but two of the project's scripts fail in run 46, so
+`make signoff` ends with status 2.
 
-Open: nothing is pending in `signoff/pending`. Revision C's own equivalence
-job (`make revc-lec`) gave no answer on run 44's layout, where sign-off's
-equivalence group passed; it fails `make signoff`. The compact build's cost
-check (`compact:spare_cost`) is open in `checks.pending`: one spare cell on
-a loop endpoint costs up to 81.1 ps against 60 ps (61 of 480 splices above,
-run 44). The selftest `sram_clock_early` of the loop check fails on
-revisions A and B in run 44: the check rejects the fault, but on its gather
-term as well as its SRAM inputs, where the selftest expects the SRAM inputs
-alone, and the five layout-check selftests after it did not run on A and B. The figures of [doc/figures.rst](doc/figures.rst), the layout
-pictures and the rows of the table above that do not name run 44 are still
-run 39's, release 1.6's layouts, and were not carried over from run 44.
-These items are known and left as they are, each with its reason and
-run in [doc/known_items.rst](doc/known_items.rst):
+Closed: SIGNOFF PASS on every configuration (run 46): revision A
+(`signoff/elder_l2if.toml`), revision B (`signoff/elder_l2if_eco.toml`),
+the 1000 MHz grade (`signoff/elder_l2if_1000.toml`), the base
+(`signoff/elder_l2if_lp.toml`), revision C (`signoff/elder_l2if_revc.toml`)
+and the compact build (`signoff/elder_l2if_compact.toml`). Every selftest of
+the project's checks, benches and timing-model comparisons ran and passed on
+all six layouts, and every project check, bench and model comparison passed
+but the two below. `make returns-sim` shows on all six RTLs that every beat
+and result reaches the core within the bounds of the interface
+specification (Core return port), the critical-line case included, and that
+no transfer is lost or repeated at a reset edge.
 
-* hold of +5.6 ps on revision A, +5.5 ps on B and +6.3 ps on the grade (run 44)
+Open:
+
+* Revision C's own equivalence job (`make revc-lec`) gives no answer
+  (`INCONCLUSIVE`), on this layout as on release 1.6's, after the attempts
+  listed in the known items. Sign-off's equivalence group passed on the same
+  netlist.
+* The compact build's cost check (`compact:spare_cost` in `checks.pending`):
+  one spare cell on a loop endpoint costs up to 81.1 ps against 60 ps, 61 of
+  480 splices above.
+
+Neither is listed in `signoff/pending`, which is empty.
+
+The two open items and the known items below are left as they are, each
+with its reason and run in [doc/known_items.rst](doc/known_items.rst):
+
+* hold of +5.6 ps on revision A, +5.5 ps on B and +6.3 ps on the grade
 * crossings of revisions A and B bounded at one core period (1000 ps)
 * the grade's constraints repeat the released ones; its loop check cannot separate the gather term
-* the grade's and compact build's view sessions print -0.4, -2.1 ps hold at a core input
-* power of 75 mW (grade 81 mW) against the plan's 45 mW; compact build 50.2 mW, base 50.1 mW (run 44)
+* the view sessions, without the ports' driving cell, print hold down to -6.5 ps at a core input (base and revision C)
+* power of 75 mW (grade 81 mW) against the plan's 45 mW; compact build 50.2 mW, base 50.1 mW
 * the workload never ages an entry, so power omits the aged-entry rule
 * the timing models leave out the test modes, the driving cell and the resets' bound
 * no aged entry before a core reset (RB-7); mutant 13 survives on revisions A and B and the grade
@@ -113,10 +118,10 @@ run in [doc/known_items.rst](doc/known_items.rst):
 * `revc_inv_stcx_after_packet` is outside sign-off (CR-10)
 * sign-off's RTL check samples the SEC-DED outputs; its DRC deck covers part of the die a run
 * one spare cell fits 60 ps only a few microns from a loop endpoint (CR-1); x2 drivers resized back (TR-1)
-* a two-gate change does not fit in the stcx cone (62.6 ps)
+* a two-gate change fits the compact build's loop (73.6 ps) only in its cheapest forms
 * revision C: unloaded inverters (RC-9), M1 to M4 not compared (RC-14), the plan step (RC-12)
 * the post-route checks are repeated in four flow stages
-* the released testbench's core reset run times out on some seeds
+* the released testbench's core reset run timed out on some seeds of earlier RTL, and sign-off runs seed 1 only
 * the L2 request port's fields take the raw L2 reset with its valid bit
 
 ## Build
@@ -153,8 +158,8 @@ It leaves to `make signoff` the layouts of all six and their sign-off, the
 project's checks, the routed netlists' equivalence, the runs and bench
 groups of revision C and the compact build, the selftests and bench mutants
 on each layout, the timing-model comparisons, and the compact build's spare
-reach and cost checks. A clean clone of `c3483ca` passed `.ci/run`, HOME
-empty, in 734 s beside the pictures of run 44.
+reach and cost checks. A clean clone of `00cfc57` passed `.ci/run`, HOME
+empty, in 918 s beside the checks of run 46.
 
 ## Tools and sign-off
 
