@@ -1,5 +1,5 @@
 Run 44: release 1.7, the rotation mend signed off on all six configurations
-==========================================================================
+===========================================================================
 
 ``make signoff SIGNOFF_PAIR_JOBS="7 --record"`` on a clean clone of
 ``c3483ca``, into an empty folder, in 212 minutes with a peak of 37.4 GB

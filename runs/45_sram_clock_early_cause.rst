@@ -1,5 +1,5 @@
 Run 45: the cause of the sram_clock_early miss, on release 1.7's layouts
-======================================================================
+========================================================================
 
 ``make signoff SIGNOFF_PAIR_JOBS="7 --record"`` on a clean clone of
 ``0939ba9``, whose flow, RTL and checks are those of ``c3483ca`` (run 44),

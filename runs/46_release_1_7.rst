@@ -1,5 +1,5 @@
 Run 46: release 1.7, every selftest on all six layouts
-=====================================================
+======================================================
 
 ``make signoff SIGNOFF_PAIR_JOBS="7 --record"`` on a clean clone of
 ``a2e73a7``, into an empty folder, in 212 minutes with a peak of
