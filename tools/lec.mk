@@ -6,6 +6,12 @@ LEC_BUDGET_S ?= 3600
 LEC_GOLDEN_X ?= free
 LEC_REMOVED_PORTS ?= scan_out
 
+# A copy of a netlist whose registers bear the instance names that another synthesis gives the same RTL
+# registers (lec_names.py NETLIST LADDER_OF_THE_NETLIST LADDER_OF_THE_HINTS OUT), for a netlist that the hints'
+# synthesis did not write; synth_ladder DIR is the ladder of the synthesis in DIR.
+LEC_NAMES = python3 tools/eqcheck/lec_names.py
+synth_ladder = $(1)/stages/ladder.txt
+
 LEC_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LEC_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
     $(wildcard $(LEC_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
