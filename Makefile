@@ -109,7 +109,7 @@ lp-selftests:
 
 revc-selftests:
 	@$(MAKE) --no-print-directory -k $(LP_CHECK_SELFTESTS) revc-bench-selftest revc-lp-bench-selftest \
-	  revc-test-selftest $(REVC_CHECK_SETTINGS)
+	  revc-test-selftest revc-lec-names-selftest $(REVC_CHECK_SETTINGS)
 
 COMPACT_SELFTEST_DIR = $(COMPACT_DIR)/checks
 compact-selftests:

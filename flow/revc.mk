@@ -75,12 +75,30 @@ $(REVC_NETLIST): $(REVC_DESIGN)
 	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN)
 endif
 revc-synth: $(REVC_NETLIST)
-# The checker pairs registers by name, and the granule register is a spare
-# flop of the base, so the netlist it reads is a copy in which that flop bears
-# the RTL register's name.
+# The checker pairs registers by name. The netlist it reads is a copy in
+# which the spare flop that holds the granule bears the RTL register's name,
+# and every register that the base's synthesis keeps under another instance
+# name than revision C's synthesis (by the record that each synthesis keeps)
+# bears revision C's. Neither changes a function.
 REVC_LEC_NETLIST = $(REVC_DIR)/lec_netlist.v
-$(REVC_LEC_NETLIST): $(REVC_FINAL_DEF) $(REVC_NETLIST)
-	@python3 flow/revc_eco.py name $(REVC_ROUTE)/$(DESIGN).v $(REVC_NETLIST) $(REVC_ECO_DIR)/eco.json $@
+REVC_LEC_GRANULE = $(REVC_DIR)/lec_granule.v
+$(REVC_LEC_NETLIST): $(REVC_FINAL_DEF) $(REVC_NETLIST) $(LP_NETLIST) flow/revc_eco.py tools/eqcheck/lec_names.py
+	@python3 flow/revc_eco.py name $(REVC_ROUTE)/$(DESIGN).v $(REVC_NETLIST) $(REVC_ECO_DIR)/eco.json $(REVC_LEC_GRANULE)
+	@$(LEC_NAMES) $(REVC_LEC_GRANULE) $(call synth_ladder,$(LP_DIR)/synth) $(call synth_ladder,$(REVC_DIR)/synth) $@ || \
+	  { rm -f $@; exit 1; }
+# Selftest: a copy of the base's record that gives the first kept register
+# an instance that the netlist lacks must stop the copy, since the name that
+# revision C's record gives it is already taken.
+.PHONY: revc-lec-names-selftest
+revc-lec-names-selftest: $(REVC_LEC_NETLIST)
+	@dir=$(REVC_DIR)/selftest/lec_names; mkdir -p $$dir; \
+	awk -F '\t' 'BEGIN { OFS = "\t" } !done && !/^#/ && $$1 != "stage" && $$1 != "array" && $$2 == "kept" \
+	  { $$3 = "lec_names_fault"; done = 1 } { print }' $(call synth_ladder,$(LP_DIR)/synth) > $$dir/base_ladder.txt; \
+	if $(LEC_NAMES) $(REVC_LEC_GRANULE) $$dir/base_ladder.txt $(call synth_ladder,$(REVC_DIR)/synth) $$dir/netlist.v \
+	  > $$dir/log 2>&1; then echo "SELFTEST FAIL lec_names: a record that the netlist does not match was passed"; exit 1; \
+	elif grep -q '^LEC-NAMES FAIL .* is already an instance of ' $$dir/log; then \
+	  echo "SELFTEST PASS lec_names: a record that the netlist does not match stops the copy"; \
+	else cat $$dir/log; echo "SELFTEST FAIL lec_names: the copy stopped, but not on the unmatched register"; exit 1; fi
 revc-lec: $(REVC_LEC_NETLIST)
 	@$(MAKE) --no-print-directory lec SYNTH_DIR=$(REVC_DIR)/synth SYNTH_RTL="$(REVC_RTL)" \
 	  SYNTH_SDC=$(LP_SDC) SYNTH_MARGIN=$(LP_SYNTH_MARGIN) LEC_NETLIST=$(REVC_LEC_NETLIST) LEC_DIR=$(REVC_DIR)/lec
