@@ -48,6 +48,12 @@ include tools/tools.mk
 -include tests/lp/lp.mk
 -include flow/models.mk
 
+# SELFTEST OUTPUT
+# A selftest prints the lines that a check gave on its faulty input under the
+# selftest's own line, each marked as expected, so that none of them reads as
+# a failure of the run.
+SELFTEST_QUOTE = sed 's/^/    expected on the faulty input: /'
+
 # SIGN-OFF OF ALL SIX CONFIGURATIONS
 # Each is judged by its own configuration and by the same project checks on
 # its layout, netlist and RTL. Three sign-offs side by side took 43.8 GB of
@@ -164,10 +170,13 @@ comma := ,
 # signoff_phase NAME
 signoff_phase = echo "$$(date '+%s %H:%M') $(1)" >> $(SIGNOFF_PHASE_LOG)
 
-# checks_phase NAME STATUS TARGETS: a stage of the checks, run on with -k
+# checks_phase NAME STATUS TARGETS [ON_FAILURE]: a stage of the checks, run on
+# with -k, whose last line says whether it passed
 define checks_phase
 	@echo "== $(1)"
-	@+$(MAKE) --no-print-directory -k $(3); echo $$? > $(2); $(call signoff_phase,$(1))
+	@+$(MAKE) --no-print-directory -k $(3); status=$$?; echo $$status > $(2); $(call signoff_phase,$(1)); \
+	  if [ $$status -eq 0 ]; then echo "== $(1): passed"; \
+	  else echo "== $(1): $(or $(4),FAILED) (make status $$status)"; fi
 endef
 
 SIGNOFF_CHECK_STATUSES = build/checks.status build/selftests.status build/model_compare.status \
@@ -179,18 +188,21 @@ SIGNOFF_CHECK_STATUSES = build/checks.status build/selftests.status build/model_
   build/spare_cost_compact.verdict
 
 # PROJECT PENDING LIST
-# A project check listed in checks.pending, with the bounds of its figures
-# and its reason, is still run and printed. Its failure does not fail the
-# run while its figures stay within the bounds and the check ran to its end.
-PROJECT_PENDING = checks.pending
-# pending_verdict BUILD:CHECK STATUS LOG VERDICT
+# A project script that misses its target stands in signoff/pending under a
+# key without a colon, with the bounds of its figures and its reason; the
+# sign-off command leaves such rows to the project. The script is still run
+# and printed, and its failure does not fail the run while its figures stay
+# within the bounds and it ran to its end.
+PROJECT_PENDING = signoff/pending
+# pending_verdict KEY STATUS LOG VERDICT: the verdict's status goes to VERDICT
+# and its line to VERDICT.txt
 define pending_verdict
-	@python3 scripts/pending_verdict.py $(1) $(2) $(3) $(PROJECT_PENDING); echo $$? > $(4)
+	@python3 scripts/pending_verdict.py $(1) $(2) $(3) $(PROJECT_PENDING) > $(4).txt; echo $$? > $(4); cat $(4).txt
 endef
 
 signoff:
 	@rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) $(REVC_SIGNOFF_STATUS) \
-	  $(COMPACT_SIGNOFF_STATUS) $(SIGNOFF_CHECK_STATUSES)
+	  $(COMPACT_SIGNOFF_STATUS) $(SIGNOFF_CHECK_STATUSES) $(addsuffix .txt,$(filter %.verdict,$(SIGNOFF_CHECK_STATUSES)))
 	@mkdir -p build/logs
 	@rm -f $(SIGNOFF_PHASE_LOG); $(call signoff_phase,start)
 	@make_pid=$$PPID; \
@@ -245,8 +257,8 @@ signoff:
 	$(call checks_phase,timing-model comparisons$(comma) the compact build,build/model_compare_compact.status,\
 	  $(COMPACT_MODEL_COMPARE_TARGETS))
 	$(call checks_phase,cost of a spare cell on the loop$(comma) the compact build,build/spare_cost_compact.status,\
-	  compact-spare-cost)
-	$(call pending_verdict,compact:spare_cost,build/spare_cost_compact.status,$(COMPACT_DIR)/checks/logs/spare_cost.log,\
+	  compact-spare-cost,failed$(comma) and judged by its row in $(PROJECT_PENDING) below)
+	$(call pending_verdict,compact_spare_cost,build/spare_cost_compact.status,$(COMPACT_DIR)/checks/logs/spare_cost.log,\
 	  build/spare_cost_compact.verdict)
 	@kill $$(cat build/logs/signoff_memory.pid) 2>/dev/null; \
 	  echo "== phases ($(SIGNOFF_PHASE_LOG)), with the peak memory in use in each"; \
@@ -260,7 +272,21 @@ signoff:
 	          printf "%4d min in all\n", (time[phases] - time[1]) / 60; \
 	          printf "== peak memory in use: %.1f GB (%d MB), in %s\n", top / 1024, top, during }' \
 	    $(SIGNOFF_PHASE_LOG) $(SIGNOFF_MEMORY_LOG)
-	@for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) \
+	@echo "== results"; failed=0; \
+	for log in build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_grade.log build/logs/signoff_lp.log \
+	  build/logs/signoff_revc.log build/logs/signoff_compact.log; do \
+	  verdict=$$(grep '^SIGNOFF ' $$log 2>/dev/null | tail -n 1); echo "$$log: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	for status in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(GRADE_SIGNOFF_STATUS) $(LP_SIGNOFF_STATUS) \
 	  $(REVC_SIGNOFF_STATUS) $(COMPACT_SIGNOFF_STATUS) $(SIGNOFF_CHECK_STATUSES); do \
-	  test "$$(cat $$status 2>/dev/null)" = 0 || { echo "failed: $$status"; exit 1; }; \
-	done
+	  value=$$(cat $$status 2>/dev/null); \
+	  if [ "$$value" = 0 ]; then echo "passed: $$status"; \
+	  else echo "FAILED: $$status (status $${value:-missing})"; failed=$$((failed + 1)); fi; \
+	done; \
+	open=$$(cat build/*.verdict.txt 2>/dev/null | grep -c '^PENDING .* OPEN'); \
+	grep -h '^PENDING .* OPEN' build/*.verdict.txt 2>/dev/null | sed 's/^/listed miss: /'; \
+	if [ $$failed -gt 0 ]; then echo "make signoff: $$failed results FAILED, not signed off"; exit 1; \
+	elif [ $$open -gt 0 ]; then \
+	  echo "make signoff: SIGNOFF PASS on all six, and every project script passed but $$open listed in $(PROJECT_PENDING); not signed off"; \
+	else echo "make signoff: SIGNOFF PASS on all six, and every project script passed"; fi

@@ -165,7 +165,7 @@ compact-spares-selftest: compact-route
 	  if $(COMPACT_SPARE_CHECK) $$file.def $(COMPACT_SPARE_ARGS) > $$file.log; then \
 	    echo "selftest $$name: the check passed a faulty layout"; exit 1; \
 	  elif grep -q '^SPARE FAIL' $$file.log; then \
-	    echo "selftest $$name: rejected"; grep '^SPARE FAIL' $$file.log; \
+	    echo "selftest $$name: rejected"; grep '^SPARE FAIL' $$file.log | $(SELFTEST_QUOTE); \
 	  else echo "selftest $$name: the check did not run"; exit 1; fi; \
 	done
 
@@ -186,7 +186,7 @@ compact-spare-map: compact-route
 # micron of distance measured on release 1.4's layout, since a detour runs
 # out and back. The selftests offer only the grid's spares, which must fail,
 # raise the limit to 200 ps, which must pass, and give the pending verdict a
-# log with a worse figure than checks.pending allows, which must fail.
+# log with a worse figure than signoff/pending allows, which must fail.
 COMPACT_COST_SETTINGS = COST_DB=$(COMPACT_CHECK_DB) COST_PS_PER_UM=1.65 COST_RANK=40
 COMPACT_COST_SPARES ?= spare_*
 .PHONY: compact-spare-cost compact-spare-cost-selftest
@@ -202,7 +202,7 @@ compact-spare-cost-selftest: compact-route
 	  $(PNR_RUN) flow/spare_cost.tcl > $$log 2>&1; then \
 	  echo "selftest grid_only: the check passed a layout without loop clusters"; exit 1; \
 	elif grep -q '^COST FAIL [0-9]* splices' $$log; then \
-	  echo "selftest grid_only: rejected"; grep '^COST FAIL [0-9]* splices' $$log; \
+	  echo "selftest grid_only: rejected"; grep '^COST FAIL [0-9]* splices' $$log | $(SELFTEST_QUOTE); \
 	else echo "selftest grid_only: the check did not run"; exit 1; fi
 	@log=$(COMPACT_DIR)/checks/selftest/spare_cost_limit_200.log; \
 	if $(FLOW_ENV) $(COMPACT_SETTINGS) $(COMPACT_COST_SETTINGS) COST_LIMIT_PS=200 COST_SPARES='$(COMPACT_COST_SPARES)' \
@@ -211,9 +211,9 @@ compact-spare-cost-selftest: compact-route
 	else echo "selftest limit_200: the check failed where every splice is inside the limit"; exit 1; fi
 	@dir=$(COMPACT_DIR)/checks/selftest; echo 1 > $$dir/pending_status; \
 	sed -E 's/worst ([0-9.]+) ps/worst 999.0 ps/' $(COMPACT_DIR)/checks/selftest/spare_cost_grid_only.log > $$dir/pending_worse.log; \
-	if python3 scripts/pending_verdict.py compact:spare_cost $$dir/pending_status $$dir/pending_worse.log checks.pending \
+	if python3 scripts/pending_verdict.py compact_spare_cost $$dir/pending_status $$dir/pending_worse.log signoff/pending \
 	  > $$dir/pending.log; then echo "selftest pending_worse: the verdict let a worse figure through"; exit 1; \
-	elif grep -q '^PENDING compact:spare_cost FAIL' $$dir/pending.log; then echo "selftest pending_worse: rejected"; \
+	elif grep -q '^PENDING compact_spare_cost FAIL' $$dir/pending.log; then echo "selftest pending_worse: rejected"; \
 	else echo "selftest pending_worse: the verdict did not run"; exit 1; fi
 
 # TRIAL AT GLOBAL ROUTE

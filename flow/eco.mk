@@ -105,5 +105,5 @@ check-eco-count-selftest: $(FINAL_DEF) $(ECO_FINAL_DEF)
 	elif grep -q '^CHECK eco_count FAIL cannot run' $(ECO_DIR)/selftest/moved.log; then \
 	  cat $(ECO_DIR)/selftest/moved.log; echo "selftest moved: the check did not run"; exit 1; \
 	else \
-	  grep '^CHECK' $(ECO_DIR)/selftest/moved.log; echo "selftest moved: rejected"; \
+	  echo "selftest moved: rejected"; grep '^CHECK' $(ECO_DIR)/selftest/moved.log | $(SELFTEST_QUOTE); \
 	fi

@@ -215,7 +215,7 @@ check-floorplan-selftest: $(PLACE_DIR)/6_place.odb
 	  elif ! grep -q '^FAIL' $(FLOORPLAN_SELFTEST_DIR)/$$fault.log; then \
 	    echo "selftest $$fault: the check did not run"; tail -5 $(FLOORPLAN_SELFTEST_DIR)/$$fault.log; exit 1; \
 	  else \
-	    echo "selftest $$fault: rejected"; grep '^FAIL' $(FLOORPLAN_SELFTEST_DIR)/$$fault.log; \
+	    echo "selftest $$fault: rejected"; grep '^FAIL' $(FLOORPLAN_SELFTEST_DIR)/$$fault.log | $(SELFTEST_QUOTE); \
 	  fi; \
 	done
 	@log=$(FLOORPLAN_SELFTEST_DIR)/settings_moved.log; \
@@ -225,4 +225,4 @@ check-floorplan-selftest: $(PLACE_DIR)/6_place.odb
 	    CHECK_DEF=$(PLACE_DIR)/6_place.def $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; \
 	  if ! grep -q '^FAIL settings_utilization' $$log || ! grep -q '^FAIL settings_outline' $$log; then \
 	    echo "selftest settings_moved: the check took settings that leave the build's targets"; tail -5 $$log; exit 1; \
-	  else echo "selftest settings_moved: rejected"; grep '^FAIL settings' $$log; fi
+	  else echo "selftest settings_moved: rejected"; grep '^FAIL settings' $$log | $(SELFTEST_QUOTE); fi

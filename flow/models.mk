@@ -113,7 +113,7 @@ model-compare-selftest:
 	    { cat $(COMPARE_SELFTEST)/$$fault.log; echo "selftest $$fault: the comparison did not run"; exit 1; }; \
 	  grep -Eq "$$expect" $(COMPARE_SELFTEST)/$$fault/outside.txt || { cat $(COMPARE_SELFTEST)/$$fault.log; \
 	    echo "selftest $$fault: the failure does not name the faulty arcs"; exit 1; }; \
-	  grep -E "$$expect" $(COMPARE_SELFTEST)/$$fault/outside.txt | head -2; \
+	  grep -E "$$expect" $(COMPARE_SELFTEST)/$$fault/outside.txt | head -2 | $(SELFTEST_QUOTE); \
 	  echo "selftest $$fault: rejected ($$(wc -l < $(COMPARE_SELFTEST)/$$fault/outside.txt) checks outside)"; \
 	done
 

@@ -73,7 +73,7 @@ define expect_failure
 	       grep -q '^CHECK $(1) FAIL cannot run' $(CHECK_SELFTEST_DIR)/$(2).log; then \
 	    echo "selftest $(2): the check did not run"; tail -5 $(CHECK_SELFTEST_DIR)/$(2).log; exit 1; \
 	  else \
-	    echo "selftest $(2): rejected"; grep '^CHECK ' $(CHECK_SELFTEST_DIR)/$(2).log; \
+	    echo "selftest $(2): rejected"; grep '^CHECK ' $(CHECK_SELFTEST_DIR)/$(2).log | $(SELFTEST_QUOTE); \
 	  fi
 endef
 
@@ -171,6 +171,6 @@ crossings-selftest:
 	  elif ! grep -q "$$expect" $$log; then \
 	    grep '^CHECK ' $$log; echo "selftest $$fault: the report failed, but not where expected"; exit 1; \
 	  else \
-	    echo "selftest $$fault: rejected"; grep -E '^(CROSSING|CHECK) ' $$log; \
+	    echo "selftest $$fault: rejected"; grep -E '^(CROSSING|CHECK) ' $$log | $(SELFTEST_QUOTE); \
 	  fi; \
 	done

@@ -58,7 +58,7 @@ lp-check-floorplan-selftest:
 	  elif ! grep -q '^FAIL' $$log; then \
 	    echo "selftest $$fault: the check did not run"; tail -5 $$log; exit 1; \
 	  else \
-	    echo "selftest $$fault: rejected"; grep '^FAIL' $$log; \
+	    echo "selftest $$fault: rejected"; grep '^FAIL' $$log | $(SELFTEST_QUOTE); \
 	  fi; \
 	done
 	@log=$(CHECK_SELFTEST_DIR)/floorplan/settings_moved.log; \
@@ -68,7 +68,7 @@ lp-check-floorplan-selftest:
 	    CHECK_DEF=$(PLACE_DIR)/6_place.def $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; \
 	  if ! grep -q '^FAIL settings_utilization' $$log || ! grep -q '^FAIL settings_outline' $$log; then \
 	    echo "selftest settings_moved: the check took settings that leave the build's targets"; tail -5 $$log; exit 1; \
-	  else echo "selftest settings_moved: rejected"; grep '^FAIL settings' $$log; fi
+	  else echo "selftest settings_moved: rejected"; grep '^FAIL settings' $$log | $(SELFTEST_QUOTE); fi
 
 # SRAM CLOCK GATES
 # A chain of hold buffers before one gate enable, and a false path to
@@ -83,7 +83,8 @@ lp-gates-selftest:
 	$(call expect_failure,loop_slack,gate_enable_slow,CHECK_DB=$(CHECK_SELFTEST_DIR)/gate_enable_slow.odb CHECK_SPEF=)
 	@grep -q '^CHECK loop_slack FAIL .*; below: SRAM gate enables$$' $(CHECK_SELFTEST_DIR)/gate_enable_slow.log || \
 	  { echo "selftest gate_enable_slow: the check failed on more than the SRAM gate enables"; exit 1; }
-	@grep '^SRAM gate store write .* worst -' $(CHECK_SELFTEST_DIR)/gate_enable_slow.log || \
+	@grep -q '^SRAM gate store write .* worst -' $(CHECK_SELFTEST_DIR)/gate_enable_slow.log && \
+	  grep '^SRAM gate store write .* worst -' $(CHECK_SELFTEST_DIR)/gate_enable_slow.log | $(SELFTEST_QUOTE) || \
 	  { echo "selftest gate_enable_slow: the store write gates are not below"; exit 1; }
 	@cp $(SDC) $(CHECK_SELFTEST_DIR)/gate_enable_false.sdc
 	@echo 'set_false_path -to [get_pins u_return_path.u_line_high.u_read_gate.u_icg/ENA]' >> $(CHECK_SELFTEST_DIR)/gate_enable_false.sdc
@@ -95,19 +96,21 @@ lp-gates-selftest:
 	  > $(CHECK_SELFTEST_DIR)/gate_count.log 2>&1; \
 	  if grep -q '^CHECK loop_slack FAIL cannot run: $(LP_SRAM_GATES) SRAM clock gates (ICGx5) found, 0 expected$$' \
 	    $(CHECK_SELFTEST_DIR)/gate_count.log; then \
-	    echo "selftest gate_count: rejected"; grep '^CHECK ' $(CHECK_SELFTEST_DIR)/gate_count.log; \
+	    echo "selftest gate_count: rejected"; grep '^CHECK ' $(CHECK_SELFTEST_DIR)/gate_count.log | $(SELFTEST_QUOTE); \
 	  else \
 	    echo "selftest gate_count: the released count was not refused"; tail -5 $(CHECK_SELFTEST_DIR)/gate_count.log; exit 1; \
 	  fi
 	$(call make_fault,sram_hold,gate_clock_late,FAULT=gate_late CHECK_DB=$(CHECK_TREE_DB))
 	$(call expect_failure,sram_hold,gate_clock_late,CHECK_DB=$(CHECK_SELFTEST_DIR)/gate_clock_late.odb CHECK_SPEF=)
-	@grep '^SRAM FF: .*(least at u_store_queue.u_attributes.u_macro/wclk)$$' $(CHECK_SELFTEST_DIR)/gate_clock_late.log && \
-	  grep -q '^CHECK sram_hold FAIL .*; failed: SRAM clock advance$$' $(CHECK_SELFTEST_DIR)/gate_clock_late.log || \
+	@grep -q '^SRAM FF: .*(least at u_store_queue.u_attributes.u_macro/wclk)$$' $(CHECK_SELFTEST_DIR)/gate_clock_late.log && \
+	  grep -q '^CHECK sram_hold FAIL .*; failed: SRAM clock advance$$' $(CHECK_SELFTEST_DIR)/gate_clock_late.log && \
+	  grep '^SRAM FF: .*(least at u_store_queue.u_attributes.u_macro/wclk)$$' $(CHECK_SELFTEST_DIR)/gate_clock_late.log | $(SELFTEST_QUOTE) || \
 	  { echo "selftest gate_clock_late: the late gated pin was not the reason"; exit 1; }
 	$(call make_fault,sram_hold,gate_slew,FAULT=gate_slew CHECK_DB=$(CHECK_TREE_DB))
 	$(call expect_failure,sram_hold,gate_slew,CHECK_DB=$(CHECK_SELFTEST_DIR)/gate_slew.odb CHECK_SPEF=)
-	@grep '^SRAM clock pin u_return_path.u_line_low.u_macro/rclk: slew .* over its limit' $(CHECK_SELFTEST_DIR)/gate_slew.log && \
-	  grep -q '^CHECK sram_hold FAIL .*; failed: .*SRAM clock slew$$' $(CHECK_SELFTEST_DIR)/gate_slew.log || \
+	@grep -q '^SRAM clock pin u_return_path.u_line_low.u_macro/rclk: slew .* over its limit' $(CHECK_SELFTEST_DIR)/gate_slew.log && \
+	  grep -q '^CHECK sram_hold FAIL .*; failed: .*SRAM clock slew$$' $(CHECK_SELFTEST_DIR)/gate_slew.log && \
+	  grep '^SRAM clock pin u_return_path.u_line_low.u_macro/rclk: slew .* over its limit' $(CHECK_SELFTEST_DIR)/gate_slew.log | $(SELFTEST_QUOTE) || \
 	  { echo "selftest gate_slew: the slew was not the reason"; exit 1; }
 
 # STCX CHECK
@@ -153,7 +156,7 @@ lp-xprop-sim-selftest:
 	  fi; \
 	  grep -q '^XPROP l2_req_valid unknown' $(LP_XPROP_SELFTEST)/xprop.log || \
 	    { tail -n 5 $(LP_XPROP_SELFTEST)/xprop.log; echo "SELFTEST FAIL xprop-sim failed, but not on l2_req_valid"; exit 1; }
-	@grep '^XPROP' $(LP_XPROP_SELFTEST)/xprop.log | head -n 2
+	@grep '^XPROP' $(LP_XPROP_SELFTEST)/xprop.log | head -n 2 | $(SELFTEST_QUOTE)
 	@echo "SELFTEST PASS xprop-sim fails on the RTL without the credit reset"
 
 # CLOCK CROSSINGS
@@ -184,7 +187,7 @@ lp-crossings-selftest:
 	  elif ! grep -q '^crossings FAIL write_pointer is not bound at $(LP_CROSSING_BOUND) ps' $$log; then \
 	    tail -5 $$log; echo "selftest released_sdc: the check failed, but not where expected"; exit 1; \
 	  else \
-	    echo "selftest released_sdc: rejected"; grep -E '^(CHECK|crossings) ' $$log; \
+	    echo "selftest released_sdc: rejected"; grep -E '^(CHECK|crossings) ' $$log | $(SELFTEST_QUOTE); \
 	  fi
 	@sed '/^# ---- constraints\/elder_l2if_lp.sdc$$/,$$ s/^\( *set_max_delay\) [0-9.]* \(-ignore_clock_latency -from \[get_clocks l2_clk\] -to \[get_clocks core_clk\]\)/\1 100 \2/' \
 	  $(SDC) > $(CHECK_SELFTEST_DIR)/lp_bound_cut.sdc
@@ -202,5 +205,5 @@ lp-crossings-selftest:
 	  elif ! grep -q '^CHECK crossings FAIL .*read_pointer: [0-9.]* ps over its bound of 100 ps' $$log; then \
 	    grep '^CHECK ' $$log; echo "selftest lp_bound_cut: the report failed, but not where expected"; exit 1; \
 	  else \
-	    echo "selftest lp_bound_cut: rejected"; grep -E '^(CROSSING|CHECK) ' $$log; \
+	    echo "selftest lp_bound_cut: rejected"; grep -E '^(CROSSING|CHECK) ' $$log | $(SELFTEST_QUOTE); \
 	  fi

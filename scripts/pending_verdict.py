@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Verdict of a project check that may stand on checks.pending with bounds."""
+"""Verdict of a project script that may stand in signoff/pending, under a key
+without a colon, with the bounds of its figures: 'KEY  above<=N worst<=PS  reason'."""
 import re
 import sys
 
@@ -7,6 +8,9 @@ SUMMARY = re.compile(r'^COST (PASS|FAIL) (\d+) splices at (\d+) endpoints, worst
 
 
 def main(key, status_file, log_file, pending_file):
+    if ':' in key:
+        print(f'PENDING {key} FAIL: a project script stands under a key without a colon')
+        return 1
     with open(status_file) as stream:
         status = stream.read().strip()
     row = None

@@ -84,5 +84,5 @@ test-selftest: $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CELLS)
 	  if [ "$$last" = "BENCH PASS" ]; then echo "SELFTEST FAIL a run with scan_en high passed"; exit 1; fi; \
 	  grep -q 'scan_en or test_mode high in a functional run' $(TB_SELFTEST)/run.log || \
 	    { tail -n 5 $(TB_SELFTEST)/run.log; echo "SELFTEST FAIL the run failed, but not on the scan port assertion"; exit 1; }
-	@grep -m 1 'scan_en or test_mode' $(TB_SELFTEST)/run.log
+	@grep -m 1 'scan_en or test_mode' $(TB_SELFTEST)/run.log | $(SELFTEST_QUOTE)
 	@echo "SELFTEST PASS the bench stops a run with scan_en high"

@@ -45,7 +45,7 @@ scan-sim-selftest:
 	  fi; \
 	  grep -q "$$expect" $$work/scan.log || \
 	    { tail -n 20 $$work.out; echo "SELFTEST FAIL scan-sim failed on the $$fault fault, but not where expected"; exit 1; }; \
-	  grep -m 2 "$$expect" $$work/scan.log; \
+	  grep -m 2 "$$expect" $$work/scan.log | $(SELFTEST_QUOTE); \
 	  echo "SELFTEST PASS scan-sim fails on the $$fault fault"; \
 	done
 
@@ -71,7 +71,7 @@ xprop-sim-selftest:
 	  fi; \
 	  grep -q '^XPROP l2_req_valid unknown' $(XPROP_BUILD)/selftest/xprop.log || \
 	    { tail -n 5 $(XPROP_BUILD)/selftest/xprop.log; echo "SELFTEST FAIL xprop-sim failed, but not on l2_req_valid"; exit 1; }
-	@grep '^XPROP' $(XPROP_BUILD)/selftest/xprop.log | head -n 2
+	@grep '^XPROP' $(XPROP_BUILD)/selftest/xprop.log | head -n 2 | $(SELFTEST_QUOTE)
 	@echo "SELFTEST PASS xprop-sim fails on the RTL without the credit reset"
 
 # FIFO READ TO L2 PORT
@@ -99,7 +99,7 @@ latency-sim-selftest:
 	  fi; \
 	  grep -q '^LATENCY FAIL [0-9]* cycles against a limit of 3' $(LATENCY_BUILD)/selftest/latency.log || \
 	    { tail -n 5 $(LATENCY_BUILD)/selftest/latency.log; echo "SELFTEST FAIL latency-sim failed for another reason"; exit 1; }
-	@grep '^LATENCY FAIL' $(LATENCY_BUILD)/selftest/latency.log
+	@grep '^LATENCY FAIL' $(LATENCY_BUILD)/selftest/latency.log | $(SELFTEST_QUOTE)
 	@echo "SELFTEST PASS latency-sim fails against a limit of 3"
 
 include tests/returns/returns.mk

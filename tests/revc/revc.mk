@@ -117,7 +117,7 @@ revc-bench: $(REVC_DESIGN)
 	  else failed=$$((failed + 1)); echo "FAIL $(run) on revision C ($(REVC_BENCH_DIR)/revc/$(run).log)"; \
 	    grep -h -m 3 -e 'ERROR' -e '%Error' $(REVC_BENCH_DIR)/revc/$(run).log; fi; \
 	  if $(call revc_bench_caught,$(run),$(REVC_BENCH_DIR)/lp); then \
-	    echo "FAIL $(run) on the low-power build, as it must: $$(grep -m 1 '^\[[0-9]*\] ERROR ' $(REVC_BENCH_DIR)/lp/$(run).log)"; \
+	    echo "CAUGHT $(run) on the low-power build, as it must be: $$(grep -m 1 '^\[[0-9]*\] ERROR ' $(REVC_BENCH_DIR)/lp/$(run).log)"; \
 	  else failed=$$((failed + 1)); echo "NOT CAUGHT $(run) on the low-power build ($(REVC_BENCH_DIR)/lp/$(run).log)"; fi;) \
 	if [ $$failed -eq 0 ]; then echo "REVC BENCH PASS"; else echo "REVC BENCH FAIL: $$failed results not as expected"; exit 1; fi
 
