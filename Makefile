@@ -48,12 +48,6 @@ include tools/tools.mk
 -include tests/lp/lp.mk
 -include flow/models.mk
 
-# SELFTEST OUTPUT
-# A selftest prints the lines that a check gave on its faulty input under the
-# selftest's own line, each marked as expected, so that none of them reads as
-# a failure of the run.
-SELFTEST_QUOTE = sed 's/^/    expected on the faulty input: /'
-
 # SIGN-OFF OF ALL SIX CONFIGURATIONS
 # Each is judged by its own configuration and by the same project checks on
 # its layout, netlist and RTL. Three sign-offs side by side took 43.8 GB of

@@ -8,6 +8,14 @@ TB_RTL     := $(if $(wildcard rtl/files.f),$(shell grep -v -e '^\s*$$' -e '^\s*\
 TB_FILES   := tb/elder_l2if_tb_io.sv tb/elder_l2if_tb_pkg.sv tb/elder_l2if_tb.sv
 TB_SOURCES := $(TB_RTL) $(sort $(wildcard tb/macros/*.sv)) model/elder_l2if_model.sv $(TB_FILES)
 
+# SELFTEST OUTPUT
+# A selftest prints the lines that a check gave on its faulty input under the
+# selftest's own line, each marked as expected, so that none of them reads as
+# a failure of the run. It is set here because this file also runs alone in
+# the copies of the other configurations' sources; the top Makefile includes
+# it for every other selftest.
+SELFTEST_QUOTE = sed 's/^/    expected on the faulty input: /'
+
 # RUNS AND THEIR PLUSARGS
 TB_RUNS := workload random_1 random_2 core_reset l2_reset ecc config atomics barriers limits directed starvation
 tb_args_workload   := +test=workload
