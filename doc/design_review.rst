@@ -930,14 +930,14 @@ them, once the compact layout was rebuilt (TR-1 to TR-10).
    * - TR-3 the pending list hides every kind of cost check failure
      - A listed check passed the run whatever its failure.
      - high
-     - ``checks.pending`` gives bounds for the count and the worst cost, and
+     - ``signoff/pending`` gives bounds for the count and the worst cost, and
        the verdict fails on a stop, a missing summary or a worse figure.
      - ``make compact-spare-cost-selftest``
    * - TR-4 the 6 um claim and the pending reason contradict the figures
      - A grid NAND2x1 cost 64 ps within 6 um, the ranked-40 check found
        83.8 ps, and the cluster estimate had no run.
      - high
-     - The plan, the known items and ``checks.pending`` quote the ranked-40
+     - The plan, the known items and ``signoff/pending`` quote the ranked-40
        figures and the cover counts (50 at 9 um, 116 to 158 at 5 and 4 um).
      - run 36
    * - TR-5 all three attempts keep the grid exemption

@@ -316,7 +316,7 @@ Notes on the figures
   ``core_ret_ue``.
 * The die area over the 48 copies is 1.059 mm2 for the full slot and
   0.852 mm2 for the compact one, which saves 0.207 mm2 over the chip.
-* The compact build's cost check stays open in ``checks.pending``: one spare
+* The compact build's cost check stays open in ``signoff/pending``: one spare
   cell costs at most 60 ps only a few microns from its endpoint.
 
 Pictures

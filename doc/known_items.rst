@@ -117,27 +117,30 @@ Sign-off coverage and capacity
 * **Memory of the sign-off runs.** Three sign-offs side by side peaked at
   43.8 GB of the machine's 48 GB in run 27, less than 4 GB short of it, so
   ``make signoff`` runs them two at a time. Run 34 peaked at 36.0 GB that
-  way, run 37 at 37.4 GB, run 39 at 34.8 GB, run 44 at 37.4 GB and run 46 at 38.7 GB.
-* **Cost check outside the run's verdict.** ``make signoff`` runs the compact
-  build's cost check and prints its result, but a project check listed in
-  ``checks.pending`` does not fail the run while it stays listed. The cost
-  check is the only one listed.
+  way, run 37 at 37.4 GB, run 39 at 34.8 GB, run 44 at 37.4 GB, run 46 at 38.7 GB and run 47 at
+  35.3 GB.
+* **A listed miss does not fail the run.** ``make signoff`` runs the compact
+  build's cost check and prints its result, but a project script that stands
+  in ``signoff/pending`` under a key without a colon, with the bounds of its
+  figures, does not fail the run while its figures stay within the bounds and
+  it ran to its end. The run's last line then says that the design is not
+  signed off, and ``make signoff`` ends with status 0, as the sign-off
+  command does for an open item. The cost check is the only one listed.
 
 Spares and the ECO of revision C
 --------------------------------
 
-* **Cost of a spare cell in the compact build (open, ``compact:spare_cost``
-  in ``checks.pending``).** The compact build carries loop clusters beside
+* **Cost of a spare cell in the compact build (open, ``compact_spare_cost``
+  in ``signoff/pending``).** The compact build carries loop clusters beside
   the grid's (36 on release 1.7's layout, placed where the loop endpoints
   lie), and every loop endpoint has a spare of each loop kind within 11.5 um
   in Manhattan distance. The cost check, ranked 40 deep, still finds 61 of
   its 480 splices above 60 ps, the worst 81.1 ps (a grid NAND2x1 before
-  ``mask_q[1][25]``, run 46). Ranked 10 deep, release 1.5's layout gave 18 of 120 (80.0 ps) against 117 of 120
-  (138.5 ps) on release 1.4's. Most of the cost
+  ``mask_q[1][25]``, run 46). Most of the cost
   sits in the endpoint's driver, the spare's input slope and the flop's setup
   time, so even spares within 6 um cost up to 64 ps, and covering the 2,327
   endpoints at that reach would take 116 to 158 clusters, about twice the
-  1.5% budget. The check stays in ``checks.pending`` with these figures as
+  1.5% budget. The check stays in ``signoff/pending`` with these figures as
   its bounds.
 * **Endpoint drivers raised and resized back.** The loop spare stage raises
   the x1 drivers of loop endpoints to x2 (2,137 on release 1.5's layout,
@@ -159,29 +162,16 @@ Spares and the ECO of revision C
   change it. Only sign-off's frozen check on M5 to M9 and V4 to V8 compares
   wiring, and M1 to M4 of untouched nets are not compared (RC-14). Shown by
   run 29 and its sign-off in run 30.
-* **The ECO's plan step and the renamed flop.** The plan step checks that
-  each compare holds bit 0 in both product terms of an ``AO`` cell, not the
-  partner pins' senses, so equivalence is the proof of the change (RC-12).
-  ``make revc-lec`` reads a copy of the netlist in which the granule's spare
-  flop bears the RTL register's name, because the checker pairs registers by
-  name and gave no answer without it. Sign-off's equivalence and RTL checks
-  passed on the netlist as built. Shown by run 29.
-* **Revision C's own equivalence job gives no answer (open).** On release
-  1.7's layout ``make revc-lec`` ends ``INCONCLUSIVE (exit 2): no-proof no
-  relation between the registers was found`` after about 840 s of its 3,600
-  (run 46), as it did on release 1.6's layout after 660 s (run 39), so it
-  fails and ``make signoff`` ends with status 2. On release 1.6's netlist
-  four further jobs gave no answer either: the base's synthesis stages as
-  hints in place of revision C's (inconclusive at 660 s), both resets named and held
-  for four cycles (budget used up at 2,398 s, and at 2,328 s with registers
-  that no reset sets chosen after it), and registers allowed to complement
-  their partners (refused with free registers). Sign-off's
-  equivalence group, its RTL check and its simulation of the netlist passed
-  on revision C, the base's and the compact build's own jobs proved their
-  netlists equal, and release 1.5's job proved revision C's. The netlist is
-  the base's with the ECO's spares, while the hints come from a synthesis of
-  revision C's RTL, and on these layouts the checker pairs none of the
-  registers. Shown by runs 39 and 46.
+* **The ECO's plan step and the renamed registers.** The plan step checks
+  that each compare holds bit 0 in both product terms of an ``AO`` cell, not
+  the partner pins' senses, so equivalence is the proof of the change
+  (RC-12). The checker pairs registers by name, and ``make revc-lec`` reads a
+  copy of the netlist in which the granule's spare flop bears the RTL
+  register's name, and the six registers ``u_store_queue.write_index_q[0]``
+  to ``[5]``, which the base's synthesis and revision C's keep under
+  different instance names, bear revision C's. The copy changes no function,
+  and on it the job proves the netlist equal to revision C's RTL. Sign-off's
+  equivalence and RTL checks pass on the netlist as built. Shown by run 47.
 
 Flow code
 ---------
