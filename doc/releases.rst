@@ -5,6 +5,22 @@ A release of ``elder_l2if`` is a commit at which ``make signoff``, run on a
 clean checkout, built every configuration of the release and gave SIGNOFF
 PASS on each.
 
+Main after release 1.7
+----------------------
+
+Main changes no layout stage after release 1.7, so its layouts are release
+1.7's. Revision C's equivalence job proves its routed netlist equal to its
+RTL: the copy of the netlist that the checker reads gives the six registers
+that the base's synthesis and revision C's keep under different instance
+names revision C's names. The compact build's cost check stands in
+``signoff/pending`` as ``compact_spare_cost``, and ``make signoff`` marks
+the lines that the selftests quote from their faulty inputs and ends with a
+summary of every verdict. Run 48, ``make signoff`` of ``adb6d8e`` on release
+1.7's layouts built from an empty folder in run 47, gave SIGNOFF PASS on all
+six, and every project script passed but the listed cost check, so it ended
+with status 0 and ``not signed off``. It is not a release, since its layouts
+were not built by the same ``make signoff``.
+
 Release 1.7
 -----------
 

@@ -638,23 +638,38 @@ with its selftests:
        at any load of the spliced net
      - only the grid's spares offered (must fail), and a 200 ps limit (must
        pass)
-   * - the pending verdict of ``checks.pending``
+   * - the pending verdict of ``signoff/pending``
      - a listed check that fails stays within its listed bounds and ran to
        its end
      - a log with a worse figure than the bounds
 
 The cost check fails on the compact layout and is listed in
-``checks.pending`` (runs 36, 39, 44 and 46), so its failure is printed as open and
-does not fail the release run while its figures stay within the listed
-bounds.
+``signoff/pending`` as ``compact_spare_cost`` (runs 46 and 47), so its failure
+is printed as open and does not fail the release run while its figures stay
+within the listed bounds.
 
-Release 1.7's run (run 46) ran all of these on the six layouts that it
-built and printed 117 ``SELFTEST PASS`` lines. Every selftest of the
-layout checks rejected its fault on all six. The low-power build's bench
-caught its 15 mutants and revision C's its 10 on each configuration that
-runs them, the spare reach check passed on the compact build's 36 loop
-clusters, the cost check stayed open within its bounds, and every model
-comparison and its selftest passed.
+Each selftest prints the lines that its check gave on the faulty input under
+its own ``selftest NAME: rejected`` line, each marked ``expected on the
+faulty input:``, so that they are not read as the run's failures, and the
+run ends with each configuration's sign-off verdict, each status and each
+listed miss. Run 48 (``make signoff`` of ``adb6d8e`` on release 1.7's
+layouts) ran all of these on the six layouts and printed 118
+``SELFTEST PASS`` lines. Every selftest of the layout checks rejected its
+fault on all six. The low-power build's bench caught its 15 mutants and
+revision C's its 10 on each configuration that runs them, the spare reach
+check passed on the compact build's 36 loop clusters, the cost check stayed
+open within its bounds, and every model comparison and its selftest passed.
+
+Revision C's equivalence job reads a copy of the routed netlist in which the
+granule's spare flop bears the RTL register's name, and in which each
+register that the base's synthesis keeps under another instance name than
+revision C's synthesis bears revision C's (six on release 1.7's layouts,
+``u_store_queue.write_index_q[0]`` to ``[5]``), since the checker pairs
+registers by name. The copy stops where an instance to rename is not in the
+netlist exactly once, where revision C's name is already taken, or where the
+two records keep a register at different pins or polarities, and ``make
+revc-lec-names-selftest`` feeds it a record that the netlist does not match. On the copy the job
+proves the netlist equal to revision C's RTL (runs 47 and 48).
 
 Not verified
 ------------

@@ -430,13 +430,37 @@ the constraints of ``33a23a2``, whose change was a comment.
      - 51.3% (grade), 51.7% (base), 65.3% (compact)
      - 50,806, 50,908, 53,008, 52,201, 52,201, 53,360
      - ``19cca7f``'s, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
+   * - :doc:`47 <47_revc_equivalence>`
+     - all six laid out at ``e7ccfbc`` and signed off at ``a6fc53b``; five selftest phases failed
+     - 59.2, 38.4, 20.2, 50.3, 50.3, 43.4
+     - 0
+     - 5.7, 5.8, 7.0, 2.2, 2.2, 7.5
+     - 0
+     - 0
+     - 51.3% (grade), 51.7% (base), 65.3% (compact)
+     - 50,806, 50,908, 53,008, 52,201, 52,201, 53,360
+     - ``19cca7f``'s, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
+   * - :doc:`48 <48_main_adb6d8e>`
+     - run 47's layouts signed off at ``adb6d8e``
+     - 59.2, 38.4, 20.2, 50.3, 50.3, 43.4
+     - 0
+     - 5.7, 5.8, 7.0, 2.2, 2.2, 7.5
+     - 0
+     - 0
+     - 51.3% (grade), 51.7% (base), 65.3% (compact)
+     - 50,806, 50,908, 53,008, 52,201, 52,201, 53,360
+     - ``19cca7f``'s, with ``eco/``, with ``grade/``, with ``lp/``, with ``eco/revc/``, revision C's again
 
 Run 43's folder was lost when its machine was shut down, so its flow figures
 were not kept. Run 44 is the same flow and RTL, and its row is ordered as
 run 34's. Run 45 rebuilt run 44's layouts from ``0939ba9`` and was stopped
 once the loop check's selftest was mended. Run 46, release 1.7 at
 ``a2e73a7``, built the same layouts from an empty folder with the mended
-selftest; its row is ordered as run 34's.
+selftest; its row is ordered as run 34's. Run 47 built the same layouts again from an
+empty folder at ``e7ccfbc`` and ran ``make signoff`` of ``a6fc53b`` on
+them, and run 48 ran ``make signoff`` of ``adb6d8e`` in the same folder;
+no stage's inputs differ between the three commits, so neither rebuilt a
+stage, and their rows are run 46's.
 
 Run 38 stopped at the grade's global route, and run 39, release 1.6, laid
 out all six configurations again with the return-port and reset-edge repair

@@ -18,13 +18,14 @@ figures.
 ![routed layout of the compact build](doc/images/compact_routed.png)
 
 The compact build's routed layout, with the grid's spare clusters in green and
-the loop clusters in yellow (run 44, `make compact-picture`, whose layout run
-46 built again).
+the loop clusters in yellow (run 44, `make compact-picture`, whose layout runs
+46 and 47 built again).
 
 ## Targets
 
-The table gives the figures of the two tapeout bases from run 46, release
-1.7's run of `a2e73a7`. Figures that rest on the SRAMs are estimates. Each run has its record in `runs/`, listed in
+The table gives the figures of the two tapeout bases from run 48, the run
+of main at `adb6d8e` on release 1.7's layouts; each equals the figure of run
+46, release 1.7's run of `a2e73a7`. Figures that rest on the SRAMs are estimates. Each run has its record in `runs/`, listed in
 [runs/runs.rst](runs/runs.rst).
 
 | target | specification | base | compact build |
@@ -65,43 +66,58 @@ clean checkout of `a2e73a7`, from an empty build folder, in 212 minutes
 RE-5): a critical beat that completes the line of the tag where the beats'
 rotation stands now moves the rotation on, in the RTL and the reference
 model of every configuration, shown by the return-port benches
-`critical_line_end` and `random_returns`. Run 46 built the layouts of
-`c3483ca` (run 44) again, gave SIGNOFF PASS on all six configurations, and
-ran every selftest on all six. Release 1.6's layouts stay buildable from
-`1812ca0`. Earlier releases, the sign-off configurations, the hand-off views
-and the folders are in [doc/releases.rst](doc/releases.rst).
+`critical_line_end` and `random_returns`. Release 1.6's layouts stay
+buildable from `1812ca0`. Earlier releases, the sign-off configurations, the
+hand-off views and the folders are in [doc/releases.rst](doc/releases.rst).
+
+Main after the release changes no layout stage, and its figures come from
+run 48, one `make signoff` of `adb6d8e` on release 1.7's layouts, which a
+clean checkout of `e7ccfbc` had built from an empty build folder just before
+(run 47's folder; no stage's inputs differ, so make rebuilt none). On main:
+
+* Revision C's equivalence job (`make revc-lec`) proves the routed netlist
+  equal to revision C's RTL. The checker pairs registers by name, and the
+  copy of the netlist that it reads gives the six registers that the base's
+  synthesis and revision C's keep under different instance names
+  (`u_store_queue.write_index_q[0]` to `[5]`) revision C's names.
+* The compact build's cost check stands in `signoff/pending` under the key
+  `compact_spare_cost`, without a colon, with the bounds of its figures.
+* In the output of `make signoff` each selftest prints the lines that a
+  check gave on its faulty input under its own line, marked `expected on the
+  faulty input:`, each phase of the checks ends with `passed` or its make
+  status, and the run ends with each configuration's sign-off verdict, each
+  status, each listed miss with its figures, and one line that says whether
+  the design is signed off.
 
 ## Closed and open
 
-Release 1.7 is not signed off in the requirements' sense. Sign-off passed on
-every configuration, but two of the project's scripts fail in run 46, so
-`make signoff` ends with status 2.
+Main is not signed off in the requirements' sense: one project script, the
+compact build's cost check, misses its target and stands in
+`signoff/pending` with its figures. `make signoff` ends with status 0 and
+its last line says `not signed off` (run 48), as the sign-off command ends
+with status 0 for an open item.
 
-Closed: SIGNOFF PASS on every configuration (run 46): revision A
+Closed: SIGNOFF PASS on every configuration (run 48): revision A
 (`signoff/elder_l2if.toml`), revision B (`signoff/elder_l2if_eco.toml`),
 the 1000 MHz grade (`signoff/elder_l2if_1000.toml`), the base
 (`signoff/elder_l2if_lp.toml`), revision C (`signoff/elder_l2if_revc.toml`)
-and the compact build (`signoff/elder_l2if_compact.toml`). Every selftest of
-the project's checks, benches and timing-model comparisons ran and passed on
-all six layouts, and every project check, bench and model comparison passed
-but the two below. `make returns-sim` shows on all six RTLs that every beat
-and result reaches the core within the bounds of the interface
-specification (Core return port), the critical-line case included, and that
-no transfer is lost or repeated at a reset edge.
+and the compact build (`signoff/elder_l2if_compact.toml`). The equivalence
+jobs of the grade, the base, revision C and the compact build proved their
+routed netlists equal to their RTL. Every selftest of the project's checks,
+benches and timing-model comparisons ran and passed on all six layouts, and
+every project check, bench and model comparison passed but the one below.
+`make returns-sim` shows on all six RTLs that every beat and result reaches
+the core within the bounds of the interface specification (Core return
+port), the critical-line case included, and that no transfer is lost or
+repeated at a reset edge.
 
 Open:
 
-* Revision C's own equivalence job (`make revc-lec`) gives no answer
-  (`INCONCLUSIVE`), on this layout as on release 1.6's, after the attempts
-  listed in the known items. Sign-off's equivalence group passed on the same
-  netlist.
-* The compact build's cost check (`compact:spare_cost` in `checks.pending`):
-  one spare cell on a loop endpoint costs up to 81.1 ps against 60 ps, 61 of
-  480 splices above.
+* The compact build's cost check (`compact_spare_cost` in
+  `signoff/pending`): one spare cell on a loop endpoint costs up to 81.1 ps
+  against 60 ps, 61 of 480 splices above (run 48).
 
-Neither is listed in `signoff/pending`, which is empty.
-
-The two open items and the known items below are left as they are, each
+The open item and the known items below are left as they are, each
 with its reason and run in [doc/known_items.rst](doc/known_items.rst):
 
 * hold of +5.6 ps on revision A, +5.5 ps on B and +6.3 ps on the grade
@@ -119,7 +135,7 @@ with its reason and run in [doc/known_items.rst](doc/known_items.rst):
 * sign-off's RTL check samples the SEC-DED outputs; its DRC deck covers part of the die a run
 * one spare cell fits 60 ps only a few microns from a loop endpoint (CR-1); x2 drivers resized back (TR-1)
 * a two-gate change fits the compact build's loop (73.6 ps) only in its cheapest forms
-* revision C: unloaded inverters (RC-9), M1 to M4 not compared (RC-14), the plan step (RC-12)
+* revision C: unloaded inverters (RC-9), M1 to M4 not compared (RC-14), the plan step and the renamed registers (RC-12)
 * the post-route checks are repeated in four flow stages
 * the released testbench's core reset run timed out on some seeds of earlier RTL, and sign-off runs seed 1 only
 * the L2 request port's fields take the raw L2 reset with its valid bit
@@ -158,8 +174,9 @@ It leaves to `make signoff` the layouts of all six and their sign-off, the
 project's checks, the routed netlists' equivalence, the runs and bench
 groups of revision C and the compact build, the selftests and bench mutants
 on each layout, the timing-model comparisons, and the compact build's spare
-reach and cost checks. A clean clone of `00cfc57` passed `.ci/run`, HOME
-empty, in 918 s beside the checks of run 46.
+reach and cost checks. A clean clone of `d0a8b56` passed `.ci/run`, HOME
+empty, in 552 s beside the sign-off of run 48; the commits after it change
+only documents.
 
 ## Tools and sign-off
 
