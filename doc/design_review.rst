@@ -937,9 +937,11 @@ them, once the compact layout was rebuilt (TR-1 to TR-10).
      - A grid NAND2x1 cost 64 ps within 6 um, the ranked-40 check found
        83.8 ps, and the cluster estimate had no run.
      - high
-     - The plan, the known items and ``signoff/pending`` quote the ranked-40
-       figures and the cover counts (50 at 9 um, 116 to 158 at 5 and 4 um).
-     - run 36
+     - The plan quotes the ranked-40 figures and the cover counts (50 at
+       9 um, 116 to 158 at 5 and 4 um), the known items the ranked-40
+       figures and the counts at 5 and 4 um, and ``signoff/pending`` the
+       ranked-40 figures.
+     - runs 36 and 46
    * - TR-5 all three attempts keep the grid exemption
      - 68 of 171 splices on grid x1 cells exceed 60 ps, against 51 of 303 on
        loop cells.

@@ -1,10 +1,10 @@
 Elder-L2IF known items
 ======================
 
-Release 1.7's run (run 46) gives SIGNOFF PASS on all six configurations of
-``elder_l2if``, and ``signoff/pending`` is empty. Two of the project's
-scripts fail in it and are open: revision C's own equivalence job and the
-compact build's cost check. The items below are known and left as they are,
+Main (run 48) gives SIGNOFF PASS on all six configurations of
+``elder_l2if``. One project script misses its target and is open: the
+compact build's cost check, which stands in ``signoff/pending`` as
+``compact_spare_cost``. The items below are known and left as they are,
 the open ones included. Each gives its reason and the run that shows it. The
 figures are those of Elder-L2IF figures.
 

@@ -1880,7 +1880,7 @@ layout (port registers within 9.6 ps of their clock's mean) covers that.
 On the rebuilt layout the released check, ranked 40 deep, finds 119 of 474
 splices above 60 ps, the worst 83.8 ps (a grid NAND2x1 before
 ``mask_q[37][4]``). The cost check stays open under ``compact_spare_cost`` in
-``signoff/pending``, with those figures as its bounds. A greedy cover of the
+``signoff/pending``. A greedy cover of the
 2,327 routed endpoints needs 50 clusters at 9 um without the grid's help
 (1.8% of the placed cells with the grid), and 116 to 158 clusters at 5 and
 4 um, which is what a 6 um reach would take, or 2.8% to 3.4%. Even that

@@ -643,10 +643,10 @@ with its selftests:
        its end
      - a log with a worse figure than the bounds
 
-The cost check fails on the compact layout and is listed in
-``signoff/pending`` as ``compact_spare_cost`` (runs 46 and 47), so its failure
-is printed as open and does not fail the release run while its figures stay
-within the listed bounds.
+The cost check fails on the compact layout (run 48) and is listed in
+``signoff/pending`` as ``compact_spare_cost``, so its failure is printed as
+open and does not fail ``make signoff`` while its figures stay within the
+listed bounds.
 
 Each selftest prints the lines that its check gave on the faulty input under
 its own ``selftest NAME: rejected`` line, each marked ``expected on the
